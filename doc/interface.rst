@@ -1,0 +1,255 @@
+Tempest-RDO interface
+=====================
+
+This document gives what you see at the pins and registers of ``tempest_rdo``,
+fully enough to verify the macro from. The search rules that decide the
+values are in the specification.
+
+Ports
+-----
+
+Every data port is registered inside the macro, so no path runs from one port
+to another. All stream ports are on ``clk``.
+
+========================  =====  ===========  ==========================================
+port                      dir    edge         use
+========================  =====  ===========  ==========================================
+``clk``                   in     southwest    core clock, 1.0625 GHz
+``rst_n``                 in     southwest    core reset, active low, asynchronous
+``pclk``                  in     southwest    APB clock, 200 MHz, asynchronous to ``clk``
+``presetn``               in     southwest    APB reset, active low, asynchronous
+``orig_data[127:0]``      in     west         original samples, one 4x4 block a word
+``orig_valid``            in     west
+``orig_ready``            out    west
+``orig_ctu_x[7:0]``       in     west         CTU column of the word's CTU
+``orig_ctu_y[7:0]``       in     west         CTU row of the word's CTU
+``orig_qp[5:0]``          in     west         QP of the word's CTU, 0 to 51
+``merge_data[127:0]``     in     west         merge prediction, one 4x4 block a word
+``merge_valid``           in     west
+``merge_ready``           out    west
+``merge_index[2:0]``      in     west         merge index of the word's node
+``pred_data[271:0]``      out    east         prediction and residual of one 4x4 block
+``pred_valid``            out    east
+``pred_ready``            in     east
+``pred_depth[1:0]``       out    east         depth of the word's PB
+``pred_x[3:0]``           out    east         block column of the word in the CTU
+``pred_y[3:0]``           out    east         block row of the word in the CTU
+``pred_last``             out    east         last word of the PB
+``recon_data[127:0]``     in     east         reconstructed samples, one 4x4 block a word
+``recon_valid``           in     east
+``recon_ready``           out    east
+``decision_data[63:0]``   out    east         decision records
+``decision_valid``        out    east
+``decision_ready``        in     east
+``above_in_data[63:0]``   in     north        bottom line of the row above, 8 samples a word
+``above_in_valid``        in     north
+``above_in_ready``        out    north
+``above_out_data[63:0]``  out    south        bottom line of this instance's CTUs
+``above_out_valid``       out    south
+``above_out_ready``       in     south
+``apb_psel``              in     southwest    APB4 slave on ``pclk``
+``apb_penable``           in     southwest
+``apb_pwrite``            in     southwest
+``apb_paddr[11:0]``       in     southwest    byte address; bits 1:0 are ignored
+``apb_pwdata[31:0]``      in     southwest
+``apb_pstrb[3:0]``        in     southwest
+``apb_pprot[2:0]``        in     southwest    ignored
+``apb_prdata[31:0]``      out    southwest
+``apb_pready``            out    southwest
+``apb_pslverr``           out    southwest
+``scan_en``               in     south        scan shift enable, 0 in functional mode
+``scan_in[7:0]``          in     south        scan chain inputs
+``scan_out[7:0]``         out    south        scan chain outputs
+========================  =====  ===========  ==========================================
+
+Streams
+-------
+
+A word moves on a stream at a rising edge of ``clk`` where valid and ready are
+both high. A sender that raises valid holds it, with its data and sideband,
+until the word moves. The macro keeps this rule on its outputs, and it may
+lower ready at any time.
+
+Original samples
+~~~~~~~~~~~~~~~~
+
+A CTU is 256 words, block (bx, by) of the CTU in word ``16*by + bx`` (raster
+order). ``orig_ctu_x``, ``orig_ctu_y`` and ``orig_qp`` are held for all 256 words
+of a CTU, and the macro takes them with the first word. CTUs arrive in the
+order in which the instance codes them, along its CTU rows. While one CTU is
+searched the next is loaded, so ``orig_ready`` stays high for a whole CTU ahead.
+
+Merge prediction
+~~~~~~~~~~~~~~~~
+
+Each CTU has 1,024 merge words, the merge prediction of every node, pruned ones
+too. Nodes come in pre-order: the depth-0 node, then the subtrees of its four
+children in Z-order, each node before its children. The words of a node are its
+blocks in raster order within the node. ``merge_index`` is held for all words of
+a node. The merge words of a CTU follow its original samples' order of CTUs,
+and the macro takes them only once the previous CTU's lines are out, because
+they are parked in its reconstruction memories.
+
+Prediction and residual
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each PB that the search reconstructs is sent once, in its final pass, as
+``N*N/16`` words in raster order of its blocks, with ``pred_last`` on its last
+word. The word carries 16 predicted samples in ``pred_data[127:0]`` (sample
+(x, y) at ``[8*(4*y + x) +: 8]``) and 16 residuals, ``orig - pred`` as 9-bit two's
+complement, in ``pred_data[271:128]`` (sample (x, y) at
+``[128 + 9*(4*y + x) +: 9]``). ``pred_depth``, ``pred_x`` and ``pred_y`` name the
+block.
+
+PBs of one depth come in Z-order, and the four transform blocks of depth 0 in
+their order. The order between depths is free: a testbench must accept any
+interleaving of whole PBs of different depths, and never two PBs mixed word by
+word. Pruned nodes are not sent. Every PB of one CTU is sent before any PB of
+the next.
+
+Reconstruction
+~~~~~~~~~~~~~~
+
+For each PB sent east, the partner returns its ``N*N/16`` reconstructed words in
+the same order, PBs in the order sent. It may start a PB's return at any time
+after it has taken that PB's last word. The macro keeps ``recon_ready`` high
+unless it is in reset.
+
+Decision records
+~~~~~~~~~~~~~~~~
+
+Each CTU's decided tree is sent in pre-order, one 64-bit record a node that the
+decided tree visits, after the CTU's decision. Records of one CTU precede any
+of the next.
+
+===========  ===============  ==============================================
+bits         field            meaning
+===========  ===============  ==============================================
+23:0         ``cost``         J_final of the node
+29:24        ``mode``         intra mode of the leaf winner, 0 when merge wins
+32:30        ``merge_index``  the node's merge index
+33           ``merge``        the leaf winner is the merge candidate
+34           ``split``        the node is split
+35           ``skip``         early skip pruned the nodes below
+37:36        ``depth``        the node's depth
+40:38        ``x``            node column in 8x8 units
+43:41        ``y``            node row in 8x8 units
+44           ``last``         last record of the CTU
+52:45        ``ctu_x``        the CTU's column
+60:53        ``ctu_y``        the CTU's row
+63:61        zero
+===========  ===============  ==============================================
+
+For a split node, ``mode``, ``merge_index`` and ``merge`` describe its leaf
+winner, which was not chosen.
+
+Above line
+~~~~~~~~~~
+
+After each CTU's decision, its bottom row leaves on ``above_out`` as 8 words;
+word w holds samples x = 8w to 8w + 7, sample x in bits ``[8*(x - 8w) +: 8]``.
+Every CTU sends its line, whatever its row.
+
+``above_in`` carries the same lines from the instance above (or, for the top
+instance of the column, from the SoC's line store). For every CTU row r > 0
+that this instance codes, it takes exactly ``PIC_WIDTH`` lines of row r - 1, in
+CTU-column order. A CTU at (x, r) with r > 0 starts once lines x and, when
+``x + 1 < PIC_WIDTH``, x + 1 of row r - 1 are in. Sample 63 of line x - 1 is kept
+as the above-left corner. The macro holds three lines and the corner, so
+``above_in_ready`` is low while three lines are held. Rows r = 0 take no lines.
+
+Registers
+---------
+
+The registers are 32 bits wide, on ``clk``, and reached through the APB bridge.
+Fields not listed read 0 and ignore writes. ``apb_pstrb`` selects the bytes
+written.
+
+========  ================  ====  ===========  ==========================================
+offset    register          type  reset        fields
+========  ================  ====  ===========  ==========================================
+0x000     ``ID``            RO    0x5244_4F01  identification
+0x004     ``CTRL``          RW    0x0000_0004  0 ``ENABLE``, 1 ``EARLY_SKIP``,
+                                               2 ``STRONG_SMOOTHING``
+0x008     ``STATUS``        RO    0            0 ``BUSY`` (a CTU is in search),
+                                               31:16 ``CTU_COUNT`` (CTUs decided
+                                               since reset, wrapping)
+0x00C     ``PIC_SIZE``      RW    0x0001_0001  7:0 ``PIC_WIDTH`` and 23:16
+                                               ``PIC_HEIGHT`` in CTUs
+0x010     ``NUM_MODES``     RW    8            3:0, 1 to 8
+0x014     ``MERGE_RATE``    RW    0            9:0, eighth-bits
+0x018     ``SPLIT_RATE``    RW    0            9:0, eighth-bits
+0x01C     ``SKIP_SCALE``    RW    0            15:0, Q8
+0x020     ``MODE0``         RW    see below    5:0 ``MODE``, 25:16 ``RATE`` (eighth-bits)
+...       ``MODE1..7``
+0x100     ``LAMBDA0``       RW    0            15:0, Q8, for QP 0
+...       ``LAMBDA1..51``                      at 0x100 + 4*qp
+========  ================  ====  ===========  ==========================================
+
+``MODE0`` to ``MODE7`` reset to modes 0, 1, 26, 10, 2, 34, 6 and 30 with rate 0.
+
+An access gets ``apb_pslverr`` and changes nothing when it:
+
+* names an offset not in the table;
+* writes ``ID`` or ``STATUS``;
+* writes a ``MODE`` byte 0 with a mode outside 0 to 10 and 26 to 34, or
+  ``NUM_MODES`` byte 0 with a value outside 1 to 8;
+* arrives while the core reset is asserted or not yet released in the
+  ``pclk`` domain.
+
+Read data is 0 with ``apb_pslverr``.
+
+Configuration and the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine copies what it uses (``CTRL``, ``PIC_SIZE``, the shortlist, the rates,
+``SKIP_SCALE`` and the lambda of the CTU's QP) when a CTU's search starts. A
+write during a search therefore takes effect at the next CTU, and two writes to
+one register take effect in the order of the APB. ``CTRL.ENABLE`` at 0 lets the
+current CTU finish and starts no other. The west stream still loads the free
+half of the original memory.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in each domain that uses it, two rising edges of that domain's
+clock after the pin rises.
+
+* ``rst_n`` alone clears the engine, the streams' state and the configuration,
+  and leaves the APB side running. A CTU in progress is dropped, the held
+  left column and above lines are cleared, and every stream starts again at
+  the start of a CTU row after the release, with the above lines of that row
+  sent again: the senders and the partner must be reset with the core. The
+  configuration must be written again before ``CTRL.ENABLE`` is set. While the core reset is seen in the
+  ``pclk`` domain, every APB access completes at once with ``apb_pslverr``.
+* ``presetn`` alone clears the APB bridge and leaves the core running with its
+  configuration.
+* While ``rst_n`` is low, every ``*_ready`` and ``*_valid`` output of the streams
+  is low, even with the clock stopped, so that no word moves at the edge where
+  the reset asserts nor while it is held. The first word can move at the first
+  rising edge after the release completes.
+* An APB access in flight when either reset asserts may or may not take
+  effect. No access is replayed or invented by a reset of either side.
+
+Where requests meet
+-------------------
+
+=========================================  ================================================
+case                                       outcome
+=========================================  ================================================
+APB write to a register the engine uses    takes effect at the next CTU start
+APB read of ``STATUS`` during a search     the value when the access reaches ``clk``
+two APB accesses                           in APB order; the bridge takes one at a time
+reconstruction write against a neighbor    the write wins; the neighbor comes from the
+read of the same memory                    bypass capture, and results are those of the
+                                           specification whatever the timing
+reconstruction write against a merge       the write wins; the merge word waits
+stream write
+lane read against a neighbor read of an    the neighbor read wins; the lanes take a block
+original memory                            of another depth or wait a cycle
+decision records against node writes of    records of a CTU are all sent before the next
+the next CTU                               CTU writes a record
+=========================================  ================================================
+
+None of these orders can be seen at the pins except as timing.

@@ -1,0 +1,496 @@
+Tempest-RDO specification
+=========================
+
+Tempest-RDO chooses the coding-tree split of each 64x64 luma CTU of an HEVC
+encoder and streams the decisions to the entropy coder. It is one hard macro,
+``tempest_rdo``, in ASAP7, clocked at 1.0625 GHz. Four instances stand in a
+column of the SoC, one per wavefront CTU row, and each passes the bottom line
+of its CTUs to the instance below.
+
+This document is the specification. It defines every rule that the reference
+model (``model/``) and the RTL share bit for bit, and it derives the main sizes,
+the floorplan and the clocking. What you see at the pins and registers is in
+the interface document (``doc/interface.rst``), and the integration notes say
+how a chip team uses the macro.
+
+Search
+------
+
+A CTU is searched as a quadtree of 85 nodes at four depths:
+
+========  ===========  =======  ==========================
+depth     node size    nodes    prediction blocks (PB)
+========  ===========  =======  ==========================
+0         64x64        1        four 32x32 transform blocks
+1         32x32        4        the node
+2         16x16        16       the node
+3         8x8          64       the node
+========  ===========  =======  ==========================
+
+Nodes of one depth are numbered in Z-order (Morton order of their position in
+the depth's grid). The four transform blocks of depth 0 are numbered 0 to 3 in
+Z-order too, and at depth 0 "PB index" means the transform block's number.
+Node records are addressed as depth 0 at 0, depth 1 at 1 + i, depth 2 at 5 + i
+and depth 3 at 21 + i.
+
+Every node is costed for the intra shortlist (up to eight modes, the same for
+every node of a CTU) and for one merge candidate. Each depth keeps its own
+reconstruction of the CTU, so the intra neighbors of a node inside the CTU come
+from the reconstruction of the same depth. A node's reconstruction is the
+reconstruction of its own best candidate, its leaf winner, whatever the later
+split decision. This reconstruction is the search's estimate. Where the decided
+tree mixes depths, it differs from what a decoder rebuilds, and the SoC's
+encoding loop codes the decided tree again downstream.
+
+Samples and memory words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Samples are 8-bit luma. A memory word holds one 4x4 block: sample (x, y) of the
+block is bits ``[8*(4*y + x) +: 8]``. A CTU holds 16 x 16 blocks, and block
+(bx, by) of the CTU is at address ``16*by + bx`` of each 256-word memory.
+
+Passes
+~~~~~~
+
+All lanes work in lockstep on one 4x4 block of one node. Lane i of pass c
+costs shortlist entry ``LANES*c + i``, if that entry is below ``NUM_MODES``,
+and is idle otherwise. A node therefore takes ``P = ceil(NUM_MODES / LANES)``
+candidate passes. The merge SATD unit costs the node's merge candidate in pass
+0. Each pass visits every block of the node: at depth 0 the blocks of
+transform block 0 first, then 1, 2 and 3. Once the node's leaf winner is
+known, a final pass regenerates the winner's prediction and residual, block by
+block in raster order inside the PB, and sends them east. At depth 0 the final
+pass is made per transform block, and the partner's reconstruction of each
+transform block is needed before the next one's final pass.
+
+Neighbors
+~~~~~~~~~
+
+A PB of size N at (x0, y0) in the CTU uses 4N + 1 neighbor samples, held as
+one line ``L[0..4N]``::
+
+    L[i]        = p[-1][2N-1-i]     for i = 0 .. 2N-1   (left column, bottom first)
+    L[2N]       = p[-1][-1]                              (corner)
+    L[2N+1+i]   = p[i][-1]          for i = 0 .. 2N-1   (above row)
+
+where ``p[x][y]`` is the sample at CTU position (x0 + x, y0 + y). Availability
+is decided per group of four samples (a unit), and the corner is a unit of its
+own. For a sample at CTU position (x, y):
+
+* x = -1 and 0 <= y < 64: the left CTU's right column. Available when
+  ``ctu_x > 0``.
+* y = -1 and 0 <= x < 64: the above line. Available when ``ctu_y > 0``.
+* y = -1 and 64 <= x < 128: the above-right CTU's bottom line. Available when
+  ``ctu_y > 0`` and ``ctu_x + 1 < PIC_WIDTH``.
+* (-1, -1): available when ``ctu_x > 0`` and ``ctu_y > 0``.
+* y >= 64, or x >= 128: not available.
+* Inside the CTU: let q be the index of the PB of the same depth's grid that
+  contains the sample (grid 32 at depths 0 and 1, 16 at depth 2, 8 at depth
+  3). The sample is available when q < p, the current PB's index.
+
+The value of an available sample inside the CTU is taken from:
+
+* the original samples, in the candidate passes of depth 0 (transform blocks 1
+  to 3 use their predecessors' original samples, because their reconstruction
+  is not there yet);
+* otherwise the reconstruction of depth ``min(d, skip_depth[a])``, where d is
+  the PB's depth and a the 8x8 area that holds the sample. ``skip_depth`` is 3
+  for every area at the start of a CTU, and an early skip at depth s sets it to
+  s over the skipped node's areas.
+
+Samples outside the CTU come from the left column registers (the right column
+of the previous CTU's decided reconstruction) and from the above line buffer.
+
+Substitution
+~~~~~~~~~~~~
+
+If no unit is available, every ``L[i]`` is 128. Otherwise let f be the
+position of the first available sample in L. Every sample before f takes
+``L[f]``, and every later unavailable sample takes the value of the sample just
+before it, after substitution. This is HEVC's substitution written over L.
+
+Smoothing
+~~~~~~~~~
+
+The filtered line F is used for planar at every size, and for angular mode m
+when ``min(|m - 26|, |m - 10|)`` exceeds 7 at N = 8, 1 at N = 16 and 0 at
+N = 32. DC never uses it. The plain filter is::
+
+    F[0] = L[0],   F[4N] = L[4N]
+    F[i] = (L[i-1] + 2*L[i] + L[i+1] + 2) >> 2      for i = 1 .. 4N-1
+
+At N = 32, when ``CTRL.STRONG_SMOOTHING`` is set,
+``|L[64] + L[128] - 2*L[96]| < 8`` and ``|L[64] + L[0] - 2*L[32]| < 8``, the
+strong filter replaces it::
+
+    F[64] = L[64],  F[0] = L[0],  F[128] = L[128]
+    F[64+1+i] = ((63-i)*L[64] + (i+1)*L[128] + 32) >> 6   for i = 0 .. 62
+    F[64-1-i] = ((63-i)*L[64] + (i+1)*L[0]   + 32) >> 6   for i = 0 .. 62
+
+Prediction
+~~~~~~~~~~
+
+The shortlist takes planar (0), DC (1) and the angular modes of non-negative
+angle, 2 to 10 and 26 to 34. The angular modes 11 to 25 need HEVC's projected
+reference extension, which costs a mux from the whole left or above line into
+every sample of every lane. It was left out to keep each lane near 6,000
+cells, and a write of such a mode is refused (see the interface document).
+``A(m)`` for modes 2 to 10 is 32, 26, 21, 17, 13, 9, 5, 2, 0, and for modes 26
+to 34 it is 0, 2, 5, 9, 13, 17, 21, 26, 32.
+
+R is L, or F where the rule above says so. With ``p[x][y]`` written for the
+samples of R and n = log2(N), the prediction of sample (x, y) of the PB is:
+
+* Planar: ``((N-1-x)*p[-1][y] + (x+1)*p[N][-1] + (N-1-y)*p[x][-1] +
+  (y+1)*p[-1][N] + N) >> (n+1)``.
+* DC: ``dc = (sum of p[i][-1] and p[-1][i] for i = 0 .. N-1 + N) >> (n+1)``,
+  taken from L. At N < 32 the edge is filtered: (0, 0) gets
+  ``(p[-1][0] + 2*dc + p[0][-1] + 2) >> 2``, (x, 0) for x > 0 gets
+  ``(p[x][-1] + 3*dc + 2) >> 2``, (0, y) for y > 0 gets
+  ``(p[-1][y] + 3*dc + 2) >> 2``, and the rest is dc.
+* Vertical modes 26 to 34: ``ref[k] = R[2N + k]``, ``t = (y+1)*A``,
+  ``i = t >> 5``, ``f = t & 31``, and the sample is
+  ``((32-f)*ref[x+i+1] + f*ref[x+i+2] + 16) >> 5``. Where f is 0 the
+  sample is ``ref[x+i+1]`` and the second term is not read.
+* Horizontal modes 2 to 10: ``ref[k] = R[2N - k]``, ``t = (x+1)*A``, and the
+  sample is ``((32-f)*ref[y+i+1] + f*ref[y+i+2] + 16) >> 5``.
+* At N < 32, mode 26 sets column x = 0 to
+  ``clip(p[0][-1] + ((p[-1][y] - p[-1][-1]) >> 1))`` and mode 10 sets row
+  y = 0 to ``clip(p[-1][0] + ((p[x][-1] - p[-1][-1]) >> 1))``, with clip to 0 ..
+  255 and an arithmetic shift, both from L.
+
+Cost
+~~~~
+
+The residual of a 4x4 block is ``orig - pred`` (9-bit signed). Its Hadamard
+transform is ``H = M * D * M`` with::
+
+    M = [ 1  1  1  1
+          1 -1  1 -1
+          1  1 -1 -1
+          1 -1 -1  1 ]
+
+and the block's SATD is ``(sum of |H[i][j]| + 1) >> 1``. A candidate's SATD is
+the sum over all blocks of the node (all four transform blocks at depth 0).
+
+Rates are in eighth-bits: an intra candidate's rate is its shortlist entry's
+``RATE``, the merge candidate's is ``MERGE_RATE + 8 * merge_index``, and a
+split costs ``SPLIT_RATE``. Lambda is the 16-bit Q8 entry ``LAMBDA[qp]`` of
+the CTU's QP. Then::
+
+    cost(rate)  = (lambda * rate + 1024) >> 11
+    J           = min(2^24 - 1, SATD + cost(rate))
+
+The leaf winner is the candidate of least J. Between intra candidates a tie
+goes to the lower mode number, and an intra candidate wins a tie against the
+merge candidate. ``J_leaf`` is the winner's J.
+
+Early skip
+~~~~~~~~~~
+
+At depths 0, 1 and 2, with ``CTRL.EARLY_SKIP`` set, a node is skipped when::
+
+    J_merge < min(2^24 - 1, (lambda * SKIP_SCALE) >> 8)
+
+A skipped node keeps its own candidates and leaf winner, which may be intra,
+but the nodes below it are not searched, and ``skip_depth`` of its areas is
+set to its depth. Its merge cost is known after its pass 0, before any node
+below it starts.
+
+Split decision
+~~~~~~~~~~~~~~
+
+Decisions are made bottom-up. A depth-3 node and a skipped node are leaves,
+with ``J_final = J_leaf``. Any other node is split when::
+
+    J_split = min(2^24 - 1, J_final(c0) + J_final(c1) + J_final(c2) + J_final(c3)
+                             + cost(SPLIT_RATE))
+    J_split < J_leaf
+
+and then ``J_final = J_split``; otherwise it is a leaf with
+``J_final = J_leaf`` (a tie is no split).
+
+The decided tree gives each 8x8 area a decided depth, the depth of the leaf
+that covers it.
+
+Lines passed on
+~~~~~~~~~~~~~~~
+
+Once the CTU is decided, its right column and bottom row are read from the
+reconstruction of each area's decided depth. The right column becomes the left
+column of the next CTU, and the bottom row goes out on the south link. Both are
+the search's estimate, as above.
+
+Records
+~~~~~~~
+
+For each CTU, the decided tree is sent to the entropy coder in pre-order: a
+node's record, then, if it is split, its four children's subtrees in Z-order.
+The record format is in the interface document.
+
+Cycle budget
+------------
+
+Lane work is ``P + 1`` passes over the 1,024 blocks of the four depths. With
+eight modes on four lanes that is three passes, 3,072 cycles a CTU, against
+the target of 4,096.
+
+The binding limit is the chain of the 64 depth-3 nodes, each of which needs
+its Z-order predecessor's reconstruction. Per node the chain holds:
+
+=====================================  ======
+step                                   cycles
+=====================================  ======
+two candidate passes                   8
+lane and decision latency              about 12
+final pass                             4
+east port register                     1
+partner                                16
+return                                 4
+turnaround to the next node's lanes    5
+=====================================  ======
+
+which is about 50 cycles, or 3,200 for the chain. The search reaches depth 3
+only after pass 0 of depth 0 (256 cycles), of depth-1 node 0 (64) and of
+depth-2 node 0 (16), because a node's merge cost must be known before its
+children start. That gives about 3,550 cycles against 4,096, if the 2,300
+cycles of depth 0 to 2 lane work fill the gaps of the chain. They can, because
+the sequencer may switch the lanes to another depth at any block (see
+Sequencing). The cycle-level model of the sequencer
+(``model/schedule.py``) gives ``ctu_cycles`` for this schedule, and the
+workload run of the testbench measures it on the RTL.
+
+The 5-cycle turnaround runs from the last reconstructed word of a PB at the
+east port to the first block of its Z-order successor at the lane inputs:
+port register, neighbor register update, substitution and smoothing, window
+register, lane input.
+
+Sequencing
+----------
+
+The sequencer keeps one context for each depth: the depth's next PB, its pass
+and block position, and whether it waits. The reference builder keeps, for
+each depth, neighbor registers that gather the next PB's samples while the
+current PB is costed, bypass capture of the reconstruction arriving at the
+east port, and the window registers (L and F) that the lanes read. Each lane
+and the merge SATD unit keep one SATD accumulator for each depth. So the
+sequencer can issue a block of any ready depth in any cycle, and an
+interrupted depth resumes where it stopped.
+
+A PB is ready for its candidate passes when every available neighbor unit has
+its final value: the reconstruction of its PB (or of the skipped node that
+covers it) has been written, or the last word of it has passed the bypass.
+For the next PB of a depth, all but the units inside the PB whose
+reconstruction is in flight are read from memory during the current PB's
+passes, and the rest are captured from the east port.
+
+The issue priority is: a final pass in progress, then candidate passes from
+depth 3 down to depth 0. Only one final pass is in progress at a time, because
+the partner takes blocks one after another, but candidate blocks may be issued
+between its blocks when it waits for the east port.
+
+Memory ports
+~~~~~~~~~~~~
+
+Each memory has one port. Its read data is valid only in the cycle after the
+read, and a reader captures it in a register beside the memory in that cycle.
+
+===============  ====================================================
+memory           users, in priority order
+===============  ====================================================
+u_orig0/1        west stream writes (the loading half only); reads for
+                 lanes, merge SATD and depth-0 neighbors (the searched
+                 half)
+u_recon0 to 3    reconstruction writes from the east port; neighbor
+                 reads; merge reads for pass 0 and final passes; merge
+                 stream writes (parking); line reads at the end of a CTU
+u_nodes          node record writes; record reads for the decision port
+===============  ====================================================
+
+The reconstruction write from the east port always wins. The reference builder
+takes the newest neighbors from its bypass capture, never from a memory written
+in the same cycle.
+
+The merge stream's words are parked in the node's own region of its depth's
+reconstruction memory, which is free until the node's reconstruction returns.
+So the merge stream for a CTU can start only after the previous CTU's lines
+have been read out of those memories.
+
+Sizes
+-----
+
+Units
+~~~~~
+
+``LANES`` is 4 with a merge SATD unit. The other configuration that keeps the
+passes full, five lanes that each take the merge candidate, was weighed at
+the first synthesis (see `First synthesis`_).
+
+======================  ==========================================
+unit                    module
+======================  ==========================================
+sequencer               ``rdo_sequencer``
+APB bridge, registers   ``apb_bridge``, ``rdo_regs``
+reference builder       ``ref_builder``
+lanes                   ``pred_lane`` x ``LANES``
+merge SATD              ``merge_satd``
+cost and decision       ``cost_decide``
+reconstruction port     ``recon_port``
+above-line exchange     ``above_line``
+memories                ``sram_256x128``, ``sram_128x64``
+======================  ==========================================
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The counts, the LANES choice and the corrected cell estimate are recorded in
+the run record of the first synthesis under ``runs/`` and copied here when it
+lands.
+
+Timing budget
+~~~~~~~~~~~~~
+
+At SS the period of 941 ps less 28 ps of uncertainty, about 110 ps of scan
+flip-flop clock-to-output, 35 ps of setup and about 56 ps of OCV leaves about
+710 ps. RTL stages are sized to about 600 ps of logic. The hops of about 110 um
+between the east port, the reference builder and the lanes are plain register
+stages. Every port goes through one register inside the pins, and every memory
+read is captured beside the memory.
+
+Floorplan
+---------
+
+The first estimate was 8,000 um2 of standard cells and 8,790 um2 of memories
+(six 16.72 x 84 um and one 16.72 x 21.6 um). The outline is a 3:2 rectangle at
+52 % utilization (standard cells, taps and memories over the core), recomputed
+from the first synthesis and frozen at RTL freeze.
+
+Data flows west to east. A memory is 84 um tall, so the memories stand in one
+east-west row. The two original memories are a mirrored pair on the west side,
+and the four reconstruction memories two mirrored pairs on the east side, next
+to the east port that writes them. Each pair's pin edges face each other across
+a channel about 20 um wide, which holds the capture registers and hold buffers
+and carries no blockage. Buses leave the pairs over the memories on M5 to M7.
+The node memory sits in the southeast, beside ``cost_decide`` and the decision
+port. The lanes fill the middle, the reference builder lies between the
+reconstruction memories and the lanes, and ``above_line`` sits under the north
+and south link pins. The sequencer and the APB bridge sit in the southwest
+corner beside their pins. Memories stand at least 10 um from the core edge,
+with soft placement blockages on their backs.
+
+Pins: west pins on M4, east pins alternating between M4 and M6, north and
+south pins on M5 and M7. Each ``above_in_*`` pin sits at exactly the x offset of
+its ``above_out_*`` twin, so that stacked instances connect by abutment. APB,
+clocks and resets sit at the southwest corner, and the scan pins on the south
+edge next to it.
+
+Signals route on M1 to M7. The grid has followpins on M1 and M2, straps on M5
+and M6 through the logic and over the memories (whose pins are on M4), and M8
+and M9 for the supply, with M9 as the block's supply pins. IR drop is analyzed
+with each rail fed at bump sites on M9 on a 50 um pitch, the two rails offset
+by 25 um, using 2.0 mW for each 256x128 memory and 0.8 mW for the 128x64 one.
+
+Clocking
+--------
+
+``clk`` enters at the southwest pin, about 370 um of routing from the far
+corner. Clock buffers and clock gates are LVT. The tree is built from the pin
+with clock wires estimated on M5 and M6 and a BUFx12 root, and the memory clock
+pins are taken off the macro tree and hung on the register tree. A trial tree
+on the first placement measures insertion at the far corner. Above 300 ps at
+SS, the clock gets a spine on M6 and M7 with 8 to 12 taps, budgeted 170 ps from
+the pin to the farthest tap, 130 ps from a tap to a flip-flop and 50 ps of
+margin. Skew, over registers and memory clock pins together, stays within
+80 ps.
+
+Core registers use synchronous reset from the reset synchronizer, because no
+ASAP7 scan flip-flop has an asynchronous one. The reset synchronizers are the
+only registers outside the scan chains. Each clock gate is an ``ICGx*`` cell
+with its test enable on ``scan_en``.
+
+Unit interfaces
+---------------
+
+Core registers are reset by ``rst`` (active high, synchronous, from the reset
+synchronizer). The units below exchange these signals. All are on ``clk``.
+
+Lanes and merge SATD
+~~~~~~~~~~~~~~~~~~~~
+
+``pred_lane`` and ``merge_satd`` take one block a cycle and have equal, fixed
+latencies, set in ``rdo_pkg`` as ``TAP_LATENCY`` (input to the prediction and
+residual tap) and ``SATD_LATENCY`` (input of a pass's last block to its SATD
+total).
+
+=====================  =====  ==================================================
+signal                 dir    meaning
+=====================  =====  ==================================================
+``in_valid``           in     a block for this unit
+``in_depth[1:0]``      in     depth of the block's node, selects the accumulator
+``in_first``           in     first block of a pass: the accumulator restarts
+``in_last``            in     last block of a pass: the total is given out
+``in_final``           in     final-pass block: tap only, no accumulation
+``in_mode[5:0]``       in     lane only: the candidate's mode
+``in_log2n[2:0]``      in     lane only: PB size, 3 to 5
+``in_bx[2:0]``         in     lane only: block column inside the PB
+``in_by[2:0]``         in     lane only: block row inside the PB
+``in_line[1031:0]``    in     lane only: L[0..128], L[i] at ``[8*i +: 8]``
+``in_filt[1031:0]``    in     lane only: F[0..128]
+``in_dc[7:0]``         in     lane only: the PB's dc value
+``in_merge[127:0]``    in     merge only: the merge prediction of the block
+``in_orig[127:0]``     in     original samples of the block
+``tap_valid``          out    ``TAP_LATENCY`` after a final-pass block
+``tap_pred[127:0]``    out    prediction of that block
+``tap_res[143:0]``     out    residual of that block, 9 bits a sample
+``sat_valid``          out    ``SATD_LATENCY`` after a pass's last block
+``sat_depth[1:0]``     out    depth of that pass
+``sat_value[22:0]``    out    SATD of the node for that pass
+=====================  =====  ==================================================
+
+Cost and decision
+~~~~~~~~~~~~~~~~~
+
+``cost_decide`` takes the SATD totals of a pass together with the node's name,
+which the sequencer delays to arrive in the same cycle.
+
+=========================  =====  ==============================================
+signal                     dir    meaning
+=========================  =====  ==============================================
+``ctu_start``              in     a CTU's search starts: state is cleared
+``ctu_x[7:0]``, ``ctu_y``  in     the CTU, for the records
+``cfg_*``                  in     the configuration copied at CTU start
+``pass_valid``             in     a candidate pass ended; totals below valid
+``pass_depth[1:0]``        in
+``pass_node[5:0]``         in     node index within the depth
+``pass_num[2:0]``          in     0 to P - 1
+``pass_final``             in     the node's last candidate pass
+``pass_merge_index[2:0]``  in     the node's merge index
+``lane_satd``              in     ``LANES`` x 23 bits, lane i at ``[23*i +: 23]``
+``merge_satd[22:0]``       in     valid with pass 0
+``skip_valid``             out    after pass 0 of a node at depth 0 to 2
+``skip_depth``, ``_node``  out
+``skip``                   out    the nodes below are pruned
+``leaf_valid``             out    after the last pass: the leaf winner
+``leaf_depth``, ``_node``  out
+``leaf_merge``             out    the merge candidate won
+``leaf_mode[5:0]``         out    the winning intra mode
+``ctu_decided``            out    the depth-0 node is decided
+``decided_depth[127:0]``   out    decided depth of each 8x8 area, area
+                                  ``8*ay + ax`` at ``[2*(8*ay + ax) +: 2]``,
+                                  valid from ``ctu_decided`` to the next
+                                  ``ctu_start``
+``records_done``           out    every record of the CTU has been sent
+``node_*``                 out    the port of ``u_nodes``
+``dec_data[63:0]``         out    decision records, with ``dec_valid`` and
+                                  ``dec_ready``
+=========================  =====  ==============================================
+
+Verification
+------------
+
+The testbench stands in for the partner with a fixed function of each word:
+reconstructed sample = ``clip(pred + ((res >>> 2) << 2))``, clipped to 0 to
+255, with an arithmetic shift. The reference model applies the same function,
+so every reconstruction, neighbor, decision and line of a test is predicted
+exactly. The test inputs and expected outputs are written by
+``model/gen_cases.py`` into ``tests/cases/``.
