@@ -132,9 +132,9 @@ Prediction
 
 The shortlist takes planar (0), DC (1) and the angular modes of non-negative
 angle, 2 to 10 and 26 to 34. The angular modes 11 to 25 need HEVC's projected
-reference extension, which costs a mux from the whole left or above line into
-every sample of every lane. It was left out to keep each lane near 6,000
-cells, and a write of such a mode is refused (see the interface document).
+reference extension, which would put a mux from the whole left or above line
+into every sample of every lane. They are left out, and a write of such a mode
+is refused (see the interface document).
 ``A(m)`` for modes 2 to 10 is 32, 26, 21, 17, 13, 9, 5, 2, 0, and for modes 26
 to 34 it is 0, 2, 5, 9, 13, 17, 21, 26, 32.
 
