@@ -95,7 +95,8 @@ Prediction and residual
 
 Each PB that the search reconstructs is sent once, in its final pass, as
 ``N*N/16`` words in raster order of its blocks, with ``pred_last`` on its last
-word. The word carries 16 predicted samples in ``pred_data[127:0]`` (sample
+word (at depth 0, the last word of each transform block). The word carries 16
+predicted samples in ``pred_data[127:0]`` (sample
 (x, y) at ``[8*(4*y + x) +: 8]``) and 16 residuals, ``orig - pred`` as 9-bit two's
 complement, in ``pred_data[271:128]`` (sample (x, y) at
 ``[128 + 9*(4*y + x) +: 9]``). ``pred_depth``, ``pred_x`` and ``pred_y`` name the
@@ -192,8 +193,8 @@ An access gets ``apb_pslverr`` and changes nothing when it:
 
 * names an offset not in the table;
 * writes ``ID`` or ``STATUS``;
-* writes a ``MODE`` byte 0 with a mode outside 0 to 10 and 26 to 34, or
-  ``NUM_MODES`` byte 0 with a value outside 1 to 8;
+* writes a ``MODE`` field (bits 5:0) outside 0 to 10 and 26 to 34, or a
+  ``NUM_MODES`` field (bits 3:0) outside 1 to 8;
 * arrives while the core reset is asserted or not yet released in the
   ``pclk`` domain.
 

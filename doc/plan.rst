@@ -83,7 +83,8 @@ own. For a sample at CTU position (x, y):
 * y = -1 and 64 <= x < 128: the above-right CTU's bottom line. Available when
   ``ctu_y > 0`` and ``ctu_x + 1 < PIC_WIDTH``.
 * (-1, -1): available when ``ctu_x > 0`` and ``ctu_y > 0``.
-* y >= 64, or x >= 128: not available.
+* y >= 64, or x >= 128, or x >= 64 with y >= 0 (the CTU to the right): not
+  available.
 * Inside the CTU: let q be the index of the PB of the same depth's grid that
   contains the sample (grid 32 at depths 0 and 1, 16 at depth 2, 8 at depth
   3). The sample is available when q < p, the current PB's index.
@@ -193,9 +194,11 @@ At depths 0, 1 and 2, with ``CTRL.EARLY_SKIP`` set, a node is skipped when::
     J_merge < min(2^24 - 1, (lambda * SKIP_SCALE) >> 8)
 
 A skipped node keeps its own candidates and leaf winner, which may be intra,
-but the nodes below it are not searched, and ``skip_depth`` of its areas is
-set to its depth. Its merge cost is known after its pass 0, before any node
-below it starts.
+and is reconstructed and sent east like any other node, but the nodes below it
+are not searched, and ``skip_depth`` of its areas is set to its depth. While
+early skip is enabled, a node's merge cost is known after its pass 0, before
+any node below it starts. With early skip off no node can be pruned, and the
+sequencer does not wait for it.
 
 Split decision
 ~~~~~~~~~~~~~~
@@ -250,15 +253,33 @@ return                                 4
 turnaround to the next node's lanes    5
 =====================================  ======
 
-which is about 50 cycles, or 3,200 for the chain. The search reaches depth 3
-only after pass 0 of depth 0 (256 cycles), of depth-1 node 0 (64) and of
-depth-2 node 0 (16), because a node's merge cost must be known before its
-children start. That gives about 3,550 cycles against 4,096, if the 2,300
-cycles of depth 0 to 2 lane work fill the gaps of the chain. They can, because
-the sequencer may switch the lanes to another depth at any block (see
-Sequencing). The cycle-level model of the sequencer
-(``model/schedule.py``) gives ``ctu_cycles`` for this schedule, and the
-workload run of the testbench measures it on the RTL.
+which is about 50 cycles, or 3,200 for the chain if every node waited for its
+Z-order predecessor. A node waits only for the PBs that hold its neighbors,
+though, so a right sibling overlaps its predecessor's return. Depth 3 starts
+once its first merge words have arrived, after those of depth 0 (256 words),
+of depth-1 node 0 (64) and of depth-2 node 0 (16), because the merge stream
+comes in pre-order. The 2,300 cycles of depth 0 to 2 lane work fill the gaps of
+the chain, because the sequencer may switch the lanes to another depth at any
+block (see Sequencing).
+
+The cycle-level model of the sequencer (``model/schedule.py``) gives, for
+eight modes on four lanes with no node skipped:
+
+==========================  ===========  ================  ====================
+early skip                  ctu_cycles   lane utilization  cycles a depth-3 node
+==========================  ===========  ================  ====================
+off (throughput target)     3,514        65.6 %            33.3
+on, nothing skipped         4,206        54.8 %            58.7
+==========================  ===========  ================  ====================
+
+With early skip on, every child waits for its parent's pass 0, and every
+64-word final pass of depths 0 and 1 then holds up the depth-3 chain, because
+the partner returns PBs in order. That case exceeds 4,096 cycles only when
+nothing is skipped, and every skip removes at least 64 cycles of lane work.
+The target of 4,096 cycles is for early skip off. Five lanes with the merge
+candidate on a lane give the same figures, because the chain, not the lane
+work, binds. The workload run of the testbench measures ``ctu_cycles`` on the
+RTL.
 
 The 5-cycle turnaround runs from the last reconstructed word of a PB at the
 east port to the first block of its Z-order successor at the lane inputs:

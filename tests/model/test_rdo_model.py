@@ -1,0 +1,488 @@
+# Reference model tests
+
+import filecmp
+import os
+import subprocess
+import sys
+
+import numpy as np
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import rdo_model as model  # noqa: E402
+import schedule  # noqa: E402
+
+
+def random_line(rng, size):
+    return rng.integers(0, 256, 4 * size + 1).astype(np.int64)
+
+
+# Scalar predictor
+
+def scalar_prediction(mode, size, line, filtered):
+    n = size.bit_length() - 1
+    reference = filtered if model.uses_filter(mode, size) else line
+
+    def p(source, x, y):
+        if x == -1 and y == -1:
+            return int(source[2 * size])
+        if x == -1:
+            return int(source[2 * size - 1 - y])
+        return int(source[2 * size + 1 + x])
+
+    vertical = [int(reference[2 * size + k]) for k in range(2 * size + 1)]
+    horizontal = [int(reference[2 * size - k]) for k in range(2 * size + 1)]
+    result = np.zeros((size, size), dtype=np.int64)
+    dc = sum(p(line, i, -1) + p(line, -1, i) for i in range(size)) + size >> (n + 1)
+    for y in range(size):
+        for x in range(size):
+            if mode == 0:
+                value = ((size - 1 - x) * p(reference, -1, y) + (x + 1) * p(reference, size, -1)
+                         + (size - 1 - y) * p(reference, x, -1) + (y + 1) * p(reference, -1, size)
+                         + size) >> (n + 1)
+            elif mode == 1:
+                value = dc
+                if size < 32 and x == 0 and y == 0:
+                    value = (p(line, -1, 0) + 2 * dc + p(line, 0, -1) + 2) >> 2
+                elif size < 32 and y == 0:
+                    value = (p(line, x, -1) + 3 * dc + 2) >> 2
+                elif size < 32 and x == 0:
+                    value = (p(line, -1, y) + 3 * dc + 2) >> 2
+            else:
+                angle = model.ANGLE[mode]
+                if mode >= 26:
+                    t = (y + 1) * angle
+                    position = x
+                    ref = vertical
+                else:
+                    t = (x + 1) * angle
+                    position = y
+                    ref = horizontal
+                i = t >> 5
+                f = t & 31
+                if f == 0:
+                    value = ref[position + i + 1]
+                else:
+                    value = ((32 - f) * ref[position + i + 1] + f * ref[position + i + 2] + 16) >> 5
+                if mode == 26 and size < 32 and x == 0:
+                    value = min(255, max(0, p(line, 0, -1) + ((p(line, -1, y) - p(line, -1, -1)) >> 1)))
+                if mode == 10 and size < 32 and y == 0:
+                    value = min(255, max(0, p(line, -1, 0) + ((p(line, x, -1) - p(line, -1, -1)) >> 1)))
+            result[y, x] = value
+    return result
+
+
+@pytest.mark.parametrize("size", [8, 16, 32])
+def test_prediction_matches_scalar_rules(size):
+    rng = np.random.default_rng(size)
+    for trial in range(2):
+        line = random_line(rng, size)
+        filtered = model.filtered_line(line, size, trial == 1)
+        for mode in sorted(model.SUPPORTED_MODES):
+            expected = scalar_prediction(mode, size, line, filtered)
+            assert np.array_equal(model.predict_pb(mode, size, line, filtered), expected), mode
+
+
+def test_predict_block_is_a_window_of_the_pb():
+    rng = np.random.default_rng(7)
+    line = random_line(rng, 16)
+    filtered = model.plain_filter(line)
+    whole = model.predict_pb(3, 16, line, filtered)
+    assert np.array_equal(model.predict_block(3, 4, 2, 1, line, filtered), whole[4:8, 8:12])
+
+
+# Substitution
+
+def test_substitution_none_available():
+    line = model.substitute([None] * 33)
+    assert np.all(line == 128)
+
+
+def test_substitution_leading_and_gaps():
+    raw = [None, None, 10, 11, None, None, 20, None]
+    assert list(model.substitute(raw)) == [10, 10, 10, 11, 11, 11, 20, 20]
+
+
+def test_substitution_all_available():
+    raw = list(range(33))
+    assert list(model.substitute(raw)) == raw
+
+
+def test_neighbor_line_availability():
+    inside = np.arange(64 * 64).reshape(64, 64) % 256
+    left = np.full(64, 7)
+    above = np.arange(128) % 256
+    outside = model.Outside(1, 1, 3, left, above, 99)
+
+    # read node 0 on the left, not node 2 below it
+    raw = model.neighbor_line(8, 0, 8, 1, 8, inside, outside)
+    assert raw[:8] == [None] * 8
+    assert raw[8:16] == [int(inside[y, 7]) for y in range(7, -1, -1)]
+    assert raw[16] == int(above[7])
+    assert raw[17:33] == [int(above[x]) for x in range(8, 24)]
+
+    # take the above-right from the next CTU's line
+    raw = model.neighbor_line(56, 0, 8, 21, 8, inside, outside)
+    assert raw[25:33] == [int(above[x]) for x in range(64, 72)]
+
+    # drop the above-right at the end of a row
+    outside_last = model.Outside(1, 1, 2, left, above, 99)
+    raw = model.neighbor_line(56, 0, 8, 21, 8, inside, outside_last)
+    assert raw[25:33] == [None] * 8
+
+    # never read the CTU on the right
+    raw = model.neighbor_line(56, 8, 8, 23, 8, inside, outside)
+    assert raw[25:33] == [None] * 8
+
+    # need both CTUs for the corner
+    outside_top = model.Outside(1, 0, 3, left, above, 99)
+    assert model.neighbor_line(0, 0, 8, 0, 8, inside, outside_top)[16] is None
+    assert model.neighbor_line(0, 0, 8, 0, 8, inside, outside)[16] == 99
+
+
+# Smoothing
+
+def test_filter_choice():
+    assert model.uses_filter(0, 8) and not model.uses_filter(1, 32)
+    assert model.uses_filter(2, 8) and model.uses_filter(34, 8) and not model.uses_filter(3, 8)
+    assert model.uses_filter(8, 16) and not model.uses_filter(9, 16) and not model.uses_filter(27, 16)
+    assert model.uses_filter(27, 32) and not model.uses_filter(26, 32) and not model.uses_filter(10, 32)
+
+
+def test_plain_filter():
+    line = np.array([0, 4, 8, 0, 100], dtype=np.int64)
+    assert list(model.plain_filter(line)) == [0, 4, 5, 27, 100]
+
+
+def test_strong_filter_condition():
+    linear = np.arange(129, dtype=np.int64)
+    assert model.strong_condition(linear)
+    bent = linear.copy()
+    bent[96] -= 3
+    assert model.strong_condition(bent)
+    bent[96] -= 1
+    assert not model.strong_condition(bent)
+    bent = linear.copy()
+    bent[32] += 4
+    assert not model.strong_condition(bent)
+
+
+def test_strong_filter_values():
+    line = np.zeros(129, dtype=np.int64)
+    line[0] = 0
+    line[64] = 64
+    line[128] = 128
+    strong = model.strong_filter(line)
+    assert strong[64] == 64 and strong[0] == 0 and strong[128] == 128
+    assert strong[65] == (63 * 64 + 1 * 128 + 32) >> 6
+    assert strong[63] == (63 * 64 + 32) >> 6
+    assert strong[1] == (1 * 64 + 32) >> 6
+
+    # fall back to the plain filter off the chord
+    assert not model.strong_condition(line)
+    assert np.array_equal(model.filtered_line(line, 32, True), model.plain_filter(line))
+    line[96] = 96
+    line[32] = 32
+    assert np.array_equal(model.filtered_line(line, 32, True), model.strong_filter(line))
+    assert np.array_equal(model.filtered_line(line, 32, False), model.plain_filter(line))
+    assert np.array_equal(model.filtered_line(line[:65], 16, True), model.plain_filter(line[:65]))
+
+
+# DC and edge filters
+
+def test_dc_edge_at_8():
+    line = np.full(33, 100, dtype=np.int64)
+    line[0:16] = 40
+    line[8:16] = 60
+    line[16] = 0
+    line[17:25] = 200
+    prediction = model.predict_pb(1, 8, line, model.plain_filter(line))
+    dc = (8 * 200 + 8 * 60 + 8) >> 4
+    assert prediction[3, 3] == dc
+    assert prediction[0, 0] == (60 + 2 * dc + 200 + 2) >> 2
+    assert prediction[0, 5] == (200 + 3 * dc + 2) >> 2
+    assert prediction[5, 0] == (60 + 3 * dc + 2) >> 2
+
+
+def test_dc_flat_at_32():
+    line = np.full(129, 50, dtype=np.int64)
+    line[65:97] = 150
+    prediction = model.predict_pb(1, 32, line, line)
+    assert np.all(prediction == 100)
+
+
+def test_mode_26_and_10_edges():
+    line = np.full(33, 0, dtype=np.int64)
+    line[16] = 100
+    line[17:33] = 250
+    line[0:16] = 254
+    prediction = model.predict_pb(26, 8, line, model.plain_filter(line))
+    assert np.all(prediction[:, 1:] == 250)
+    assert np.all(prediction[:, 0] == 255)
+    prediction = model.predict_pb(10, 8, line, model.plain_filter(line))
+    assert np.all(prediction[1:, :] == 254)
+    assert np.all(prediction[0, :] == 255)
+
+    # shift a negative difference and clip it
+    line[16] = 250
+    line[0:16] = 3
+    line[17:33] = 2
+    prediction = model.predict_pb(26, 8, line, line)
+    assert prediction[0, 0] == max(0, 2 + ((3 - 250) >> 1))
+    line[0:16] = 249
+    prediction = model.predict_pb(26, 8, line, line)
+    assert prediction[0, 0] == 2 + ((249 - 250) >> 1) == 1
+
+    big = np.full(129, 30, dtype=np.int64)
+    big[64] = 200
+    prediction = model.predict_pb(26, 32, big, big)
+    assert np.all(prediction == 30)
+
+
+# Cost
+
+def test_hadamard_known_blocks():
+    assert model.block_satd(np.zeros((4, 4))) == 0
+    impulse = np.zeros((4, 4), dtype=np.int64)
+    impulse[2, 1] = 9
+    assert np.all(np.abs(model.hadamard(impulse)) == 9)
+    assert model.block_satd(impulse) == 72
+    assert model.block_satd(np.full((4, 4), -3)) == (48 + 1) >> 1
+    row = np.zeros((4, 4), dtype=np.int64)
+    row[0, :2] = [1, 2]
+    assert list(model.hadamard(row)[3]) == [3, -1, 3, -1]
+    assert model.block_satd(row) == 16
+    rows = np.array([[1, 1, 1, 1], [1, -1, 1, -1], [1, 1, -1, -1], [1, -1, -1, 1]])
+    assert model.hadamard(rows)[0, 0] == 4
+
+
+def test_node_satd_sums_blocks():
+    rng = np.random.default_rng(3)
+    original = rng.integers(0, 256, (16, 16))
+    prediction = rng.integers(0, 256, (16, 16))
+    expected = sum(model.block_satd(original[y:y + 4, x:x + 4] - prediction[y:y + 4, x:x + 4])
+                   for y in range(0, 16, 4) for x in range(0, 16, 4))
+    assert model.satd(original, prediction) == expected
+
+
+def test_rate_cost_rounding():
+    assert model.rate_cost(2048, 1) == 1
+    assert model.rate_cost(1023, 1) == 0
+    assert model.rate_cost(1024, 1) == 1
+    assert model.merge_rate(model.Config(merge_rate=5), 3) == 29
+
+
+def test_j_saturation():
+    assert model.cost_j(model.J_MAX - 10, 2048, 10) == model.J_MAX - 10 + 10
+    assert model.cost_j(model.J_MAX - 10, 2048, 11) == model.J_MAX
+    assert model.cost_j(model.J_MAX, 65535, 1023) == model.J_MAX
+    split, j_final = model.split_decision(model.J_MAX, [model.J_MAX] * 4, 0, 0)
+    assert not split and j_final == model.J_MAX
+    assert model.skip_threshold(65535, 65535) == (65535 * 65535) >> 8
+    assert model.skip_threshold(65535, 65535) <= model.J_MAX
+
+
+# Decisions
+
+def test_intra_tie_goes_to_lower_mode():
+    assert model.leaf_winner([(50, 33), (50, 31), (60, 2)], 100) == (False, 31, 50)
+    assert model.leaf_winner([(50, 33), (49, 34)], 100) == (False, 34, 49)
+
+
+def test_intra_wins_tie_against_merge():
+    assert model.leaf_winner([(50, 26)], 50) == (False, 26, 50)
+    assert model.leaf_winner([(50, 26)], 49) == (True, 0, 49)
+
+
+def test_split_tie_is_no_split():
+    assert model.split_decision(100, [25, 25, 25, 25], 0, 0) == (False, 100)
+    assert model.split_decision(101, [25, 25, 25, 25], 0, 0) == (True, 100)
+    assert model.split_decision(104, [25, 25, 25, 25], 2048, 4) == (False, 104)
+
+
+def test_skip_threshold():
+    assert model.is_skip(99, 256, 100)
+    assert not model.is_skip(100, 256, 100)
+
+
+# Early skip and the skip map
+
+def flat_merges(original, perfect):
+    merges = {}
+    for depth, index in model.PREORDER:
+        size = model.node_size(depth)
+        x0, y0 = model.node_origin(depth, index)
+        block = original[y0:y0 + size, x0:x0 + size]
+        merges[(depth, index)] = (0, block.copy() if perfect(depth, index) else 255 - block)
+    return merges
+
+
+def test_skip_map_redirects_neighbor_reads():
+    rng = np.random.default_rng(5)
+    original = rng.integers(0, 256, (64, 64))
+    config = model.Config(early_skip=True, skip_scale=256, lambdas=[256] * 52, num_modes=2)
+    engine = model.Engine(config)
+    merges = flat_merges(original, lambda depth, index: depth == 1 and index == 0)
+    result = engine.run_ctu(model.CtuInput(0, 0, 0, original, merges))
+
+    nodes = result.nodes
+    assert nodes[(1, 0)].skipped and not nodes[(2, 0)].searched and not nodes[(3, 0)].searched
+    assert np.all(result.skip_depth[:4, :4] == 1) and np.all(result.skip_depth[4:, :] == 3)
+
+    # read depth 1 left of depth-2 node 4
+    inside = model.depth_view(2, result.skip_depth, result.reconstruction)
+    raw = model.neighbor_line(32, 0, 16, 4, 16, inside, engine.outside(0, 0))
+    assert raw[16:32] == [int(v) for v in result.reconstruction[1, 15::-1, 31]]
+    assert not np.array_equal(result.reconstruction[1, 0:16, 31], result.reconstruction[2, 0:16, 31])
+
+    # send node 4 first, predicted from that line
+    node = nodes[(2, 4)]
+    line = model.substitute(raw)
+    if node.merge_won:
+        expected = node.merge_prediction
+    else:
+        expected = model.predict_pb(node.mode, 16, line, model.filtered_line(line, 16, True))
+    sent = model.node_from_words([word & ((1 << 128) - 1) for word in result.pred_words[2][:16]], 16)
+    assert np.array_equal(sent, expected)
+
+    # leave depth 1 reads alone
+    assert np.array_equal(model.depth_view(1, result.skip_depth, result.reconstruction),
+                          result.reconstruction[1])
+
+    # send no pruned node
+    assert len(result.pred_words[2]) == 16 * 12 and len(result.pred_words[3]) == 4 * 48
+
+
+def test_skipped_root_is_one_leaf():
+    original = np.full((64, 64), 90)
+    config = model.Config(early_skip=True, skip_scale=256, lambdas=[256] * 52)
+    merges = flat_merges(original, lambda depth, index: depth == 0)
+    result = model.Engine(config).run_ctu(model.CtuInput(2, 0, 0, original, merges))
+    records = [model.Record.unpack(word) for word in result.records]
+    assert len(records) == 1 and records[0].skip and records[0].last and not records[0].split
+    assert all(len(words) == 0 for words in result.pred_words[1:])
+    assert np.all(result.decided_depth == 0)
+
+
+# Depth 0 and the lines passed on
+
+def test_depth0_candidates_use_original_and_final_pass_reconstruction():
+    rng = np.random.default_rng(11)
+    ys, xs = np.mgrid[0:64, 0:64]
+    original = np.clip(2 * xs + ys + rng.integers(-9, 10, (64, 64)), 0, 255)
+    config = model.Config(num_modes=4, modes=[0, 1, 26, 10, 2, 34, 6, 30], lambdas=[300] * 52)
+    engine = model.Engine(config)
+    merges = flat_merges(original, lambda depth, index: False)
+    result = engine.run_ctu(model.CtuInput(0, 0, 0, original, merges))
+    root = result.nodes[(0, 0)]
+    assert not root.merge_won
+
+    # cost candidates over original neighbors
+    for entry, (mode, rate) in enumerate(config.shortlist()):
+        total = 0
+        for block in range(4):
+            raw = model.pb_neighbor_line(0, block, original, engine.outside(0, 0))
+            line = model.substitute(raw)
+            x0, y0 = model.pb_origin(0, block)
+            prediction = model.predict_pb(mode, 32, line, model.filtered_line(line, 32, True))
+            total += model.satd(original[y0:y0 + 32, x0:x0 + 32], prediction)
+        assert root.intra[entry] == (model.cost_j(total, 300, rate), mode)
+
+    # predict block 3 from the depth-0 reconstruction
+    raw = model.pb_neighbor_line(0, 3, result.reconstruction[0], engine.outside(0, 0))
+    line = model.substitute(raw)
+    expected = model.predict_pb(root.mode, 32, line, model.filtered_line(line, 32, True))
+    words = result.pred_words[0][192:256]
+    sent = model.node_from_words([word & ((1 << 128) - 1) for word in words], 32)
+    assert np.array_equal(sent, expected)
+    assert [word >> 280 for word in result.pred_words[0]].count(1) == 4
+
+
+def test_lines_come_from_decided_depths():
+    rng = np.random.default_rng(12)
+    original = rng.integers(0, 256, (64, 64))
+    original[:32, :32] = 77
+    config = model.Config(lambdas=[500] * 52, split_rate=8)
+    engine = model.Engine(config)
+    result = engine.run_ctu(model.CtuInput(0, 0, 0, original, flat_merges(original, lambda d, i: False)))
+    decided = result.decided_depth
+    assert len(set(decided.flatten())) > 1
+    for y in range(64):
+        assert engine.left[y] == result.reconstruction[decided[y // 8, 7], y, 63]
+    bottom = model.line_from_words(result.above_out)
+    for x in range(64):
+        assert bottom[x] == result.reconstruction[decided[7, x // 8], 63, x]
+
+
+# Words, records and the partner
+
+def test_partner_shift_is_arithmetic():
+    assert list(model.partner_reconstruction([10, 10, 10, 250], [-1, -5, 3, 9])) == [6, 2, 10, 255]
+
+
+def test_pred_word_layout():
+    prediction = np.arange(16).reshape(4, 4)
+    residual = -np.ones((4, 4), dtype=np.int64)
+    word = model.pack_pred_word(prediction, residual, 5, 9, True)
+    assert word & 0xFF == 0 and (word >> 8) & 0xFF == 1 and (word >> 32) & 0xFF == 4
+    assert (word >> 128) & 0x1FF == 0x1FF
+    assert (word >> 272) & 0xF == 9 and (word >> 276) & 0xF == 5 and word >> 280 == 1
+
+
+def test_memory_word_round_trip():
+    samples = np.arange(64 * 64).reshape(64, 64) % 251
+    words = model.ctu_words(samples)
+    assert words[16 * 2 + 3] == model.pack_block(samples[8:12, 12:16])
+    assert np.array_equal(model.ctu_from_words(words), samples)
+    assert np.array_equal(model.node_from_words(model.node_words(samples[:16, :16]), 16), samples[:16, :16])
+
+
+def test_record_round_trip():
+    record = model.Record(123456, 34, 5, True, False, True, 2, 6, 3, True, 200, 17)
+    word = record.pack()
+    assert word >> 61 == 0
+    assert model.Record.unpack(word) == record
+
+
+def test_register_writes():
+    config = model.Config()
+    assert not model.register_write(config, model.REG_MODE0, 11)
+    assert not model.register_write(config, model.REG_NUM_MODES, 9)
+    assert not model.register_write(config, model.REG_ID, 0)
+    assert model.register_write(config, model.REG_MODE0 + 4, 34 | (500 << 16))
+    assert config.modes[1] == 34 and config.rates[1] == 500
+    writes = model.writes_for(model.Config(num_modes=3, lambdas=list(range(52))))
+    assert writes[-1] == (model.REG_CTRL, model.CTRL_ENABLE | model.CTRL_STRONG_SMOOTHING)
+    assert model.config_from_writes(writes).lambdas == list(range(52))
+    assert model.register_read(config, model.REG_MODE0 + 4) == 34 | (500 << 16)
+    assert model.register_read(config, model.REG_ID) == 0x52444F01
+    assert model.register_read(config, 0x200) is None
+    assert model.register_read(config, model.REG_STATUS, 0x12345) == 0x23450000
+
+
+# Schedule model
+
+def test_schedule_dependencies():
+    assert schedule.neighbor_pbs(3, 8) == [2, 3]
+    assert schedule.neighbor_pbs(3, 3) == [0, 1, 2]
+    assert schedule.neighbor_pbs(0, 3) == [0, 1, 2]
+
+
+# Committed cases
+
+def test_cases_are_current(tmp_path):
+    print("regenerating the cases")
+    subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), "--out", str(tmp_path)],
+                   check=True)
+    committed = os.path.join(ROOT, "tests", "cases")
+    names = sorted(name for name in os.listdir(tmp_path))
+    assert names, "no case generated"
+    folders = sorted(name for name in os.listdir(committed) if os.path.isdir(os.path.join(committed, name)))
+    assert folders == names, f"committed cases {folders} differ from generated {names}"
+    for name in names:
+        files = sorted(os.listdir(tmp_path / name))
+        match, mismatch, errors = filecmp.cmpfiles(tmp_path / name, os.path.join(committed, name), files,
+                                                   shallow=False)
+        assert not mismatch and not errors, f"{name}: stale or missing {mismatch + errors}"
