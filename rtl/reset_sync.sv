@@ -1,0 +1,25 @@
+// Reset synchronizer
+
+module reset_sync (
+  input  logic clk,
+  input  logic arst_n,
+  output logic rst_n_sync
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Assert at once, release after two edges
+  always @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_n_sync = stage2;
+
+endmodule

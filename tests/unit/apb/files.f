@@ -1,0 +1,5 @@
+tests/unit/apb/apb_tb.sv
+rtl/reset_sync.sv
+rtl/sync_2ff.sv
+rtl/apb_bridge.sv
+rtl/rdo_regs.sv
