@@ -1,0 +1,1 @@
+tb/tempest_rdo_tb.sv
