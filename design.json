@@ -19,6 +19,7 @@
     "rtl/cost_tree.sv",
     "rtl/cost_emit.sv",
     "rtl/cost_decide.sv",
+    "rtl/ref_sum.sv",
     "rtl/ref_window.sv",
     "rtl/ref_builder.sv",
     "rtl/recon_port.sv",

@@ -263,23 +263,25 @@ the chain, because the sequencer may switch the lanes to another depth at any
 block (see Sequencing).
 
 The cycle-level model of the sequencer (``model/schedule.py``) gives, for
-eight modes on four lanes with no node skipped:
+eight modes on four lanes with no node skipped and the issue priority of
+Sequencing:
 
 ==========================  ===========  ================  ====================
 early skip                  ctu_cycles   lane utilization  cycles a depth-3 node
 ==========================  ===========  ================  ====================
-off (throughput target)     3,514        65.6 %            33.3
 on, nothing skipped         4,206        54.8 %            58.7
+off                         4,351        53.0 %            62.5
 ==========================  ===========  ================  ====================
 
-With early skip on, every child waits for its parent's pass 0, and every
-64-word final pass of depths 0 and 1 then holds up the depth-3 chain, because
-the partner returns PBs in order. That case exceeds 4,096 cycles only when
-nothing is skipped, and every skip removes at least 64 cycles of lane work.
-The target of 4,096 cycles is for early skip off. Five lanes with the merge
-candidate on a lane give the same figures, because the chain, not the lane
-work, binds. The workload run of the testbench measures ``ctu_cycles`` on the
-RTL.
+Neither fits 4,096 cycles. The partner returns PBs in order, so every
+64-word final pass of depths 0 and 1 holds the next depth-3 reconstruction
+back by its own 64 words and the partner's 16 cycles, about 100 cycles on the
+chain each, eight times a CTU. With early skip off the depths start together,
+which brings these passes earlier into the chain, and the figure is no
+better. The RTL issues depth-3 work first and starts other final passes only
+while depth 3 waits, and its workload run measures 4,626 cycles. This miss is
+listed as open. Five lanes with the merge candidate on a lane give the same
+figures, because the chain, not the lane work, binds.
 
 The 5-cycle turnaround runs from the last reconstructed word of a PB at the
 east port to the first block of its Z-order successor at the lane inputs:
@@ -305,10 +307,16 @@ For the next PB of a depth, all but the units inside the PB whose
 reconstruction is in flight are read from memory during the current PB's
 passes, and the rest are captured from the east port.
 
-The issue priority is: a final pass in progress, then candidate passes from
-depth 3 down to depth 0. Only one final pass is in progress at a time, because
-the partner takes blocks one after another, but candidate blocks may be issued
-between its blocks when it waits for the east port.
+Depth-3 work is issued first, because the depth-3 chain binds the CTU time.
+Another depth starts a final pass only while depth 3 waits for its neighbors,
+and depth-3 candidate blocks may pause that final pass between two of its
+blocks. Only one final pass is in progress at a time, because the partner
+takes PBs one after another. A final pass may be issued before its leaf
+winner is known. The winner reaches the lanes with the pass's first block,
+because the leaf latency of the cost unit and the lane latency are fixed.
+The merge words of the next depth-3 PB are read ahead into a small buffer, so
+that its pass 0 needs no merge read of the memory that the reconstruction is
+being written into.
 
 Memory ports
 ~~~~~~~~~~~~
@@ -323,8 +331,8 @@ u_orig0/1        west stream writes (the loading half only); reads for
                  lanes, merge SATD and depth-0 neighbors (the searched
                  half)
 u_recon0 to 3    reconstruction writes from the east port; neighbor
-                 reads; merge reads for pass 0 and final passes; merge
-                 stream writes (parking); line reads at the end of a CTU
+                 reads; merge stream writes (parking); merge reads for
+                 pass 0 and final passes; line reads at the end of a CTU
 u_nodes          node record writes; record reads for the decision port
 ===============  ====================================================
 

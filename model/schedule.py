@@ -147,9 +147,10 @@ class Schedule:
             if context.phase != "candidate":
                 return NEVER
             ready = context.window_ready
-            # wait for the parent's merge cost only where a skip can prune
-            if depth > 0 and self.early_skip:
-                ready = max(ready, skip_known.get((depth - 1, context.pb >> 2), NEVER))
+            if depth > 0:
+                # wait for the parent's merge cost only where a skip can prune
+                if self.early_skip:
+                    ready = max(ready, skip_known.get((depth - 1, context.pb >> 2), NEVER))
                 for other in self.dependencies[(depth, context.pb)]:
                     ready = max(ready, recon_ready.get((depth, other), NEVER))
             if context.pass_number == 0:
