@@ -1,0 +1,20 @@
+# Tempest-RDO placement picture
+
+source flow/settings.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs] {
+  read_lef $lef
+}
+read_def $build_dir/place/$design_top.def
+set dir $build_dir/picture
+file mkdir $dir
+
+# The offscreen view has no size until a first save, which fails; draw once to size it
+save_image -resolution 0.2 [file normalize $dir/sizing.png]
+gui::fit
+gui::set_display_controls "Nets/*" visible false
+set die [[ord::get_db_block] getDieArea]
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
+save_image -area $area -width $picture_width [file normalize $dir/$design_top.png]

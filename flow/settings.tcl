@@ -1,0 +1,129 @@
+# Tempest-RDO flow settings
+
+# Design
+set design_top tempest_rdo
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(FLOW_BUILD)
+set thread_count $::env(THREADS)
+
+# Libraries at the slow corner
+# The cell libraries set the units (ps, fF), so they are read ahead of the memories' (ns, pF).
+set liberty_dir $platform_dir/lib/NLDM
+set cell_vts {LVT RVT}
+set cell_libs {}
+foreach vt $cell_vts {
+  lappend cell_libs {*}[lsort [glob $liberty_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*]]
+}
+set memory_masters {fakeram_256x128 fakeram7_128x64}
+set memory_libs [lmap master $memory_masters { file join $liberty_dir $master.lib }]
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $cell_vts {
+  file join $platform_dir lef asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+}]
+set memory_lefs [lmap master $memory_masters { file join $platform_dir lef $master.lef }]
+set rc_script $platform_dir/setRC.tcl
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+
+# Constraints
+set func_sdc constraints/func.sdc
+
+# Synthesis
+# Bar the kit's weakest drives, as its own flow does for routing, the scan cells
+# that the swap puts in later, and every cell without a scan twin (DFFHQx4,
+# DFFLQx4, latches). The asynchronous flop stays for the reset synchronizers.
+set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+# Floorplan
+set site asap7sc7p5t
+set core_utilization 0.52
+set core_aspect 1.5
+set core_margin 2.16
+set row_pitch 0.27
+set site_pitch 0.054
+# Macro y on a multiple of both the row and the M4 pitch keeps memory pins on tracks
+set macro_grid 2.16
+set macro_core_distance 10.0
+set macro_channel 20.0
+set macro_halo 2.0
+set macro_back_blockage 6.0
+set node_memory_gap 12.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Memories, west to east; each pair faces its pin edges across the channel
+set memory_pairs {
+  {u_orig0 u_orig1}
+  {u_recon0 u_recon1}
+  {u_recon2 u_recon3}
+}
+set node_memory u_nodes
+
+# Pins
+set west_pins {orig_* merge_*}
+set east_pins {pred_* recon_* decision_*}
+set link_in_pins {above_in_*}
+set link_out_pins {above_out_*}
+set corner_pins {clk pclk rst_n presetn apb_*}
+set scan_pins {scan_en scan_in* scan_out*}
+set west_layers {M4}
+set east_layers {M4 M6}
+set link_layers {M5 M7}
+set south_layers {M5 M7}
+set pin_spacing 0.192
+set corner_pins_start 4.0
+set link_pins_width 40.0
+
+# Power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 5.4
+set supply_width 1.6
+set supply_pitch 50.0
+set supply_offset 12.5
+# Cut pitches that keep the upper vias apart (V6 spacing, and the M8 to M9 array)
+set m6_m8_cut_pitch {0.078 0.078}
+set m8_m9_cut_pitch {0.114 0.114}
+set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Routing layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+set max_routing_layer M7
+
+# Placement
+# Repair may resize the scan cells, but adds no cell without a scan twin
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*}
+set place_density 0.62
+set place_max_fanout 24
+set setup_margin 0.0
+set place_max_utilization 0.70
+
+# Scan
+set scan_chains 8
+set scan_twins {DFFHQN SDFH DFFLQN SDFL}
+set scan_exclude_masters {DFFASRHQN*}
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_tail_clock pclk
+set scan_tail_chain 0
+set scan_band 12.0
+
+# Trial clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_wire_layers {M5 M6}
+set cts_insertion_limit 300.0
+set cts_skew_limit 80.0
+
+# Picture
+set picture_width 1200
