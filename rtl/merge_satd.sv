@@ -20,28 +20,27 @@ module merge_satd
   output logic [22:0]  sat_value
 );
 
-  // subtract the prediction
-  logic [143:0] residual;
+  // The SATD pipeline puts the tap two stages after its input. Delay the block
+  // ahead of it as prediction and original, which is narrower than the
+  // residual. The library's flip-flops have inverted outputs only, so odd
+  // stages hold the complement and each stage drives the next without an
+  // inverter.
+  localparam int DELAY = TAP_LATENCY - 2;
 
-  for (genvar k = 0; k < 16; k++) begin : g_residual
-    assign residual[9*k +: 9] = {1'b0, in_orig[8*k +: 8]} - {1'b0, in_merge[8*k +: 8]};
-  end
-
-  // delay to the lane's tap
-  logic         valid_delay [TAP_LATENCY];
-  logic [1:0]   depth_delay [TAP_LATENCY];
-  logic         first_delay [TAP_LATENCY];
-  logic         last_delay [TAP_LATENCY];
-  logic         final_delay [TAP_LATENCY];
-  logic [127:0] pred_delay [TAP_LATENCY];
-  logic [143:0] residual_delay [TAP_LATENCY];
+  logic         valid_delay [DELAY];
+  logic [1:0]   depth_delay [DELAY];
+  logic         first_delay [DELAY];
+  logic         last_delay [DELAY];
+  logic         final_delay [DELAY];
+  logic [127:0] pred_delay [DELAY];
+  logic [127:0] orig_delay [DELAY];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_delay <= '{default: 1'b0};
     end else begin
       valid_delay[0] <= in_valid;
-      for (int k = 1; k < TAP_LATENCY; k++) begin
+      for (int k = 1; k < DELAY; k++) begin
         valid_delay[k] <= valid_delay[k-1];
       end
     end
@@ -53,30 +52,31 @@ module merge_satd
     last_delay[0] <= in_last;
     final_delay[0] <= in_final;
     pred_delay[0] <= in_merge;
-    residual_delay[0] <= residual;
-    for (int k = 1; k < TAP_LATENCY; k++) begin
+    orig_delay[0] <= in_orig;
+    for (int k = 1; k < DELAY; k++) begin
       depth_delay[k] <= depth_delay[k-1];
       first_delay[k] <= first_delay[k-1];
       last_delay[k] <= last_delay[k-1];
       final_delay[k] <= final_delay[k-1];
-      pred_delay[k] <= pred_delay[k-1];
-      residual_delay[k] <= residual_delay[k-1];
+      pred_delay[k] <= ~pred_delay[k-1];
+      orig_delay[k] <= ~orig_delay[k-1];
     end
   end
 
-  assign tap_valid = valid_delay[TAP_LATENCY-1] && final_delay[TAP_LATENCY-1];
-  assign tap_pred = pred_delay[TAP_LATENCY-1];
-  assign tap_res = residual_delay[TAP_LATENCY-1];
-
-  // SATD behind the tap, as in the lanes
+  // tap and SATD, as in the lanes
   satd_pipeline u_satd (
     .clk(clk),
     .rst(rst),
-    .in_valid(valid_delay[TAP_LATENCY-1] && !final_delay[TAP_LATENCY-1]),
-    .in_depth(depth_delay[TAP_LATENCY-1]),
-    .in_first(first_delay[TAP_LATENCY-1]),
-    .in_last(last_delay[TAP_LATENCY-1]),
-    .in_res(residual_delay[TAP_LATENCY-1]),
+    .in_valid(valid_delay[DELAY-1]),
+    .in_depth(depth_delay[DELAY-1]),
+    .in_first(first_delay[DELAY-1]),
+    .in_last(last_delay[DELAY-1]),
+    .in_final(final_delay[DELAY-1]),
+    .in_pred(DELAY % 2 == 1 ? pred_delay[DELAY-1] : ~pred_delay[DELAY-1]),
+    .in_orig(DELAY % 2 == 1 ? orig_delay[DELAY-1] : ~orig_delay[DELAY-1]),
+    .tap_valid(tap_valid),
+    .tap_pred(tap_pred),
+    .tap_res(tap_res),
     .sat_valid(sat_valid),
     .sat_depth(sat_depth),
     .sat_value(sat_value)
