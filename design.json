@@ -20,6 +20,7 @@
     "rtl/cost_emit.sv",
     "rtl/cost_decide.sv",
     "rtl/ref_sum.sv",
+    "rtl/ref_ramp.sv",
     "rtl/ref_window.sv",
     "rtl/ref_builder.sv",
     "rtl/recon_port.sv",

@@ -14,8 +14,10 @@ module above_line (
 
   output logic [1:0]    lines_held,
   input  logic          line_release,
-  output logic [1031:0] above_samples,
-  output logic [511:0]  left_samples,
+
+  input  logic [1:0]    outside_read_kind,
+  input  logic [4:0]    outside_read_index,
+  output logic [31:0]   outside_samples,
 
   input  logic          line_start,
   input  logic [127:0]  decided_depth,
@@ -25,15 +27,19 @@ module above_line (
   output logic [7:0]    line_read_addr,
   input  logic          line_read_ready,
   input  logic          line_response_valid,
-  input  logic [127:0]  line_response_data
+  input  logic [31:0]   line_response_column,
+  input  logic [31:0]   line_response_row
 );
 
-  // north input register
+  localparam logic [1:0] READ_LEFT = 2'd0;
+  localparam logic [1:0] READ_ABOVE = 2'd1;
+
+  // north input register, loaded every cycle so that valid steers a few registers
   logic        in_taken;
   logic        in_valid_q;
   logic [63:0] in_data_q;
   logic [4:0]  words_held;
-  logic [4:0]  words_held_next;
+  logic [4:0]  words_kept;
 
   assign in_taken = above_in_valid & above_in_ready;
 
@@ -46,90 +52,137 @@ module above_line (
   end
 
   always_ff @(posedge clk) begin
-    if (in_taken) begin
-      in_data_q <= above_in_data;
-    end
+    in_data_q <= above_in_data;
   end
 
   // count words held, the one in the input register included
-  always_comb begin
-    words_held_next = words_held;
-    if (in_taken) begin
-      words_held_next = words_held_next + 5'd1;
-    end
-    if (line_release) begin
-      words_held_next = words_held_next - 5'd8;
-    end
-  end
+  assign words_kept = line_release ? words_held - 5'd8 : words_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       words_held <= 5'd0;
       above_in_ready <= 1'b1;
     end else begin
-      words_held <= words_held_next;
-      above_in_ready <= words_held_next < 5'd24;
+      words_held <= words_kept + 5'(in_taken);
+      above_in_ready <= in_taken ? (words_kept < 5'd23) : (words_kept < 5'd24);
     end
   end
 
-  // write position in the line slots
+  // Lines stay in the slot they were written to. The oldest line is the current
+  // CTU's, and a release only moves the oldest pointer on.
   logic [4:0] write_position;
   logic [4:0] write_target;
+  logic [2:0] oldest;
+  logic [2:0] second;
+  logic [2:0] write_slot;
 
   assign write_target = line_release ? write_position - 5'd8 : write_position;
+  assign lines_held = write_position[4:3];
+  assign second = {oldest[1:0], oldest[2]};
+
+  always_comb begin
+    case (write_position[4:3])
+      2'd0: write_slot = oldest;
+      2'd1: write_slot = second;
+      default: write_slot = {second[1:0], second[2]};
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_position <= 5'd0;
+      oldest <= 3'd1;
     end else begin
       write_position <= write_target + {4'd0, in_valid_q};
+      if (line_release) begin
+        oldest <= second;
+      end
     end
   end
 
-  assign lines_held = write_position[4:3];
-
-  // line slots, oldest first
-  logic [2:0]        slot_enable;
-  logic [2:0]        slot_clock;
+  // line slots, one gate a word
   logic [2:0][511:0] slot;
 
   for (genvar s = 0; s < 3; s++) begin : g_slot
-    assign slot_enable[s] = line_release | (in_valid_q & (write_target[4:3] == 2'(s)));
+    for (genvar w = 0; w < 8; w++) begin : g_word
+      logic word_clock;
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (slot_enable[s]),
-      .test_enable (scan_en),
-      .gated_clk   (slot_clock[s])
-    );
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (in_valid_q & write_slot[s] & (write_position[2:0] == 3'(w))),
+        .test_enable (scan_en),
+        .gated_clk   (word_clock)
+      );
 
-    logic [511:0] slot_data;
+      logic [63:0] word;
 
-    always_ff @(posedge slot_clock[s]) begin
-      for (int w = 0; w < 8; w++) begin
-        if (in_valid_q && write_target == 5'(8 * s + w)) begin
-          slot_data[64*w +: 64] <= in_data_q;
-        end else if (line_release) begin
-          if (s < 2) begin
-            slot_data[64*w +: 64] <= slot[(s < 2) ? s + 1 : s][64*w +: 64];
-          end
-        end
+      always_ff @(posedge word_clock) begin
+        word <= in_data_q;
       end
-    end
 
-    assign slot[s] = slot_data;
+      assign slot[s][64*w +: 64] = word;
+    end
   end
 
   // corner kept from the released line
   logic [7:0] corner;
+  logic [7:0] oldest_end;
 
-  always_ff @(posedge clk) begin
-    if (line_release) begin
-      corner <= slot[0][8*63 +: 8];
+  always_comb begin
+    oldest_end = '0;
+    for (int s = 0; s < 3; s++) begin
+      oldest_end = oldest_end | (slot[s][8*63 +: 8] & {8{oldest[s]}});
     end
   end
 
-  assign above_samples = {slot[1], slot[0], corner};
+  always_ff @(posedge clk) begin
+    if (line_release) begin
+      corner <= oldest_end;
+    end
+  end
+
+  // left column of the next CTU, shifted in from the top
+  logic [15:0][31:0] left;
+  logic              left_enable;
+  logic              left_clock;
+  logic [4:0]        response_count;
+
+  assign left_enable = line_response_valid & (response_count < 5'd16);
+
+  clock_gate u_left_gate (
+    .clk         (clk),
+    .enable      (left_enable),
+    .test_enable (scan_en),
+    .gated_clk   (left_clock)
+  );
+
+  always_ff @(posedge left_clock) begin
+    left <= {line_response_column, left[15:1]};
+  end
+
+  // read port for the reference builder: four samples of the left column, the
+  // current and next above lines, or the corner in the top byte
+  logic [31:0] left_word;
+  logic [31:0] above_word;
+  logic [2:0]  line_pick;
+
+  assign line_pick = outside_read_index[4] ? second : oldest;
+
+  always_comb begin
+    left_word = left[outside_read_index[3:0]];
+    above_word = '0;
+    for (int s = 0; s < 3; s++) begin
+      above_word = above_word | (slot[s][32*outside_read_index[3:0] +: 32] & {32{line_pick[s]}});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    case (outside_read_kind)
+      READ_LEFT: outside_samples <= left_word;
+      READ_ABOVE: outside_samples <= above_word;
+      default: outside_samples <= {corner, 24'd0};
+    endcase
+  end
 
   // end-of-CTU line reads
   typedef enum logic [1:0] {
@@ -141,7 +194,6 @@ module above_line (
 
   line_state_t line_state;
   logic [4:0]  read_count;
-  logic [4:0]  response_count;
   logic [3:0]  read_x;
   logic [3:0]  read_y;
   logic [5:0]  area_index;
@@ -197,37 +249,13 @@ module above_line (
     end
   end
 
-  // right column to the left column registers
-  logic left_enable;
-  logic left_clock;
-
-  assign left_enable = line_response_valid & (response_count < 5'd16);
-
-  clock_gate u_left_gate (
-    .clk         (clk),
-    .enable      (left_enable),
-    .test_enable (scan_en),
-    .gated_clk   (left_clock)
-  );
-
-  always_ff @(posedge left_clock) begin
-    for (int y = 0; y < 16; y++) begin
-      if (response_count == 5'(y)) begin
-        for (int r = 0; r < 4; r++) begin
-          left_samples[8*(4*y + r) +: 8] <= line_response_data[8*(4*r + 3) +: 8];
-        end
-      end
-    end
-  end
-
-  // bottom row to the south buffer
-  logic         bottom_enable;
-  logic         bottom_clock;
-  logic [511:0] bottom;
-  logic [3:0]   bottom_x;
+  // Bottom row to the south buffer, shifted in. The corner block comes first, so
+  // block x sits in group x + 1 and block 15 in group 0.
+  logic [15:0][31:0] bottom;
+  logic              bottom_enable;
+  logic              bottom_clock;
 
   assign bottom_enable = line_response_valid & (response_count >= 5'd15);
-  assign bottom_x = (response_count == 5'd15) ? 4'd15 : 4'(response_count - 5'd16);
 
   clock_gate u_bottom_gate (
     .clk         (clk),
@@ -237,19 +265,17 @@ module above_line (
   );
 
   always_ff @(posedge bottom_clock) begin
-    for (int x = 0; x < 16; x++) begin
-      if (bottom_x == 4'(x)) begin
-        bottom[32*x +: 32] <= line_response_data[96 +: 32];
-      end
-    end
+    bottom <= {line_response_row, bottom[15:1]};
   end
 
   // south output
   logic [3:0] south_count;
+  logic [2:0] south_word;
   logic       out_load;
 
   assign south_busy = south_count != 4'd0;
   assign out_load = south_busy & (~above_out_valid | above_out_ready);
+  assign south_word = 3'(4'd8 - south_count);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,7 +297,7 @@ module above_line (
 
   always_ff @(posedge clk) begin
     if (out_load) begin
-      above_out_data <= bottom[64 * (3'(4'd8 - south_count)) +: 64];
+      above_out_data <= {bottom[4'(2 * south_word + 4'd2)], bottom[4'(2 * south_word + 4'd1)]};
     end
   end
 

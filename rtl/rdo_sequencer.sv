@@ -7,6 +7,7 @@ module rdo_sequencer
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
 
   input  logic                   cfg_enable,
   input  logic                   cfg_early_skip,
@@ -96,6 +97,7 @@ module rdo_sequencer
   output logic                   setup_original,
   output logic                   switch_valid,
   output logic [1:0]             switch_depth,
+  output logic [3:0][3:0]        switch_pick,
   output logic                   select_valid,
   output logic [1:0]             select_depth,
   input  logic [3:0]             neighbor_ready,
@@ -120,6 +122,10 @@ module rdo_sequencer
   output logic                   merge_read_valid,
   output logic [1:0]             merge_read_depth,
   output logic [7:0]             merge_read_addr,
+  output logic                   merge_read_prefetch,
+  output logic [1:0]             merge_read_slot,
+  output logic                   merge_buffer_valid,
+  output logic [1:0]             merge_buffer_slot,
   output logic                   park_valid,
   output logic [1:0]             park_depth,
   output logic [7:0]             park_addr,
@@ -153,15 +159,6 @@ module rdo_sequencer
       2'd0, 2'd1: span_last = 3'd7;
       2'd2: span_last = 3'd3;
       default: span_last = 3'd1;
-    endcase
-  endfunction
-
-  function automatic logic [6:0] node_count(input logic [1:0] depth);
-    case (depth)
-      2'd0: node_count = 7'd1;
-      2'd1: node_count = 7'd4;
-      2'd2: node_count = 7'd16;
-      default: node_count = 7'd64;
     endcase
   endfunction
 
@@ -277,6 +274,7 @@ module rdo_sequencer
   seq_merge u_merge (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .merge_data   (merge_data),
     .merge_valid  (merge_valid),
     .merge_ready  (merge_ready),
@@ -473,10 +471,6 @@ module rdo_sequencer
   logic       setup_any;
 
   for (genvar d = 0; d < 4; d++) begin : g_scan
-    logic [5:0] node;
-
-    assign node = scan_index[d][5:0];
-
     if (d == 0) begin : g_windows
       assign scan_end[d] = scan_index[d] >= {3'd0, window_count};
       assign scan_pruned[d] = 1'b0;
@@ -487,12 +481,13 @@ module rdo_sequencer
       assign scan_decided[d] = ~ctu_early_skip | (known_root);
     end else if (d == 2) begin : g_depth2
       assign scan_end[d] = scan_index[d] >= 7'd16;
-      assign scan_pruned[d] = skipped_root | skipped_depth1[node[3:2]];
-      assign scan_decided[d] = ~ctu_early_skip | (known_root & known_depth1[node[3:2]]);
+      assign scan_pruned[d] = skipped_root | skipped_depth1[scan_index[d][3:2]];
+      assign scan_decided[d] = ~ctu_early_skip | (known_root & known_depth1[scan_index[d][3:2]]);
     end else begin : g_depth3
       assign scan_end[d] = scan_index[d] >= 7'd64;
-      assign scan_pruned[d] = skipped_root | skipped_depth1[node[5:4]] | skipped_depth2[node[5:2]];
-      assign scan_decided[d] = ~ctu_early_skip | (known_root & known_depth1[node[5:4]] & known_depth2[node[5:2]]);
+      assign scan_pruned[d] = skipped_root | skipped_depth1[scan_index[d][5:4]] | skipped_depth2[scan_index[d][5:2]];
+      assign scan_decided[d] = ~ctu_early_skip
+                               | (known_root & known_depth1[scan_index[d][5:4]] & known_depth2[scan_index[d][5:2]]);
     end
 
     assign setup_want[d] = (ctu_state == CTU_SEARCH) & ~gather_valid[d] & ~scan_end[d] & ~scan_pruned[d] & scan_decided[d];
@@ -543,7 +538,8 @@ module rdo_sequencer
   logic [3:0]      view_first;
   logic [3:0]      view_last;
   logic [3:0]      view_merge;
-  logic [3:0]      view_window_final;
+  logic [3:0]      view_buffer;
+  logic [3:0]      view_read;
   logic [3:0]      neighbors_in;
   logic [3:0]      recon_free;
   logic [3:0]      merge_parked;
@@ -559,19 +555,19 @@ module rdo_sequencer
 
   for (genvar d = 0; d < 4; d++) begin : g_view
     logic [9:0] stream_index;
-    logic [3:0] window;
 
     assign view_switch[d] = (state[d] == PB_EMPTY) & gather_valid[d];
-    assign window = view_switch[d] ? gather_window : current_window;
-    assign view_window_final[d] = window >= {passes[1:0], 2'd0};
     assign view_pb[d] = view_switch[d] ? gather_pb[d] : current_pb[d];
     assign view_bx[d] = view_switch[d] ? 3'd0 : current_bx[d];
     assign view_by[d] = view_switch[d] ? 3'd0 : current_by[d];
 
     if (d == 0) begin : g_root
+      logic [3:0] window;
+
+      assign window = view_switch[d] ? gather_window : current_window;
       assign view_node[d] = 6'd0;
       assign view_pass[d] = {1'b0, window[3:2]};
-      assign view_final[d] = view_window_final[d];
+      assign view_final[d] = window >= {passes[1:0], 2'd0};
       assign view_first[d] = (view_pb[d][1:0] == 2'd0) & (view_bx[d] == 3'd0) & (view_by[d] == 3'd0);
       assign view_last[d] = (view_pb[d][1:0] == 2'd3) & (view_bx[d] == 3'd7) & (view_by[d] == 3'd7);
     end else begin : g_node
@@ -600,7 +596,8 @@ module rdo_sequencer
     assign merge_parked[d] = view_final[d] | ({1'b0, stream_index} < parked_count);
     assign recon_free[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)))
                            & ~park_pending[d];
-    assign memory_ok[d] = orig_free & (~view_merge[d] | (recon_free[d] & merge_parked[d]));
+    assign view_read[d] = view_merge[d] & ~view_buffer[d];
+    assign memory_ok[d] = orig_free & (~view_read[d] | (recon_free[d] & merge_parked[d]));
     assign neighbors_in[d] = neighbor_ready[d] | (neighbor_ready_next[d] & bypass_valid);
 
     assign can_candidate[d] = (ctu_state == CTU_SEARCH) & memory_ok[d] & ~view_final[d]
@@ -618,11 +615,37 @@ module rdo_sequencer
 
   assign can_final_continue = final_active & (state[final_depth] == PB_FINAL) & memory_ok[final_depth] & credit_ok;
 
-  // pick one block: a final pass in progress, a new final pass, then candidates, deepest first
+  // block picked for issue
   logic       pick_valid;
   logic [1:0] pick_depth;
   logic       pick_final;
   logic       pick_final_start;
+
+  // The merge words of the next depth-3 PB are read ahead into a buffer in the
+  // port. Its pass 0 then needs no read of u_recon3, which the reconstruction of
+  // its predecessor is still writing when the PB takes the lanes.
+  logic [2:0] prefetch_count;
+  logic       buffer_current;
+  logic       prefetch_allowed;
+  logic       prefetch_parked;
+  logic       prefetch_fire;
+  logic [3:0] prefetch_column;
+  logic [3:0] prefetch_row;
+  logic [9:0] prefetch_stream;
+
+  assign prefetch_allowed = (ctu_state == CTU_SEARCH) & gather_valid[3] & (prefetch_count != 3'd4)
+                            & ~((state[3] == PB_CANDIDATE) & (current_pass[3] == 3'd0) & buffer_current);
+  assign prefetch_column = pb_column(2'd3, gather_pb[3]) + {3'd0, prefetch_count[0]};
+  assign prefetch_row = pb_row(2'd3, gather_pb[3]) + {3'd0, prefetch_count[1]};
+  assign prefetch_stream = merge_offset(2'd3, gather_pb[3]) + {8'd0, prefetch_count[1:0]};
+  assign prefetch_parked = {1'b0, prefetch_stream} < parked_count;
+
+  for (genvar d = 0; d < 3; d++) begin : g_no_buffer
+    assign view_buffer[d] = 1'b0;
+  end
+
+  assign view_buffer[3] = ~view_final[3] & (view_pass[3] == 3'd0)
+                          & (view_switch[3] ? (prefetch_count == 3'd4) : buffer_current);
 
   // Depth-3 work goes first, because the chain of depth-3 nodes sets the CTU time. A
   // final pass of another depth starts only while depth 3 waits for its neighbors, and
@@ -668,6 +691,20 @@ module rdo_sequencer
           pick_depth = 2'(d);
         end
       end
+    end
+  end
+
+  assign prefetch_fire = prefetch_allowed & prefetch_parked & recon_free[3] & ~(pick_valid & view_read[pick_depth]);
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      prefetch_count <= 3'd0;
+      buffer_current <= 1'b0;
+    end else if (pick_valid && pick_depth == 2'd3 && view_switch[3]) begin
+      prefetch_count <= 3'd0;
+      buffer_current <= prefetch_count == 3'd4;
+    end else if (prefetch_fire) begin
+      prefetch_count <= prefetch_count + 3'd1;
     end
   end
 
@@ -851,12 +888,16 @@ module rdo_sequencer
       issue_valid <= 1'b0;
       switch_valid <= 1'b0;
       merge_read_valid <= 1'b0;
+      merge_read_prefetch <= 1'b0;
+      merge_buffer_valid <= 1'b0;
       final_start_valid <= 1'b0;
       lane_read_valid <= 1'b0;
     end else begin
       issue_valid <= pick_valid;
       switch_valid <= pick_valid & view_switch[pick_depth];
-      merge_read_valid <= pick_valid & view_merge[pick_depth];
+      merge_read_valid <= (pick_valid & view_read[pick_depth]) | prefetch_fire;
+      merge_read_prefetch <= ~(pick_valid & view_read[pick_depth]) & prefetch_fire;
+      merge_buffer_valid <= pick_valid & view_buffer[pick_depth];
       final_start_valid <= pick_valid & pick_final_start;
       lane_read_valid <= pick_valid;
     end
@@ -866,11 +907,23 @@ module rdo_sequencer
     if (pick_valid) begin
       issue_block <= pick_block;
       switch_depth <= pick_depth;
-      merge_read_depth <= pick_depth;
-      merge_read_addr <= {pick_row, pick_column};
+      // the depth also one-hot, four times, for the wide select behind it
+      switch_pick <= {4{4'd1 << pick_depth}};
+      merge_buffer_slot <= {view_by[pick_depth][0], view_bx[pick_depth][0]};
       lane_read_addr <= {pick_row, pick_column};
       final_start_depth <= pick_depth;
       final_start_pb <= view_pb[pick_depth];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid && view_read[pick_depth]) begin
+      merge_read_depth <= pick_depth;
+      merge_read_addr <= {pick_row, pick_column};
+    end else if (prefetch_fire) begin
+      merge_read_depth <= 2'd3;
+      merge_read_addr <= {prefetch_row, prefetch_column};
+      merge_read_slot <= prefetch_count[1:0];
     end
   end
 
@@ -931,7 +984,8 @@ module rdo_sequencer
   end
 
   // lane input registers
-  block_t     lane_block;
+  logic [5:0] lane_node;
+  logic [2:0] lane_pass;
   logic [2:0] lane_merge_index;
   logic       lane_any;
 
@@ -949,7 +1003,8 @@ module rdo_sequencer
 
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
-      lane_block <= stage2_block;
+      lane_node <= stage2_block.node;
+      lane_pass <= stage2_block.pass;
       lane_merge_index <= stage2_merge_index;
       lane_mode <= stage2_modes;
       lane_depth <= stage2_block.depth;
@@ -971,13 +1026,13 @@ module rdo_sequencer
     if (rst) begin
       tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[SATD_LATENCY-2:0], lane_any & lane_block.last & ~lane_block.final_pass};
+      tag_valid <= {tag_valid[SATD_LATENCY-2:0], lane_any & lane_last & ~lane_final};
     end
   end
 
   always_ff @(posedge clk) begin
     tag <= {tag[SATD_LATENCY-2:0],
-            {lane_block.depth, lane_block.node, lane_block.pass, lane_block.pass == passes - 3'd1, lane_merge_index}};
+            {lane_depth, lane_node, lane_pass, lane_pass == passes - 3'd1, lane_merge_index}};
   end
 
   assign pass_valid = tag_valid[SATD_LATENCY-1];
@@ -985,13 +1040,19 @@ module rdo_sequencer
 
   // a final block meets its leaf winner at the lane inputs
   assert property (@(posedge clk) disable iff (rst)
-    stage2_valid && stage2_block.final_pass
-      |-> winner_known[stage2_block.depth] || (leaf_valid && leaf_depth == stage2_block.depth))
+    !(stage2_valid && stage2_block.final_pass)
+      || winner_known[stage2_block.depth] || (leaf_valid && leaf_depth == stage2_block.depth))
     else $error("rdo_sequencer: final block of depth %0d reached the lanes before its leaf", stage2_block.depth);
+
+  // a leaf winner belongs to the node that its depth waits for
+  assert property (@(posedge clk) disable iff (rst)
+    !(leaf_valid && leaf_depth != 2'd0)
+      || ((state[leaf_depth] == PB_LEAF || state[leaf_depth] == PB_FINAL) && current_pb[leaf_depth] == leaf_node))
+    else $error("rdo_sequencer: leaf of depth %0d node %0d while another node waits", leaf_depth, leaf_node);
 
   // one block a cycle, and every final block has a place in the skid buffer
   assert property (@(posedge clk) disable iff (rst)
-    pick_valid && pick_final |-> (credits != '0) || pred_credit)
+    !(pick_valid && pick_final) || (credits != '0) || pred_credit)
     else $error("rdo_sequencer: final block issued without a credit");
 
 endmodule

@@ -8,6 +8,7 @@ module recon_port
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
 
   output logic [271:0]      pred_data,
   output logic              pred_valid,
@@ -59,6 +60,10 @@ module recon_port
   input  logic              merge_read_valid,
   input  logic [1:0]        merge_read_depth,
   input  logic [7:0]        merge_read_addr,
+  input  logic              merge_read_prefetch,
+  input  logic [1:0]        merge_read_slot,
+  input  logic              merge_buffer_valid,
+  input  logic [1:0]        merge_buffer_slot,
   output logic [127:0]      merge_word,
 
   input  logic              park_valid,
@@ -74,7 +79,8 @@ module recon_port
   input  logic [7:0]        line_read_addr,
   output logic              line_read_ready,
   output logic              line_response_valid,
-  output logic [127:0]      line_response_data,
+  output logic [31:0]       line_response_column,
+  output logic [31:0]       line_response_row,
 
   output logic [3:0]        recon_ce,
   output logic [3:0]        recon_we,
@@ -86,7 +92,8 @@ module recon_port
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH);
   localparam int SKID_BITS = $clog2(SKID_DEPTH + 1);
 
-  // PB origin in blocks and size in blocks
+  // PB origin and size in blocks. An origin is a multiple of the size, so a block
+  // position inside the PB is ORed onto it.
   function automatic logic [3:0] pb_column(input logic [1:0] depth, input logic [5:0] pb);
     case (depth)
       2'd0, 2'd1: pb_column = {pb[0], 3'd0};
@@ -142,18 +149,86 @@ module recon_port
   assign pb_queue_ready = queue_count < (QUEUE_BITS + 1)'(QUEUE_DEPTH);
   assign returns_idle = queue_count == '0;
 
-  // tag the tap words in send order
+  // tap word of this cycle
   logic         tap_valid;
   logic [271:0] tap_word;
-  logic [1:0]   send_depth;
-  logic [3:0]   send_bx;
-  logic [3:0]   send_by;
-  logic [3:0]   send_span;
-  logic         send_last;
 
   assign tap_valid = lane_tap_valid | merge_tap_valid;
   assign tap_word = merge_tap_valid ? {merge_tap_res, merge_tap_pred} : {lane_tap_res, lane_tap_pred};
+
+  // Every tap word is written into the entry at the tail, and the tail moves on only
+  // when the word could not go straight to the output register. The entry gates then
+  // do not wait for pred_ready, which arrives late from the pin.
+  logic [SKID_DEPTH-1:0]         skid_tail;
+  logic [SKID_DEPTH-1:0]         skid_head;
+  logic [SKID_BITS-1:0]          skid_count;
+  logic                          skid_empty;
+  logic [SKID_DEPTH-1:0][271:0]  skid;
+  logic [271:0]                  skid_word;
+
+  for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_skid
+    logic         entry_clock;
+    logic [271:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (tap_valid & skid_tail[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= tap_word;
+    end
+
+    assign skid[e] = entry;
+  end
+
+  always_comb begin
+    skid_word = '0;
+    for (int e = 0; e < SKID_DEPTH; e++) begin
+      skid_word = skid_word | (skid[e] & {272{skid_head[e]}});
+    end
+  end
+
+  // output register handshake
+  logic out_free;
+  logic out_load;
+  logic skid_push;
+  logic skid_pop;
+
+  assign skid_empty = skid_count == '0;
+  assign out_free = ~pred_valid | pred_ready;
+  assign out_load = out_free & (tap_valid | ~skid_empty);
+  assign skid_pop = out_free & ~skid_empty;
+  assign skid_push = tap_valid & ~(out_free & skid_empty);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_count <= '0;
+      skid_head <= SKID_DEPTH'(1);
+      skid_tail <= SKID_DEPTH'(1);
+    end else begin
+      skid_count <= skid_count + SKID_BITS'(skid_push) - SKID_BITS'(skid_pop);
+      if (skid_push) begin
+        skid_tail <= {skid_tail[SKID_DEPTH-2:0], skid_tail[SKID_DEPTH-1]};
+      end
+      if (skid_pop) begin
+        skid_head <= {skid_head[SKID_DEPTH-2:0], skid_head[SKID_DEPTH-1]};
+      end
+    end
+  end
+
+  // block position of the next word out, counted as words leave for the output register
+  logic [1:0] send_depth;
+  logic [5:0] send_pb;
+  logic [3:0] send_bx;
+  logic [3:0] send_by;
+  logic [3:0] send_span;
+  logic       send_last;
+
   assign send_depth = queue_depth[send_pointer];
+  assign send_pb = queue_pb[send_pointer];
   assign send_span = pb_span(send_depth);
   assign send_last = (send_bx == send_span - 4'd1) & (send_by == send_span - 4'd1);
 
@@ -162,7 +237,7 @@ module recon_port
       send_pointer <= '0;
       send_bx <= 4'd0;
       send_by <= 4'd0;
-    end else if (tap_valid) begin
+    end else if (out_load) begin
       if (send_bx == send_span - 4'd1) begin
         send_bx <= 4'd0;
         if (send_last) begin
@@ -177,70 +252,32 @@ module recon_port
     end
   end
 
-  // skid buffer ahead of the output register
-  logic [SKID_DEPTH-1:0][282:0] skid;
-  logic [SKID_BITS-1:0]         skid_count;
-  logic [$clog2(SKID_DEPTH)-1:0] skid_head;
-  logic [$clog2(SKID_DEPTH)-1:0] skid_tail;
-  logic                          skid_pop;
-  logic [282:0]                  tap_entry;
+  // east output register, loaded through one gate so that pred_ready drives a single enable
+  logic out_clock;
 
-  assign tap_entry = {send_last,
-                      pb_column(send_depth, queue_pb[send_pointer]) + send_bx,
-                      pb_row(send_depth, queue_pb[send_pointer]) + send_by,
-                      send_depth,
-                      tap_word};
-  // a tap word goes straight to the output register when the buffer is empty
-  logic out_free;
-  logic skid_push;
-  logic out_load;
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_clock)
+  );
 
-  assign out_free = ~pred_valid | pred_ready;
-  assign skid_pop = (skid_count != '0) & out_free;
-  assign skid_push = tap_valid & ~((skid_count == '0) & out_free);
-  assign out_load = skid_pop | (tap_valid & out_free);
-
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid[skid_tail] <= tap_entry;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      skid_count <= '0;
-      skid_head <= '0;
-      skid_tail <= '0;
-    end else begin
-      skid_count <= skid_count + SKID_BITS'(skid_push) - SKID_BITS'(skid_pop);
-      if (skid_push) begin
-        skid_tail <= (skid_tail == ($clog2(SKID_DEPTH))'(SKID_DEPTH - 1)) ? '0 : skid_tail + 1'b1;
-      end
-      if (skid_pop) begin
-        skid_head <= (skid_head == ($clog2(SKID_DEPTH))'(SKID_DEPTH - 1)) ? '0 : skid_head + 1'b1;
-      end
-    end
-  end
-
-  // east output register
   always_ff @(posedge clk) begin
     if (rst) begin
       pred_valid <= 1'b0;
       pred_credit <= 1'b0;
     end else begin
       pred_credit <= pred_valid & pred_ready;
-      if (out_load) begin
-        pred_valid <= 1'b1;
-      end else if (pred_ready) begin
-        pred_valid <= 1'b0;
-      end
+      pred_valid <= out_load | (pred_valid & ~pred_ready);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      {pred_last, pred_x, pred_y, pred_depth, pred_data} <= (skid_count != '0) ? skid[skid_head] : tap_entry;
-    end
+  always_ff @(posedge out_clock) begin
+    pred_data <= skid_empty ? tap_word : skid_word;
+    pred_depth <= send_depth;
+    pred_x <= pb_column(send_depth, send_pb) | send_bx;
+    pred_y <= pb_row(send_depth, send_pb) | send_by;
+    pred_last <= send_last;
   end
 
   // reconstruction port register
@@ -287,21 +324,77 @@ module recon_port
     end
   end
 
+  // the data registers load every cycle, so that valid steers only the tags
+  always_ff @(posedge clk) begin
+    bypass_data <= recon_data;
+  end
+
   always_ff @(posedge clk) begin
     if (recon_taken) begin
-      bypass_data <= recon_data;
       bypass_depth <= return_depth;
-      bypass_x <= pb_column(return_depth, return_pb) + return_bx;
-      bypass_y <= pb_row(return_depth, return_pb) + return_by;
+      bypass_x <= pb_column(return_depth, return_pb) | return_bx;
+      bypass_y <= pb_row(return_depth, return_pb) | return_by;
       bypass_last <= return_last;
       bypass_pb <= return_pb;
     end
   end
 
-  assign expect_valid = queue_count != '0;
-  assign expect_depth = return_depth;
-  assign expect_x = pb_column(return_depth, return_pb) + return_bx;
-  assign expect_y = pb_row(return_depth, return_pb) + return_by;
+  // Block of the next word to come back, registered. Both outcomes of this cycle's
+  // handshake are worked out ahead, and recon_valid only picks one.
+  logic [QUEUE_BITS-1:0] held_pointer;
+  logic [QUEUE_BITS-1:0] moved_pointer;
+  logic [3:0]            moved_bx;
+  logic [3:0]            moved_by;
+  logic [1:0]            held_depth;
+  logic [5:0]            held_pb;
+  logic [1:0]            moved_depth;
+  logic [5:0]            moved_pb;
+  logic                  held_valid;
+  logic                  moved_valid;
+
+  assign held_pointer = return_pointer;
+  assign moved_pointer = return_last ? return_pointer + 1'b1 : return_pointer;
+  assign moved_bx = (return_bx == return_span - 4'd1) ? 4'd0 : return_bx + 4'd1;
+  assign moved_by = (return_bx != return_span - 4'd1) ? return_by : (return_last ? 4'd0 : return_by + 4'd1);
+
+  // a PB pushed this cycle may be the one that comes back next
+  always_comb begin
+    held_depth = queue_depth[held_pointer];
+    held_pb = queue_pb[held_pointer];
+    moved_depth = queue_depth[moved_pointer];
+    moved_pb = queue_pb[moved_pointer];
+    if (final_start_valid && push_pointer == held_pointer) begin
+      held_depth = final_start_depth;
+      held_pb = final_start_pb;
+    end
+    if (final_start_valid && push_pointer == moved_pointer) begin
+      moved_depth = final_start_depth;
+      moved_pb = final_start_pb;
+    end
+  end
+
+  assign held_valid = (queue_count != '0) | final_start_valid;
+  assign moved_valid = (queue_count != (QUEUE_BITS + 1)'(1)) | ~return_last | final_start_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      expect_valid <= 1'b0;
+    end else begin
+      expect_valid <= recon_taken ? moved_valid : held_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (recon_taken) begin
+      expect_depth <= moved_depth;
+      expect_x <= pb_column(moved_depth, moved_pb) | moved_bx;
+      expect_y <= pb_row(moved_depth, moved_pb) | moved_by;
+    end else begin
+      expect_depth <= held_depth;
+      expect_x <= pb_column(held_depth, held_pb) | return_bx;
+      expect_y <= pb_row(held_depth, held_pb) | return_by;
+    end
+  end
 
   // write stage
   logic         write_valid;
@@ -320,10 +413,13 @@ module recon_port
   end
 
   always_ff @(posedge clk) begin
+    write_data <= bypass_data;
+  end
+
+  always_ff @(posedge clk) begin
     if (bypass_valid) begin
       write_depth <= bypass_depth;
       write_addr <= {bypass_y, bypass_x};
-      write_data <= bypass_data;
       recon_done_depth <= bypass_depth;
       recon_done_pb <= bypass_pb;
     end
@@ -371,10 +467,22 @@ module recon_port
   assign park_head_depth = park_buffer[park_head][137:136];
   assign park_count_next = park_count + (park_taken ? 2'd1 : 2'd0) - (park_fire ? 2'd1 : 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (park_taken) begin
-      park_buffer[park_tail] <= {park_depth, park_addr, park_data};
+  for (genvar e = 0; e < 2; e++) begin : g_park
+    logic         entry_clock;
+    logic [137:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (park_taken & (park_tail == 1'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {park_depth, park_addr, park_data};
     end
+
+    assign park_buffer[e] = entry;
   end
 
   always_ff @(posedge clk) begin
@@ -526,12 +634,9 @@ module recon_port
     end
   end
 
-  for (genvar d = 0; d < 4; d++) begin : g_capture
-    always_ff @(posedge clk) begin
-      if (pending_read[d] | pending_merge[d] | pending_line[d]) begin
-        captured[d] <= recon_rdata[d];
-      end
-    end
+  // read data is taken every cycle, and a reader looks only in the cycle after its read
+  always_ff @(posedge clk) begin
+    captured <= recon_rdata;
   end
 
   // route captured words to their readers
@@ -556,8 +661,42 @@ module recon_port
   assign recon_response_drop = captured_drop;
   assign recon_response_tag = captured_tag;
 
+  // merge words of the next depth-3 PB, read ahead
+  logic [3:0][127:0] merge_buffer;
+  logic [2:0]        prefetch_pipe;
+  logic [2:0][1:0]   prefetch_slot;
+  logic [1:0]        buffer_pipe;
+  logic [1:0][1:0]   buffer_slot;
+  logic              buffer_clock;
+
   always_ff @(posedge clk) begin
-    merge_word <= merge_select;
+    if (rst) begin
+      prefetch_pipe <= 3'd0;
+      buffer_pipe <= 2'd0;
+    end else begin
+      prefetch_pipe <= {prefetch_pipe[1:0], merge_read_valid & merge_read_prefetch};
+      buffer_pipe <= {buffer_pipe[0], merge_buffer_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    prefetch_slot <= {prefetch_slot[1:0], merge_read_slot};
+    buffer_slot <= {buffer_slot[0], merge_buffer_slot};
+  end
+
+  clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (prefetch_pipe[1]),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clock)
+  );
+
+  always_ff @(posedge buffer_clock) begin
+    merge_buffer[prefetch_slot[1]] <= merge_select;
+  end
+
+  always_ff @(posedge clk) begin
+    merge_word <= buffer_pipe[1] ? merge_buffer[buffer_slot[1]] : merge_select;
   end
 
   always_ff @(posedge clk) begin
@@ -568,21 +707,25 @@ module recon_port
     end
   end
 
+  // the line exchange keeps only column 3 and row 3 of each word
+  logic [55:0] line_edges;
+
   always_ff @(posedge clk) begin
-    if (|captured_line) begin
-      line_response_data <= line_select;
-    end
+    line_edges <= {line_select[127:96], line_select[8*11 +: 8], line_select[8*7 +: 8], line_select[8*3 +: 8]};
   end
+
+  assign line_response_row = line_edges[55:24];
+  assign line_response_column = {line_edges[55:48], line_edges[23:0]};
 
   // one owner a memory port a cycle
   for (genvar d = 0; d < 4; d++) begin : g_check
     assert property (@(posedge clk) disable iff (rst)
-      $onehot0({write_hit[d], read_hit[d], merge_hit[d]}))
+      !((write_hit[d] & read_hit[d]) | (write_hit[d] & merge_hit[d]) | (read_hit[d] & merge_hit[d])))
       else $error("recon_port: memory %0d has two owners in one cycle", d);
   end
 
   assert property (@(posedge clk) disable iff (rst)
-    !(skid_push && skid_count == SKID_BITS'(SKID_DEPTH) && !skid_pop))
+    !(skid_push && !skid_pop && skid_count == SKID_BITS'(SKID_DEPTH)))
     else $error("recon_port: skid buffer overflow");
 
   assert property (@(posedge clk) disable iff (rst)

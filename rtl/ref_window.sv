@@ -1,143 +1,140 @@
 // Substitution and smoothing of a window
 
 module ref_window (
-  input  logic          clk,
-  input  logic          rst,
-  input  logic          scan_en,
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
 
-  input  logic          load,
-  input  logic [1:0]    load_depth,
-  input  logic          strong_enable,
-  input  logic [1055:0] units,
-  input  logic [32:0]   available,
+  input  logic            load,
+  input  logic [1:0]      load_depth,
+  input  logic [3:0][3:0] load_pick,
+  input  logic            strong_enable,
+  input  logic [1031:0]   raw_wide0,
+  input  logic [1031:0]   raw_wide1,
+  input  logic [519:0]    raw_middle,
+  input  logic [263:0]    raw_narrow,
+  input  logic [32:0]     available_wide0,
+  input  logic [32:0]     available_wide1,
+  input  logic [16:0]     available_middle,
+  input  logic [8:0]      available_narrow,
 
-  output logic          window_valid,
-  output logic [1:0]    window_depth,
-  output logic [1031:0] line,
-  output logic [1031:0] filt,
-  output logic [7:0]    dc
+  output logic            window_valid,
+  output logic [1:0]      window_depth,
+  output logic [1031:0]   line,
+  output logic [1031:0]   filt,
+  output logic [25:0]     dc_halves
 );
 
-  localparam int UNITS = 33;
-  localparam int LEVELS = 6;
+  function automatic int size_of(input int depth);
+    size_of = (depth < 2) ? 32 : ((depth == 2) ? 16 : 8);
+  endfunction
 
-  // carry the last available sample forward
-  logic [LEVELS:0][UNITS-1:0]      scan_valid;
-  logic [LEVELS:0][UNITS-1:0][7:0] scan_value;
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_scan_start
-    assign scan_valid[0][u] = available[u];
-    assign scan_value[0][u] = units[32*u + 24 +: 8];
-  end
-
-  for (genvar level = 0; level < LEVELS; level++) begin : g_scan_level
-    for (genvar u = 0; u < UNITS; u++) begin : g_scan_unit
-      if (((u >> level) & 1) == 1) begin : g_combine
-        localparam int SOURCE = ((u >> level) << level) - 1;
-
-        assign scan_valid[level+1][u] = scan_valid[level][u] | scan_valid[level][SOURCE];
-        assign scan_value[level+1][u] = scan_valid[level][u] ? scan_value[level][u] : scan_value[level][SOURCE];
-      end else begin : g_pass
-        assign scan_valid[level+1][u] = scan_valid[level][u];
-        assign scan_value[level+1][u] = scan_value[level][u];
-      end
-    end
-  end
-
-  // first available sample
-  logic       any_available;
-  logic [7:0] first_value;
-
-  always_comb begin
-    any_available = 1'b0;
-    first_value = 8'd128;
-    for (int u = UNITS - 1; u >= 0; u--) begin
-      if (available[u]) begin
-        any_available = 1'b1;
-        first_value = units[32*u +: 8];
-      end
-    end
-  end
-
-  // substitute unit by unit
-  logic [1055:0] substituted;
-
-  for (genvar u = 0; u < UNITS; u++) begin : g_substitute
-    logic [7:0] fill;
-
-    if (u == 0) begin : g_first
-      assign fill = any_available ? first_value : 8'd128;
-    end else begin : g_later
-      assign fill = scan_valid[LEVELS][u-1] ? scan_value[LEVELS][u-1] : first_value;
-    end
-
-    assign substituted[32*u +: 32] = available[u] ? units[32*u +: 32] : {4{fill}};
-  end
-
-  // substituted units, one cycle after the switch
-  logic          stage_valid;
-  logic [1:0]    stage_depth;
-  logic          stage_strong;
-  logic [1055:0] stage_units;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
+  // unit of a depth that holds line sample i
+  function automatic int unit_of(input int depth, input int i);
+    int size;
+    size = size_of(depth);
+    if (i < 2 * size) begin
+      unit_of = i / 4;
+    end else if (i == 2 * size) begin
+      unit_of = size / 2;
     end else begin
-      stage_valid <= load;
+      unit_of = size / 2 + 1 + (i - 2 * size - 1) / 4;
+    end
+  endfunction
+
+  // first and last line sample of a unit
+  function automatic int unit_first(input int depth, input int unit);
+    int half;
+    half = size_of(depth) / 2;
+    if (unit < half) begin
+      unit_first = 4 * unit;
+    end else if (unit == half) begin
+      unit_first = 4 * half;
+    end else begin
+      unit_first = 4 * half + 1 + 4 * (unit - half - 1);
+    end
+  endfunction
+
+  function automatic int unit_last(input int depth, input int unit);
+    unit_last = (unit == size_of(depth) / 2) ? unit_first(depth, unit) : unit_first(depth, unit) + 3;
+  endfunction
+
+  // raw lines and flags by depth, padded to the widest
+  logic [3:0][1031:0] raw;
+  logic [3:0][32:0]   available;
+
+  assign raw[0] = raw_wide0;
+  assign raw[1] = raw_wide1;
+  assign raw[2] = 1032'(raw_middle);
+  assign raw[3] = 1032'(raw_narrow);
+  assign available[0] = available_wide0;
+  assign available[1] = available_wide1;
+  assign available[2] = 33'(available_middle);
+  assign available[3] = 33'(available_narrow);
+
+  // The available units of a line always form one run, so every unit ahead of the
+  // run takes its first sample and every unit behind it the run's last sample.
+  logic [3:0][32:0] ahead;
+  logic [3:0][7:0]  first_value;
+  logic [3:0][7:0]  last_value;
+
+  for (genvar d = 0; d < 4; d++) begin : g_run
+    localparam int UNITS = size_of(d) + 1;
+
+    logic [UNITS-1:0] seen_below;
+    logic [UNITS-1:0] seen_above;
+    logic [UNITS-1:0] first_unit;
+    logic [UNITS-1:0] last_unit;
+
+    for (genvar u = 0; u < UNITS; u++) begin : g_seen
+      assign seen_below[u] = |available[d][u:0];
+      assign seen_above[u] = |available[d][UNITS-1:u];
+    end
+
+    always_comb begin
+      ahead[d] = '0;
+      ahead[d][UNITS-1:0] = ~seen_below;
+      first_value[d] = seen_above[0] ? 8'd0 : 8'd128;
+      last_value[d] = '0;
+      first_unit = available[d][UNITS-1:0] & ~{seen_below[UNITS-2:0], 1'b0};
+      last_unit = available[d][UNITS-1:0] & ~{1'b0, seen_above[UNITS-1:1]};
+      for (int u = 0; u < UNITS; u++) begin
+        first_value[d] = first_value[d] | (raw[d][8*unit_first(d, u) +: 8] & {8{first_unit[u]}});
+        last_value[d] = last_value[d] | (raw[d][8*unit_last(d, u) +: 8] & {8{last_unit[u]}});
+      end
     end
   end
 
-  logic stage_clock;
+  // depth of the switch, one-hot, one copy for each quarter of the line
+  logic [3:0] pick;
 
-  clock_gate u_stage_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (stage_clock)
-  );
+  assign pick = load_pick[0];
 
-  always_ff @(posedge stage_clock) begin
-    stage_depth <= load_depth;
-    stage_strong <= strong_enable;
-    stage_units <= substituted;
-  end
-
-  // Units are stored four samples apiece with the corner unit repeated, so the line
-  // takes sample i from byte i up to the corner and from byte i + 3 above it.
-  logic [7:0]    corner_index;
-  logic [1031:0] stage_line;
+  // substituted line of the switched depth
+  logic [1031:0] substituted;
 
   always_comb begin
-    case (stage_depth)
-      2'd0, 2'd1: corner_index = 8'd64;
-      2'd2: corner_index = 8'd32;
-      default: corner_index = 8'd16;
-    endcase
     for (int i = 0; i < 129; i++) begin
-      if (8'(i) <= corner_index) begin
-        stage_line[8*i +: 8] = stage_units[8*i +: 8];
-      end else begin
-        stage_line[8*i +: 8] = stage_units[8*(i + 3) +: 8];
+      logic [7:0] own;
+      logic [7:0] head;
+      logic [7:0] tail;
+      logic       take_own;
+      logic       take_head;
+      own = '0;
+      head = '0;
+      tail = '0;
+      take_own = 1'b0;
+      take_head = 1'b0;
+      for (int d = 0; d < 4; d++) begin
+        if (i <= 4 * size_of(d)) begin
+          own = own | (raw[d][8*i +: 8] & {8{load_pick[i/33][d]}});
+          head = head | (first_value[d] & {8{load_pick[i/33][d]}});
+          tail = tail | (last_value[d] & {8{load_pick[i/33][d]}});
+          take_own = take_own | (load_pick[i/33][d] & available[d][unit_of(d, i)]);
+          take_head = take_head | (load_pick[i/33][d] & ahead[d][unit_of(d, i)]);
+        end
       end
-    end
-  end
-
-  // plain filter, ends kept
-  logic [1031:0] plain;
-
-  always_comb begin
-    plain[7:0] = stage_line[7:0];
-    plain[8*128 +: 8] = stage_line[8*128 +: 8];
-    for (int i = 1; i < 128; i++) begin
-      logic [9:0] sum;
-      sum = {2'd0, stage_line[8*(i-1) +: 8]} + {1'b0, stage_line[8*i +: 8], 1'b0}
-            + {2'd0, stage_line[8*(i+1) +: 8]} + 10'd2;
-      if (8'(i) == {corner_index[6:0], 1'b0}) begin
-        plain[8*i +: 8] = stage_line[8*i +: 8];
-      end else begin
-        plain[8*i +: 8] = sum[9:2];
-      end
+      substituted[8*i +: 8] = take_own ? own : (take_head ? head : tail);
     end
   end
 
@@ -148,69 +145,159 @@ module ref_window (
     flat = (difference < 11'sd8) && (difference > -11'sd8);
   endfunction
 
-  logic [7:0]    corner;
-  logic [7:0]    left_end;
-  logic [7:0]    above_end;
-  logic          use_strong;
-  logic [1031:0] strong_line;
+  // The strong filter test runs ahead, on the five samples that it needs of each
+  // 32x32 line, because its result steers every filtered sample in the next cycle.
+  function automatic logic [7:0] substituted_sample(input int depth, input int i, input logic [1031:0] raw_line,
+                                                    input logic [32:0] unit_available, input logic [32:0] unit_ahead,
+                                                    input logic [7:0] head, input logic [7:0] tail);
+    if (unit_available[unit_of(depth, i)]) begin
+      substituted_sample = raw_line[8*i +: 8];
+    end else if (unit_ahead[unit_of(depth, i)]) begin
+      substituted_sample = head;
+    end else begin
+      substituted_sample = tail;
+    end
+  endfunction
+
+  // test and ramp steps, from the same samples
+  logic [1:0]        smooth_ends;
+  logic [1:0][8:0]   above_steps;
+  logic [1:0][8:0]   left_steps;
+  logic              strong_next;
+  logic signed [8:0] above_step_next;
+  logic signed [8:0] left_step_next;
+
+  for (genvar d = 0; d < 2; d++) begin : g_strong_test
+    logic [4:0][7:0] ends;
+
+    for (genvar k = 0; k < 5; k++) begin : g_end
+      assign ends[k] = substituted_sample(d, 32 * k, raw[d], available[d], ahead[d], first_value[d], last_value[d]);
+    end
+
+    assign smooth_ends[d] = flat(ends[2], ends[4], ends[3]) & flat(ends[2], ends[0], ends[1]);
+    assign above_steps[d] = {1'b0, ends[4]} - {1'b0, ends[2]};
+    assign left_steps[d] = {1'b0, ends[0]} - {1'b0, ends[2]};
+  end
+
+  assign strong_next = strong_enable & ((pick[0] & smooth_ends[0]) | (pick[1] & smooth_ends[1]));
+  assign above_step_next = pick[0] ? above_steps[0] : above_steps[1];
+  assign left_step_next = pick[0] ? left_steps[0] : left_steps[1];
+
+  // line of the switched depth, one cycle after the switch
+  logic            stage_valid;
+  logic [1:0]      stage_depth;
+  logic [7:0]      stage_strong;
+  logic [1:0][8:0] stage_above_step;
+  logic [1:0][8:0] stage_left_step;
+  logic [1031:0]   stage_line;
+  logic            stage_clock;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end else begin
+      stage_valid <= load;
+    end
+  end
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_depth <= load_depth;
+    // eight copies, each steering about sixteen filtered samples
+    stage_strong <= {8{strong_next}};
+    stage_above_step <= {2{above_step_next}};
+    stage_left_step <= {2{left_step_next}};
+    stage_line <= substituted;
+  end
+
+  logic stage_middle;
+  logic stage_narrow;
+
+  assign stage_middle = stage_depth == 2'd2;
+  assign stage_narrow = stage_depth == 2'd3;
+
+  // plain filter, ends kept
+  logic [1031:0] plain;
+
+  always_comb begin
+    plain[7:0] = stage_line[7:0];
+    plain[8*128 +: 8] = stage_line[8*128 +: 8];
+    for (int i = 1; i < 128; i++) begin
+      logic [9:0] sum;
+      logic       line_end;
+      sum = {2'd0, stage_line[8*(i-1) +: 8]} + {1'b0, stage_line[8*i +: 8], 1'b0}
+            + {2'd0, stage_line[8*(i+1) +: 8]} + 10'd2;
+      line_end = (i == 32 && stage_narrow) || (i == 64 && stage_middle);
+      plain[8*i +: 8] = line_end ? stage_line[8*i +: 8] : sum[9:2];
+    end
+  end
+
+  // strong ramps of a 32x32 line
+  logic [7:0] corner;
+  logic [7:0] left_end;
+  logic [7:0] above_end;
 
   assign corner = stage_line[8*64 +: 8];
   assign left_end = stage_line[7:0];
   assign above_end = stage_line[8*128 +: 8];
-  assign use_strong = stage_strong & (stage_depth[1] == 1'b0)
-                      & flat(corner, above_end, stage_line[8*96 +: 8])
-                      & flat(corner, left_end, stage_line[8*32 +: 8]);
 
-  // each side is a ramp from the corner: (64 * corner + k * (end - corner) + 32) >> 6
-  logic signed [8:0]  above_step;
-  logic signed [8:0]  left_step;
-  logic signed [15:0] ramp_base;
+  // each side is a ramp from the corner
+  logic [62:0][7:0] above_ramp;
+  logic [62:0][7:0] left_ramp;
+  logic [1031:0]    strong_line;
 
-  assign above_step = $signed({1'b0, above_end}) - $signed({1'b0, corner});
-  assign left_step = $signed({1'b0, left_end}) - $signed({1'b0, corner});
-  assign ramp_base = $signed({2'b00, corner, 6'd0}) + 16'sd32;
+  ref_ramp u_above_ramp (.corner(corner), .step(stage_above_step), .ramp(above_ramp));
+  ref_ramp u_left_ramp (.corner(corner), .step(stage_left_step), .ramp(left_ramp));
 
   always_comb begin
+    strong_line = '0;
     strong_line[8*64 +: 8] = corner;
     strong_line[7:0] = left_end;
     strong_line[8*128 +: 8] = above_end;
     for (int k = 1; k < 64; k++) begin
-      logic signed [15:0] up;
-      logic signed [15:0] down;
-      up = ramp_base + 16'(above_step) * 16'(k);
-      down = ramp_base + 16'(left_step) * 16'(k);
-      strong_line[8*(64+k) +: 8] = up[13:6];
-      strong_line[8*(64-k) +: 8] = down[13:6];
+      strong_line[8*(64+k) +: 8] = above_ramp[k-1];
+      strong_line[8*(64-k) +: 8] = left_ramp[k-1];
     end
   end
 
-  // dc of each size, taken from the units so that it skips the line's reordering
-  logic [127:0] dc_samples_8;
-  logic [255:0] dc_samples_16;
-  logic [511:0] dc_samples_32;
-  logic [13:0]  dc_8;
-  logic [13:0]  dc_16;
-  logic [13:0]  dc_32;
+  // Sums of the left and above halves of the dc samples of each size. They are
+  // added beside each depth's window, so that no stage holds the whole sum.
+  logic [12:0] left_8;
+  logic [12:0] above_8;
+  logic [12:0] left_16;
+  logic [12:0] above_16;
+  logic [12:0] left_32;
+  logic [12:0] above_32;
 
-  assign dc_samples_8 = {stage_units[8*20 +: 64], stage_units[8*8 +: 64]};
-  assign dc_samples_16 = {stage_units[8*36 +: 128], stage_units[8*16 +: 128]};
-  assign dc_samples_32 = {stage_units[8*68 +: 256], stage_units[8*32 +: 256]};
-
-  ref_sum #(.TERMS(16), .WIDTH(14)) u_dc_8 (.samples(dc_samples_8), .sum(dc_8));
-  ref_sum #(.TERMS(32), .WIDTH(14)) u_dc_16 (.samples(dc_samples_16), .sum(dc_16));
-  ref_sum #(.TERMS(64), .WIDTH(14)) u_dc_32 (.samples(dc_samples_32), .sum(dc_32));
+  ref_sum #(.SAMPLES(8), .WIDTH(13)) u_left_8 (.samples(stage_line[8*8 +: 64]), .sum(left_8));
+  ref_sum #(.SAMPLES(8), .WIDTH(13)) u_above_8 (.samples(stage_line[8*17 +: 64]), .sum(above_8));
+  ref_sum #(.SAMPLES(16), .WIDTH(13)) u_left_16 (.samples(stage_line[8*16 +: 128]), .sum(left_16));
+  ref_sum #(.SAMPLES(16), .WIDTH(13)) u_above_16 (.samples(stage_line[8*33 +: 128]), .sum(above_16));
+  ref_sum #(.SAMPLES(32), .WIDTH(13)) u_left_32 (.samples(stage_line[8*32 +: 256]), .sum(left_32));
+  ref_sum #(.SAMPLES(32), .WIDTH(13)) u_above_32 (.samples(stage_line[8*65 +: 256]), .sum(above_32));
 
   // window for the depth's registers, two cycles after the switch
   assign window_valid = stage_valid;
   assign window_depth = stage_depth;
   assign line = stage_line;
-  assign filt = use_strong ? strong_line : plain;
+
+  always_comb begin
+    for (int i = 0; i < 129; i++) begin
+      filt[8*i +: 8] = stage_strong[i / 17] ? strong_line[8*i +: 8] : plain[8*i +: 8];
+    end
+  end
 
   always_comb begin
     case (stage_depth)
-      2'd0, 2'd1: dc = 8'((dc_32 + 14'd32) >> 6);
-      2'd2: dc = 8'((dc_16 + 14'd16) >> 5);
-      default: dc = 8'((dc_8 + 14'd8) >> 4);
+      2'd0, 2'd1: dc_halves = {above_32, left_32};
+      2'd2: dc_halves = {above_16, left_16};
+      default: dc_halves = {above_8, left_8};
     endcase
   end
 

@@ -3,6 +3,7 @@
 module seq_merge (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   input  logic [127:0] merge_data,
   input  logic         merge_valid,
@@ -56,7 +57,6 @@ module seq_merge (
   logic [5:0] order_node;
   logic [7:0] order_word;
   logic [7:0] order_words;
-  logic [3:0] order_span;
   logic [3:0] order_column;
   logic [3:0] order_row;
 
@@ -64,25 +64,21 @@ module seq_merge (
     case (order_depth)
       2'd0: begin
         order_words = 8'd255;
-        order_span = 4'd15;
         order_column = order_word[3:0];
         order_row = order_word[7:4];
       end
       2'd1: begin
         order_words = 8'd63;
-        order_span = 4'd7;
         order_column = {order_node[0], order_word[2:0]};
         order_row = {order_node[1], order_word[5:3]};
       end
       2'd2: begin
         order_words = 8'd15;
-        order_span = 4'd3;
         order_column = {order_node[2], order_node[0], order_word[1:0]};
         order_row = {order_node[3], order_node[1], order_word[3:2]};
       end
       default: begin
         order_words = 8'd3;
-        order_span = 4'd1;
         order_column = {order_node[4], order_node[2], order_node[0], order_word[0]};
         order_row = {order_node[5], order_node[3], order_node[1], order_word[1]};
       end
@@ -163,10 +159,22 @@ module seq_merge (
   assign ready_if_idle = armed & (count_popped < 3'(FIFO_DEPTH));
   assign taken_next = taken_count + 11'(taken);
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      fifo[fifo_tail] <= {order_depth, order_row, order_column, in_data};
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    logic         entry_clock;
+    logic [137:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (in_valid & (fifo_tail == 2'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry <= {order_depth, order_row, order_column, in_data};
     end
+
+    assign fifo[e] = entry;
   end
 
   always_ff @(posedge clk) begin

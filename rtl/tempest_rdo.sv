@@ -257,12 +257,10 @@ module tempest_rdo
   logic               merge_lane_valid;
   logic [127:0]       merge_word;
 
-  // lane windows, one copy for each pair of lanes
-  localparam int PAIRS = (LANES + 1) / 2;
-
-  logic [PAIRS*1032-1:0] pair_line;
-  logic [PAIRS*1032-1:0] pair_filt;
-  logic [PAIRS*8-1:0]    pair_dc;
+  // window of the issued block, one copy for each pair of lanes
+  logic [1:0][1031:0] lane_line;
+  logic [1:0][1031:0] lane_filt;
+  logic [1:0][7:0]    lane_dc;
 
   // lane results
   logic [LANES-1:0]        tap_valid;
@@ -291,9 +289,9 @@ module tempest_rdo
       .in_log2n  (lane_log2n),
       .in_bx     (lane_bx),
       .in_by     (lane_by),
-      .in_line   (pair_line[1032*(lane/2) +: 1032]),
-      .in_filt   (pair_filt[1032*(lane/2) +: 1032]),
-      .in_dc     (pair_dc[8*(lane/2) +: 8]),
+      .in_line   (lane_line[lane / 2]),
+      .in_filt   (lane_filt[lane / 2]),
+      .in_dc     (lane_dc[lane / 2]),
       .in_orig   (lane_orig),
       .tap_valid (tap_valid[lane]),
       .tap_pred  (tap_pred[lane]),
@@ -409,6 +407,7 @@ module tempest_rdo
   logic       setup_original;
   logic       switch_valid;
   logic [1:0] switch_depth;
+  logic [3:0][3:0] switch_pick;
   logic       select_valid;
   logic [1:0] select_depth;
   logic [3:0] neighbor_ready;
@@ -452,6 +451,10 @@ module tempest_rdo
   logic         merge_read_valid;
   logic [1:0]   merge_read_depth;
   logic [7:0]   merge_read_addr;
+  logic         merge_read_prefetch;
+  logic [1:0]   merge_read_slot;
+  logic         merge_buffer_valid;
+  logic [1:0]   merge_buffer_slot;
   logic         park_valid;
   logic [1:0]   park_depth;
   logic [7:0]   park_addr;
@@ -461,8 +464,9 @@ module tempest_rdo
   logic [3:0]   park_pending;
 
   // line exchange
-  logic [1031:0] above_samples;
-  logic [511:0]  left_samples;
+  logic [1:0]    outside_read_kind;
+  logic [4:0]    outside_read_index;
+  logic [31:0]   outside_samples;
   logic [1:0]    lines_held;
   logic          line_release;
   logic          line_start;
@@ -472,7 +476,8 @@ module tempest_rdo
   logic [7:0]    line_read_addr;
   logic          line_read_ready;
   logic          line_response_valid;
-  logic [127:0]  line_response_data;
+  logic [31:0]   line_response_column;
+  logic [31:0]   line_response_row;
 
   // stream handshakes before the reset gate
   logic orig_ready_q;
@@ -490,6 +495,7 @@ module tempest_rdo
   ) u_seq (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .cfg_enable          (cfg_enable),
     .cfg_early_skip      (cfg_early_skip),
     .cfg_strong          (cfg_strong),
@@ -573,6 +579,7 @@ module tempest_rdo
     .setup_original      (setup_original),
     .switch_valid        (switch_valid),
     .switch_depth        (switch_depth),
+    .switch_pick         (switch_pick),
     .select_valid        (select_valid),
     .select_depth        (select_depth),
     .neighbor_ready      (neighbor_ready),
@@ -596,6 +603,10 @@ module tempest_rdo
     .merge_read_valid    (merge_read_valid),
     .merge_read_depth    (merge_read_depth),
     .merge_read_addr     (merge_read_addr),
+    .merge_read_prefetch (merge_read_prefetch),
+    .merge_read_slot     (merge_read_slot),
+    .merge_buffer_valid  (merge_buffer_valid),
+    .merge_buffer_slot   (merge_buffer_slot),
     .park_valid          (park_valid),
     .park_depth          (park_depth),
     .park_addr           (park_addr),
@@ -622,6 +633,7 @@ module tempest_rdo
     .setup_original       (setup_original),
     .switch_valid         (switch_valid),
     .switch_depth         (switch_depth),
+    .switch_pick          (switch_pick),
     .select_valid         (select_valid),
     .select_depth         (select_depth),
     .neighbor_ready       (neighbor_ready),
@@ -645,9 +657,6 @@ module tempest_rdo
     .recon_response_tag   (recon_response_tag),
     .recon_response_data  (recon_response_data),
     .bypass_valid         (bypass_valid),
-    .bypass_depth         (bypass_depth),
-    .bypass_x             (bypass_x),
-    .bypass_y             (bypass_y),
     .bypass_data          (bypass_data),
     .expect_valid         (expect_valid),
     .expect_depth         (expect_depth),
@@ -656,11 +665,12 @@ module tempest_rdo
     .recon_done_valid     (recon_done_valid),
     .recon_done_depth     (recon_done_depth),
     .recon_done_pb        (recon_done_pb),
-    .left_samples         (left_samples),
-    .above_samples        (above_samples),
-    .pair_line            (pair_line),
-    .pair_filt            (pair_filt),
-    .pair_dc              (pair_dc)
+    .outside_read_kind    (outside_read_kind),
+    .outside_read_index   (outside_read_index),
+    .outside_samples      (outside_samples),
+    .lane_line            (lane_line),
+    .lane_filt            (lane_filt),
+    .lane_dc              (lane_dc)
   );
 
   recon_port #(
@@ -668,6 +678,7 @@ module tempest_rdo
   ) u_recon_port (
     .clk                  (clk),
     .rst                  (rst),
+    .scan_en              (scan_en),
     .pred_data            (pred_data),
     .pred_valid           (pred_valid_q),
     .pred_ready           (pred_ready),
@@ -713,6 +724,10 @@ module tempest_rdo
     .merge_read_valid     (merge_read_valid),
     .merge_read_depth     (merge_read_depth),
     .merge_read_addr      (merge_read_addr),
+    .merge_read_prefetch  (merge_read_prefetch),
+    .merge_read_slot      (merge_read_slot),
+    .merge_buffer_valid   (merge_buffer_valid),
+    .merge_buffer_slot    (merge_buffer_slot),
     .merge_word           (merge_word),
     .park_valid           (park_valid),
     .park_depth           (park_depth),
@@ -726,7 +741,8 @@ module tempest_rdo
     .line_read_addr       (line_read_addr),
     .line_read_ready      (line_read_ready),
     .line_response_valid  (line_response_valid),
-    .line_response_data   (line_response_data),
+    .line_response_column (line_response_column),
+    .line_response_row    (line_response_row),
     .recon_ce             (recon_ce),
     .recon_we             (recon_we),
     .recon_addr           (recon_addr),
@@ -746,8 +762,9 @@ module tempest_rdo
     .above_out_ready     (above_out_ready),
     .lines_held          (lines_held),
     .line_release        (line_release),
-    .above_samples       (above_samples),
-    .left_samples        (left_samples),
+    .outside_read_kind   (outside_read_kind),
+    .outside_read_index  (outside_read_index),
+    .outside_samples     (outside_samples),
     .line_start          (line_start),
     .decided_depth       (decided_depth),
     .line_done           (line_done),
@@ -755,8 +772,9 @@ module tempest_rdo
     .line_read_depth     (line_read_depth),
     .line_read_addr      (line_read_addr),
     .line_read_ready     (line_read_ready),
-    .line_response_valid (line_response_valid),
-    .line_response_data  (line_response_data)
+    .line_response_valid  (line_response_valid),
+    .line_response_column (line_response_column),
+    .line_response_row    (line_response_row)
   );
 
   // gate the stream handshakes with the core reset

@@ -12,8 +12,8 @@ import rdo_model as model  # noqa: E402
 
 SIZES = (8, 16, 32)
 UNIT_BITS = 33
-UNIT_MAJOR_BITS = 33 * 32
 SAMPLE_BITS = 129 * 8
+HALVES_BITS = 26
 DEPTHS = {8: (3,), 16: (2,), 32: (0, 1)}
 
 
@@ -28,6 +28,7 @@ def unit_samples(size, unit):
 
 
 def availability(rng, size, pattern):
+    """Available units of a line. They always form one run, as the builder checks."""
     units = size + 1
     if pattern == "none":
         return [False] * units
@@ -36,11 +37,15 @@ def availability(rng, size, pattern):
     if pattern == "one":
         chosen = rng.randrange(units)
         return [unit == chosen for unit in range(units)]
-    if pattern == "run":
+    if pattern == "head":
+        end = rng.randrange(units)
+        return [unit <= end for unit in range(units)]
+    if pattern == "tail":
         start = rng.randrange(units)
-        end = rng.randrange(start, units)
-        return [start <= unit <= end for unit in range(units)]
-    return [rng.random() < 0.5 for _ in range(units)]
+        return [unit >= start for unit in range(units)]
+    start = rng.randrange(units)
+    end = rng.randrange(start, units)
+    return [start <= unit <= end for unit in range(units)]
 
 
 def samples(rng, size, shape):
@@ -55,7 +60,7 @@ def samples(rng, size, shape):
 
 
 def case(rng, size, planted):
-    available = availability(rng, size, rng.choice(["none", "all", "one", "run", "random", "random"]))
+    available = availability(rng, size, rng.choice(["none", "all", "one", "head", "tail", "run", "run"]))
     values = samples(rng, size, rng.choice(["flat", "ramp", "noise"]))
     strong = rng.random() < 0.7
     raw = [None] * (4 * size + 1)
@@ -67,19 +72,11 @@ def case(rng, size, planted):
     if planted and not any(available):
         line[:] = 127
     filtered = model.filtered_line(line, size, strong)
-    dc = model.dc_value(line, size)
-    return available, values, strong, line, filtered, dc
-
-
-def pack_units(size, values):
-    word = 0
-    for unit in range(size + 1):
-        positions = unit_samples(size, unit)
-        if len(positions) == 1:
-            positions = positions * 4
-        for k, position in enumerate(positions):
-            word |= (int(values[position]) & 0xFF) << (32 * unit + 8 * k)
-    return word
+    left = int(line[size:2 * size].sum())
+    above = int(line[2 * size + 1:3 * size + 1].sum())
+    if (left + above + size) >> (size.bit_length()) != model.dc_value(line, size):
+        raise SystemExit("dc halves do not give the model's dc")
+    return available, values, strong, line, filtered, (above << 13) | left
 
 
 def pack_samples(values):
@@ -104,16 +101,16 @@ def main():
         stimulus = []
         expected = []
         for _ in range(arguments.cases):
-            available, values, strong, line, filtered, dc = case(rng, size, arguments.planted)
+            available, values, strong, line, filtered, halves = case(rng, size, arguments.planted)
             units = sum(1 << unit for unit, present in enumerate(available) if present)
             depth = rng.choice(DEPTHS[size])
-            stimulus.append((depth << (1 + UNIT_BITS + UNIT_MAJOR_BITS))
-                            | (int(strong) << (UNIT_BITS + UNIT_MAJOR_BITS))
-                            | (units << UNIT_MAJOR_BITS) | pack_units(size, values))
-            expected.append((dc << (2 * SAMPLE_BITS)) | (pack_samples(filtered) << SAMPLE_BITS)
+            stimulus.append((depth << (1 + UNIT_BITS + SAMPLE_BITS))
+                            | (int(strong) << (UNIT_BITS + SAMPLE_BITS))
+                            | (units << SAMPLE_BITS) | pack_samples(values))
+            expected.append((halves << (2 * SAMPLE_BITS)) | (pack_samples(filtered) << SAMPLE_BITS)
                             | pack_samples(line))
-        for name, words, bits in (("stimulus", stimulus, 3 + UNIT_BITS + UNIT_MAJOR_BITS),
-                                  ("expected", expected, 8 + 2 * SAMPLE_BITS)):
+        for name, words, bits in (("stimulus", stimulus, 3 + UNIT_BITS + SAMPLE_BITS),
+                                  ("expected", expected, HALVES_BITS + 2 * SAMPLE_BITS)):
             path = os.path.join(arguments.folder, f"{name}_{size}.hex")
             with open(path, "w") as handle:
                 handle.write("// written by tests/unit/control/gen_ref_window.py\n")

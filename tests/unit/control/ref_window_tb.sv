@@ -11,16 +11,16 @@ module ref_window_tb;
   logic          load;
   logic [1:0]    load_depth;
   logic          strong_enable;
-  logic [1055:0] units;
+  logic [1031:0] raw_line;
   logic [32:0]   available;
   logic          window_valid;
   logic [1:0]    window_depth;
   logic [1031:0] line;
   logic [1031:0] filt;
-  logic [7:0]    dc;
+  logic [25:0]   dc_halves;
 
-  logic [1091:0] stimulus [CASES_MAX];
-  logic [2071:0] expected [CASES_MAX];
+  logic [1067:0] stimulus [CASES_MAX];
+  logic [2089:0] expected [CASES_MAX];
   logic [31:0]   vector_count [1];
   int            errors = 0;
   int            checked = 0;
@@ -28,20 +28,38 @@ module ref_window_tb;
 
   always #0.5 clk = ~clk;
 
+  // the line under test goes to its depth, and the other depths see noise
+  logic [3:0][1031:0] raw;
+  logic [3:0][32:0]   flags;
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      raw[d] = (load_depth == 2'(d)) ? raw_line : {129{8'hA5}};
+      flags[d] = (load_depth == 2'(d)) ? available : 33'h0_F0F0_F0F0;
+    end
+  end
+
   ref_window u_window (
-    .clk           (clk),
-    .rst           (rst),
-    .scan_en       (1'b0),
-    .load          (load),
-    .load_depth    (load_depth),
-    .strong_enable (strong_enable),
-    .units         (units),
-    .available     (available),
-    .window_valid  (window_valid),
-    .window_depth  (window_depth),
-    .line          (line),
-    .filt          (filt),
-    .dc            (dc)
+    .clk              (clk),
+    .rst              (rst),
+    .scan_en          (1'b0),
+    .load             (load),
+    .load_depth       (load_depth),
+    .load_pick        ({4{4'd1 << load_depth}}),
+    .strong_enable    (strong_enable),
+    .raw_wide0        (raw[0]),
+    .raw_wide1        (raw[1]),
+    .raw_middle       (raw[2][519:0]),
+    .raw_narrow       (raw[3][263:0]),
+    .available_wide0  (flags[0]),
+    .available_wide1  (flags[1]),
+    .available_middle (flags[2][16:0]),
+    .available_narrow (flags[3][8:0]),
+    .window_valid     (window_valid),
+    .window_depth     (window_depth),
+    .line             (line),
+    .filt             (filt),
+    .dc_halves        (dc_halves)
   );
 
   // compare the first 4N + 1 samples of a line
@@ -64,7 +82,7 @@ module ref_window_tb;
 
   task automatic run_size(input int size);
     int count;
-    logic [2071:0] want;
+    logic [2089:0] want;
     vector_count[0] = 0;
     $readmemh({folder, "/count_", $sformatf("%0d", size), ".hex"}, vector_count);
     $readmemh({folder, "/stimulus_", $sformatf("%0d", size), ".hex"}, stimulus);
@@ -76,25 +94,25 @@ module ref_window_tb;
     end
     for (int i = 0; i < count; i++) begin
       @(negedge clk);
-      units = stimulus[i][1055:0];
-      available = stimulus[i][1056 +: 33];
-      strong_enable = stimulus[i][1089];
-      load_depth = stimulus[i][1090 +: 2];
+      raw_line = stimulus[i][1031:0];
+      available = stimulus[i][1032 +: 33];
+      strong_enable = stimulus[i][1065];
+      load_depth = stimulus[i][1066 +: 2];
       load = 1'b1;
       @(negedge clk);
       load = 1'b0;
-      units = '0;
+      raw_line = '0;
       available = '0;
       want = expected[i];
-      if (!window_valid || window_depth != stimulus[i][1090 +: 2]) begin
+      if (!window_valid || window_depth != stimulus[i][1066 +: 2]) begin
         errors++;
         $display("MISMATCH size %0d case %0d window valid %b depth %0d", size, i, window_valid, window_depth);
       end
       compare("line", size, i, line, want[1031:0]);
       compare("filtered line", size, i, filt, want[1032 +: 1032]);
-      if (dc !== want[2064 +: 8]) begin
+      if (dc_halves !== want[2064 +: 26]) begin
         errors++;
-        $display("MISMATCH size %0d case %0d dc expected %h got %h", size, i, want[2064 +: 8], dc);
+        $display("MISMATCH size %0d case %0d dc halves expected %h got %h", size, i, want[2064 +: 26], dc_halves);
       end
       checked++;
     end
@@ -105,7 +123,7 @@ module ref_window_tb;
     load = 1'b0;
     load_depth = 2'd0;
     strong_enable = 1'b0;
-    units = '0;
+    raw_line = '0;
     available = '0;
     if (!$value$plusargs("vectors=%s", folder)) begin
       $display("FAIL give the vector folder as +vectors=DIR");
