@@ -477,7 +477,7 @@ def check_chains(settings, layout, masters, chain_path, fails):
             master = layout["components"][driver[0]]["master"] if driver else ""
             if net is None or not buffer_cell(master):
                 return None if inverted else net
-            inverted ^= master.startswith("INV")
+            inverted ^= "INV" in master.split("_")[0]
             net = net_of.get((driver[0], "A"))
         raise Unreadable(f"a buffer loop behind {net}")
 
@@ -519,7 +519,8 @@ def driver_map(layout, masters):
 
 
 def buffer_cell(master):
-    return re.match(r"(BUF|HB|INV)", master) is not None
+    # synthesis also uses the clock inverters (CKINVDC) on data nets
+    return re.match(r"(BUF|HB|INV|CKINV)", master) is not None
 
 
 def is_sequential(master):
