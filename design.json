@@ -71,6 +71,7 @@
       "+test=stall +case=edges +seed=2",
       "+test=stall +case=skip +seed=3",
       "+test=stall +case=modes +seed=4",
+      "+test=stall +case=bright +seed=8",
       "+test=normal +case=skip +seed=5",
       "+test=normal +case=edges +seed=6",
       "+test=normal +case=modes +seed=7",

@@ -198,7 +198,9 @@ An access gets ``apb_pslverr`` and changes nothing when it:
 * arrives while the core reset is asserted or not yet released in the
   ``pclk`` domain.
 
-Read data is 0 with ``apb_pslverr``.
+Read data is 0 with ``apb_pslverr``. ``apb_prdata`` and ``apb_pslverr`` change
+only at the ``pclk`` edge that raises ``apb_pready``, or while ``presetn`` is
+low, and hold their value between accesses.
 
 Configuration and the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -313,11 +313,70 @@ def modes_case():
     return case
 
 
+def stripe_line(level, swing, excess):
+    """Half a line of period-4 stripes around level, starting on level, whose sum is
+    32 * level + excess. The last samples take up the difference, within 0 to 255. A
+    32x32 DC over it and a flat left side of level gives level for excess from -32 to
+    31, the two ends of its rounding step."""
+    line = np.array([level] + [level + (swing if (i // 2) % 2 == 0 else -swing) for i in range(1, 32)],
+                    dtype=np.int64)
+    difference = 32 * level + excess - int(line.sum())
+    for i in range(31, 0, -1):
+        step = min(max(difference, -int(line[i])), 255 - int(line[i]))
+        line[i] += step
+        difference -= step
+    return line
+
+
+def bright_case():
+    config = model.Config(pic_width=6, pic_height=2, num_modes=4,
+                          modes=[1, 2, 0, 10, 26, 30, 34, 6],
+                          rates=[16, 16, 16, 16, 0, 0, 0, 0],
+                          merge_rate=24, split_rate=16, skip_scale=0,
+                          lambdas=lambda_table(), early_skip=False, strong_smoothing=True)
+    case = Case("bright", config)
+    rng = Random(5)
+    level = 240
+    picture = np.zeros((128, 384), dtype=np.int64)
+
+    # Fill CTUs 0 and 1 with the DC of their near-white striped above lines, whose sums
+    # sit at the top and at the bottom of the rounding step
+    for column in (0, 1):
+        fill(picture, 64 * column, 64, 64, lambda xs, ys: level + 0 * xs)
+    case.lines[(0, 0)] = np.concatenate([stripe_line(level, 12, 31), stripe_line(level, 12, 31)])
+
+    # Raise rows 0 to 6 of the right column of CTU 0 by 4, which the partner rebuilds
+    # exactly. The left sum of CTU 1 is then no multiple of 32, and its above sum takes
+    # the low bits that put the total at the bottom of the rounding step.
+    picture[64:71, 63] += 4
+    case.lines[(0, 1)] = np.concatenate([stripe_line(level, 15, -60), stripe_line(level, 15, -32)])
+
+    # Fill CTUs 2 and 3 with rows that alternate between two levels of opposite bits,
+    # in the other order below row 32, for mode 10 at 32x32
+    for column in (2, 3):
+        fill(picture, 64 * column, 64, 64, lambda xs, ys: np.where((ys % 2 == 0) != (ys >= 96), 100, 155))
+        case.lines[(0, column)] = np.full(64, 128, dtype=np.int64)
+
+    # Run a 45 degree ramp over CTUs 4 and 5 and the line above them. Mode 2 predicts it
+    # exactly, and at depth 1 node 0 of CTU 5 its line passes the strong filter test.
+    for column in (4, 5):
+        fill(picture, 64 * column, 64, 64, lambda xs, ys: 40 + (xs - 256) + (ys - 64))
+        case.lines[(0, column)] = 40 + np.arange(64 * column, 64 * column + 64) - 256 - 1
+    picture = clip(picture)
+
+    for column in range(6):
+        original = picture[64:128, 64 * column:64 * column + 64].copy()
+        merges = exact_merges(original, rng, lambda depth, index: False)
+        case.ctus.append(model.CtuInput(column, 1, 30, original, merges))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "skip": skip_case,
     "edges": edges_case,
     "modes": modes_case,
+    "bright": bright_case,
 }
 
 

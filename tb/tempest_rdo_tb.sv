@@ -405,6 +405,21 @@ module tempest_rdo_tb;
       check_quiet("rising clk edge");
   end
 
+  // Hold the APB answer between accesses
+  logic [32:0] apb_answer = '0;
+  bit apb_answer_reset = 1'b1;
+
+  // The bridge keeps prdata and pslverr from one answer to the next. Allow a change
+  // only at the edge that raises pready, or while presetn is low.
+  always @(negedge pclk) begin
+    if (reset_applied && presetn === 1'b1 && !apb_answer_reset && apb_pready !== 1'b1
+        && {apb_pslverr, apb_prdata} !== apb_answer)
+      fail($sformatf("APB answer changed from pslverr %b data %h to pslverr %b data %h with no access completing",
+                     apb_answer[32], apb_answer[31:0], apb_pslverr, apb_prdata));
+    apb_answer = {apb_pslverr, apb_prdata};
+    apb_answer_reset = presetn !== 1'b1;
+  end
+
   // ---------------------------------------------------------------------------
   // Senders
 

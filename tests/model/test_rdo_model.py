@@ -11,6 +11,7 @@ import pytest
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
+import gen_cases  # noqa: E402
 import rdo_model as model  # noqa: E402
 import schedule  # noqa: E402
 
@@ -468,6 +469,38 @@ def test_schedule_dependencies():
     assert schedule.neighbor_pbs(3, 8) == [2, 3]
     assert schedule.neighbor_pbs(3, 3) == [0, 1, 2]
     assert schedule.neighbor_pbs(0, 3) == [0, 1, 2]
+
+
+# Case content
+
+def test_bright_case_reaches_its_corners():
+    case = gen_cases.bright_case()
+    engine = model.Engine(case.config)
+    for column in range(case.config.pic_width):
+        engine.take_line(0, column, case.lines[(0, column)])
+    lines = []
+    results = []
+    for ctu in case.ctus:
+        outside = engine.outside(ctu.ctu_x, ctu.ctu_y)
+        lines.append(model.substitute(model.pb_neighbor_line(1, 0, ctu.original, outside)))
+        results.append(engine.run_ctu(ctu))
+
+    # DC wins the flat CTUs with 32x32 sums at both ends of the rounding step
+    for line, result, rounded in zip(lines[:2], results[:2], (63, 0)):
+        root = result.nodes[(0, 0)]
+        assert not root.split and not root.merge_won and root.mode == 1
+        assert (line[32:64].sum() + line[65:97].sum() + 32) % 64 == rounded
+    assert lines[1][32:64].sum() % 32 != 0
+
+    # mode 10 wins every depth 1 node of the second band CTU
+    for index in range(4):
+        node = results[3].nodes[(1, index)]
+        assert not node.merge_won and node.mode == 10
+
+    # mode 2 wins depth 1 node 0 of the ramp over a strong-filtered line
+    node = results[5].nodes[(1, 0)]
+    assert model.strong_condition(lines[5])
+    assert not node.merge_won and node.mode == 2
 
 
 # Committed cases
