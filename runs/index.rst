@@ -1,0 +1,33 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS in
+ps with scan flip-flops, clock gates, 5 % OCV and the specification's
+uncertainty, from the stage named; hold is not judged before the clock tree.
+Area is the standard-cell area of the synthesized netlist by Liberty.
+
+=====  ==========================  =================  =======  ========  ======  ========  =====  =============
+run    RTL                         stage reached      WNS      TNS       hold    overflow  DRC    cells / area
+=====  ==========================  =================  =======  ========  ======  ========  =====  =============
+S1     ``acaf9ce`` and control     synthesis          -647 *   n/a       n/a     n/a       n/a    201,943 hier
+       units before commit
+P1     snapshot of 19 Dec 23:21    placement          -20.1    -1,723    n/a     n/a       n/a    146,724 /
+                                                                                                  31,203 um2
+T1     snapshot of 19 Dec 23:47    trial clock tree   -62.9    -21,642   n/a     n/a       n/a    145,655
+C1     ``3fc6a7d``                 placement          +1.8     0         n/a     n/a       n/a    124,946 /
+                                                                                                  28,591 um2
+T2     ``3fc6a7d``                 trial clock tree   -100.0   -470      n/a     n/a       n/a    124,946
+=====  ==========================  =================  =======  ========  ======  ========  =====  =============
+
+``*`` the synthesis estimate with ideal clocks, before any repair.
+
+Records:
+
+* ``first_synthesis.rst``: S1, the counts by unit and the lane count.
+* ``placement.rst``: P1 and C1, the area rework between them, and the
+  placed timing.
+* ``trial_clock_tree.rst``: T1 and T2, the insertion delay at the far
+  corner.
+
+``layout.png`` is the placement of run C1, drawn by ``make picture`` and
+reduced by ``make runs/layout.png``.
