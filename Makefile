@@ -106,6 +106,71 @@ $(PICTURE): $(BUILD)/picture/inputs.sha256
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log)
 	test -s $@
 
+# Clock tree, routing and the sign-off layout, each stage rerun only when the content of its inputs changes
+CTS_DB := $(BUILD)/cts/$(TOP).odb
+ROUTE_GLOBAL_DB := $(BUILD)/route_global/$(TOP).odb
+ROUTE_DB := $(BUILD)/route/$(TOP).odb
+GDS := $(BUILD)/gds/$(TOP).gds
+FINAL_DEF := $(BUILD)/final/$(TOP).def
+FINAL_GDS := $(BUILD)/final/$(TOP).gds
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+
+.PHONY: cts route_global route gds final
+
+cts: $(CTS_DB)
+route_global: $(ROUTE_GLOBAL_DB)
+route: $(ROUTE_DB)
+gds: $(GDS)
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# Clock spine and trees, then timing repair at both corners
+$(BUILD)/cts/inputs.sha256: $(PLACE_DB) flow/cts.tcl flow/spine.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(CTS_DB): $(BUILD)/cts/inputs.sha256
+	$(call timed,cts,$(ROUTER) $(BUILD)/logs/cts.log flow/cts.tcl)
+
+# Global routing; any overflow stops the stage
+$(BUILD)/route_global/inputs.sha256: $(CTS_DB) flow/route_global.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(ROUTE_GLOBAL_DB): $(BUILD)/route_global/inputs.sha256
+	$(call timed,route_global,$(ROUTER) $(BUILD)/logs/route_global.log flow/route_global.tcl)
+
+# Detailed routing and fill; any violation left stops the stage
+$(BUILD)/route/inputs.sha256: $(ROUTE_GLOBAL_DB) flow/route.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(ROUTE_DB): $(BUILD)/route/inputs.sha256
+	$(call timed,route,$(ROUTER) $(BUILD)/logs/route.log flow/route.tcl)
+
+# GDS of the routed DEF with the kit's cell layouts; the kit has none for the memories, which stay empty cells
+$(BUILD)/gds/inputs.sha256: $(ROUTE_DB) flow/gds.py FORCE
+	$(hash_inputs)
+
+$(GDS): $(BUILD)/gds/inputs.sha256
+	$(call timed,gds,python3 flow/gds.py --def $(BUILD)/route/$(TOP).def --top $(TOP) --out $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' \
+	  2>&1 | tee $(BUILD)/logs/gds.log)
+	test -s $@
+
+# The sign-off files and the timing on extracted wires
+$(BUILD)/final/inputs.sha256: $(ROUTE_DB) flow/final.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(FINAL_DEF): $(BUILD)/final/inputs.sha256
+	$(call timed,final,$(ROUTER) $(BUILD)/logs/final.log flow/final.tcl)
+
+$(FINAL_GDS): $(GDS) $(FINAL_DEF)
+	cp $(GDS) $@
+
+# Small copy of the picture for the README
+runs/layout.png: $(PICTURE)
+	convert $(PICTURE) -resize 600x -colors 64 PNG8:$@
+
 # Checks for CI
 ci-flow: $(PLACE_GLOBAL_DB)
 	@echo "ci-flow: synthesis through global placement passed its checks"

@@ -127,3 +127,37 @@ set cts_skew_limit 80.0
 
 # Picture
 set picture_width 1200
+
+# Libraries at the fast corner, for hold from the clock tree on
+# Named after the slow libraries, because a glob would also take the kit's second fast RVT SIMPLE file
+set fast_cell_libs [lmap lib $cell_libs { string map {_SS_ _FF_} $lib }]
+
+# Clock tree
+# Tap and trunk buffers are LVT like the tree; the trunk and the tree above the leaves route on M6 and M7.
+set spine_layers M6-M7
+set spine_inverter CKINVDCx20_ASAP7_75t_L
+set spine_buffer BUFx24_ASAP7_75t_L
+set spine_gate ICGx8DC_ASAP7_75t_L
+set spine_branch_buffer BUFx16f_ASAP7_75t_L
+set spine_branch_size 200
+set spine_columns 6
+set spine_rows 2
+set spine_repeat_distance 120.0
+set cts_max_slew 50.0
+set cts_insertion_budget 350.0
+# Top-level flat timing reads hold inside a block up to 6 ps worse than the block alone does
+set hold_margin 6.0
+
+# Routing
+# The kit's own global-route reduction on every signal layer, but less on M6 and M7: over the memories M6 is
+# the only horizontal layer left for the buses, and its supply straps already take a third of it.
+set route_layer_adjustments {M1-M5 0.25 M6-M7 0.10}
+set min_routing_layer M1
+# Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
+set fill_cells {}
+foreach vt $cell_vts {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${cell}_ASAP7_75t_[string index $vt 0]
+  }
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
