@@ -30,3 +30,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
+
+# Inputs that the APB slave never needs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot", "apb_penable", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, protection is not used, each access is launched on psel and held, and no register field lies above bit 25"
+
+# The lockup latch between the clk flip-flops and the pclk tail of a scan chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "it holds the scan data for half a cycle where the chain crosses from clk to pclk registers"
