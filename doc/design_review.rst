@@ -86,7 +86,9 @@ names the test or run that covers the finding, or says that none does yet.
      - LVT clock buffers and gates, the tree built from the pin with clock
        wires on M5 and M6, and a trial tree on the first placement, with a
        spine if it exceeds 300 ps.
-     - open: trial clock tree run in ``runs/``
+     - trial clock trees T1 and T2 in ``runs/`` (380 ps at the far corner,
+       above 300 ps, so the spine); the spine of the clock tree stage is not
+       yet recorded as a run
    * - R8
      - A depth-1 pass that holds the lanes for 64 cycles delays a depth-3
        successor by 48 cycles, and switching depths loses the window and the
@@ -97,21 +99,22 @@ names the test or run that covers the finding, or says that none does yet.
        depth, so the lanes can switch depth at any block. The cycle-level
        schedule model gives ``ctu_cycles`` for the policy.
      - schedule model ``model/schedule.py``; testbench run ``workload``
-       (``ctu_cycles``)
+       (``ctu_cycles`` 4,587, above the target of 4,096, listed as open)
    * - R9
      - Choosing the lane count by cell count alone adds lanes that never save
        a pass, or takes three lanes that need 4,096 cycles of lane work.
      - serious
      - Only four lanes with the merge SATD unit, or five lanes that each take
        the merge candidate, are weighed, taking the one nearer 50,000 cells.
-     - first synthesis record in ``runs/``
+     - first synthesis record in ``runs/`` (four lanes with the merge SATD
+       unit)
    * - R10
      - With RVT scan flip-flops at SS the usable period is about 710 ps, not
        790 ps, so 650 ps stages leave 60 ps for 110 um hops.
      - minor
      - Stages of about 600 ps of logic, and the long hops as plain register
        stages.
-     - placed timing in ``runs/``
+     - placed timing in ``runs/`` (run C1, WNS +1.8 ps at SS)
    * - R11
      - The kit's model of ``fakeram_256x128`` ORs each write into the old word,
        so an overwrite reads the OR of the old and new data.

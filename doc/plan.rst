@@ -372,9 +372,35 @@ memories                ``sram_256x128``, ``sram_128x64``
 First synthesis
 ~~~~~~~~~~~~~~~
 
-The counts, the LANES choice and the corrected cell estimate are recorded in
-the run record of the first synthesis under ``runs/`` and copied here when it
-lands.
+The first synthesis of the whole RTL came to 201,943 cells, four times the
+planned 50,000 and above the ceiling of 150,000 synthesized cells. Four lanes
+with the merge SATD unit stayed, because five lanes that each take the merge
+candidate come to about 13,500 cells more and give the same ``ctu_cycles``
+(the depth-3 chain binds, not the lane work). The lanes, the reference
+builder, the reconstruction port and the above-line unit were then reworked
+for area with the same function. The corrected estimate is what the RTL of
+commit ``3fc6a7d`` synthesizes to (run C1 in ``runs/``):
+
+=========================  ========  =========  ==========
+unit                       first     corrected  flip-flops
+=========================  ========  =========  ==========
+four lanes                 69,436    48,400
+reference builder          79,574    36,800
+reconstruction port        14,764    10,500
+cost and decision          9,585     9,600
+sequencer                  8,124     7,400
+above-line exchange        9,653     5,500
+merge SATD                 5,395     4,100
+registers and bridge       5,368     5,400
+whole macro, hierarchical  201,943   131,257
+whole macro, flat          179,406   124,946    33,619
+=========================  ========  =========  ==========
+
+The per-unit figures of the corrected column come from hierarchical
+synthesis of the reworked units, and only the flat total is of one run. The
+registers dominate: the per-depth neighbor lines and windows, the window
+copies beside the lanes and the lanes' pipelines hold most of them, which the
+first estimate of 12,000 scan flip-flops left out.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -392,7 +418,26 @@ Floorplan
 The first estimate was 8,000 um2 of standard cells and 8,790 um2 of memories
 (six 16.72 x 84 um and one 16.72 x 21.6 um). The outline is a 3:2 rectangle at
 52 % utilization (standard cells, taps and memories over the core), recomputed
-from the first synthesis and frozen at RTL freeze.
+from the synthesized netlist by the floorplan script and frozen at RTL
+freeze. For commit ``3fc6a7d`` the cells take 19,991 um2 and the memories
+8,788 um2, 28,779 um2 in all, and the taps 0.40 % of the core. At 52 % that
+gives a core of 289.2 x 192.8 um (55,757 um2) and, with the 2.16 um margin,
+a die of 293.5 x 197.1 um.
+
+==========  ======  ===========================================
+edge        pins    ports
+==========  ======  ===========================================
+west        285     original samples (152), merge prediction (133)
+east        481     prediction and residual (285), reconstruction
+                    (130), decision records (66)
+north       66      above line in
+south       66+17   above line out, scan
+southwest   92      APB (88), clocks and resets (4)
+==========  ======  ===========================================
+
+At a pitch of 0.192 um on each of two layers, the east edge needs about
+46 um of its 197 um, so the pins spread over the part beside the
+reconstruction memories.
 
 Data flows west to east. A memory is 84 um tall, so the memories stand in one
 east-west row. The two original memories are a mirrored pair on the west side,
