@@ -14,3 +14,6 @@ ROUTER = tools/route.sh
 
 # Equivalence: WORK_DIR NETLIST STAGES TOP SOURCES
 EQUIV = tools/equiv.sh
+
+# Simulation: rtl|netlist LOG TOP SOURCES [+PLUSARGS], on THREADS threads
+SIM = tools/sim.sh
