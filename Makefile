@@ -209,8 +209,8 @@ bench:
 # The function checks run beside the flow, each on four cores
 ci: test-model
 	@mkdir -p build
-	@echo "== function checks (lock, design, bench, mutants) started"
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_FUNCTION) \
+	@echo "== function checks (lock, design, bench, mutants, coverage) started"
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j 4 --out $(SIGNOFF_FUNCTION) \
 	  > build/ci-function.log 2>&1 & function=$$!; \
 	flow=0; $(MAKE) ci-flow equivalence check-floorplan check-floorplan-test early || flow=$$?; \
 	status=0; wait $$function || status=$$?; \
@@ -219,3 +219,76 @@ ci: test-model
 	test $$status -eq 0 && test $$flow -eq 0
 
 FORCE:
+
+# Own checks of what the sign-off does not measure; each ends with a CHECK PASS or CHECK FAIL line
+# Each -test target gives its check a damaged input, on which the check must fail.
+CHECKS := build/checks
+CHECK_STAGE ?= place
+CLOCK_STAGE ?= cts
+CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(TOP).def
+CLOCK_DEF = $(BUILD)/$(CLOCK_STAGE)/$(TOP).def
+SCAN_NETLIST := $(BUILD)/place/$(TOP).v
+SCAN_CHAINS := $(BUILD)/place_global/scan_chains.txt
+SIM_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v sim/fakeram7_128x64.v
+SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+SCAN_SHIFT = python3 signoff/check_scan_shift.py --sim "$(SIM)" --models $(SIM_MODELS) --work $(CHECKS)/scan_shift
+XCHECK = python3 signoff/check_xcheck.py --sim "$(SIM)" --models $(SIM_MODELS) --work $(CHECKS)/xcheck
+CELLS = python3 signoff/check_cells.py --lef $(SLVT_LEF)
+CLOCK_SKEW = python3 signoff/check_clock_skew.py --work $(CHECKS)/clock_skew
+TURNAROUND = python3 signoff/check_turnaround.py --sim "$(SIM)" --models $(SIM_MODELS) --work $(CHECKS)/turnaround
+
+.PHONY: bench-sim checks checks-test scan-shift scan-shift-test xcheck xcheck-test utilization utilization-test \
+	vt-share vt-share-test clock-skew clock-skew-test turnaround turnaround-test
+
+checks: xcheck turnaround scan-shift utilization vt-share clock-skew
+
+checks-test: xcheck-test turnaround-test scan-shift-test utilization-test vt-share-test clock-skew-test
+
+# Scan shift through all chains of the placed netlist
+scan-shift: $(PLACE_DB)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS)
+
+scan-shift-test: $(PLACE_DB)
+	python3 tests/checks/test_scan_shift.py $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECKS)/scan_shift_test -- $(SCAN_SHIFT)
+
+# Control outputs after reset, from unknown inputs
+xcheck:
+	$(XCHECK) --sources $(RTL)
+
+xcheck-test:
+	python3 tests/checks/test_xcheck.py $(CHECKS)/xcheck_test -- $(XCHECK)
+
+# Utilization and SLVT share; CHECK_STAGE=route reads the routed layout
+utilization: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	$(CELLS) utilization --def $(CHECK_DEF)
+
+utilization-test: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	python3 tests/checks/test_cells.py utilization $(CHECK_DEF) $(CHECKS)/cells_test -- $(CELLS) utilization
+
+vt-share: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	$(CELLS) vt-share --def $(CHECK_DEF)
+
+vt-share-test: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
+	python3 tests/checks/test_cells.py vt-share $(CHECK_DEF) $(CHECKS)/cells_test -- $(CELLS) vt-share
+
+# Clock insertion and skew at the slow corner, on the layout of CLOCK_STAGE
+clock-skew: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
+	$(CLOCK_SKEW) --def $(CLOCK_DEF)
+
+clock-skew-test: $(PLACE_DB)
+	python3 tests/checks/test_clock_skew.py $(BUILD)/place/$(TOP).def $(CHECKS)/clock_skew_test -- $(CLOCK_SKEW)
+
+# Turnaround of every PB of the workload case
+turnaround:
+	$(TURNAROUND) --sources $(RTL)
+
+turnaround-test:
+	python3 tests/checks/test_turnaround.py $(CHECKS)/turnaround_test -- $(TURNAROUND)
+
+# One run of the testbench in the four-state simulator, which CI leaves to Verilator
+BENCH_RUN ?= +test=workload +case=workload
+bench-sim:
+	$(SIM) rtl build/bench_sim/run.log tempest_rdo_tb $(RTL) $(SIM_MODELS) tb/tempest_rdo_tb.sv $(BENCH_RUN) +period_ns=0.94117
+	tail -n 3 build/bench_sim/run.log
+	grep -q "^BENCH PASS" build/bench_sim/run.log

@@ -1,0 +1,71 @@
+# Clock arrival at every core clock sink of a layout
+
+source flow/settings.tcl
+
+set def_file $::env(CLOCK_DEF)
+set sink_file $::env(CLOCK_SINKS)
+set wires $::env(CLOCK_WIRES)
+
+# Slow corner views and the layout
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $memory_lefs] {
+  read_lef $lef
+}
+foreach lib [concat $cell_libs $memory_libs] {
+  read_liberty $lib
+}
+read_def $def_file
+puts "clock: read $def_file"
+
+# Wires: extracted from a routed layout, else estimated from the placement with clock wires as the tree was built
+source $rc_script
+if {$wires eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+} else {
+  set_wire_rc -clock -layers $cts_wire_layers
+  estimate_parasitics -placement
+}
+puts "clock: wires $wires"
+
+# Constraints with clocks propagated
+# The port budgets are read as before the tree, because they do not move clock arrivals and their mean-arrival
+# pass over the built tree takes minutes.
+set ::clock_tree_built 0
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+if {abs([sta::unit_scale time] - 1e-12) > 1e-15} {
+  error "time unit is [sta::unit_scale time] s, not ps"
+}
+
+# Pins on the net of the clock port
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+set port_loads [llength [$port_net getITerms]]
+puts "clock: the clk port drives $port_loads pins"
+
+# Sinks: flip-flop clock pins and memory clock pins, each once
+set sinks {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $master]} {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set name "[string map {\\ {}} [$inst getName]]/clk"
+    dict set sinks $name [get_pins $name]
+  }
+}
+set sinks [dict values $sinks]
+
+# Late arrival at the slow corner, one line a sink
+set file [open $sink_file w]
+puts $file "sink\tmaster\tarrival_ps"
+foreach pin $sinks {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  puts $file [format "%s\t%s\t%.2f" [get_full_name $pin] $master [get_property $pin arrival_max_rise]]
+}
+puts $file "port_loads\t$port_loads\t0"
+close $file
+puts "clock: [llength $sinks] sinks written to $sink_file"
