@@ -17,9 +17,14 @@ T1     snapshot of 19 Dec 23:47    trial clock tree   -62.9    -21,642   n/a    
 C1     ``3fc6a7d``                 placement          +1.8     0         n/a     n/a       n/a    124,946 /
                                                                                                   28,591 um2
 T2     ``3fc6a7d``                 trial clock tree   -100.0   -470      n/a     n/a       n/a    124,946
+G1     ``3fc6a7d``                 global route       +10.5    0         +8.6    9 edges   n/a    124,946
+K1     ``a1d3075``                 own checks         n/a      n/a       n/a     n/a       n/a    124,946
+C2     ``821175c``                 CI, placement      +1.8     0         n/a     n/a       n/a    124,946
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
 
-``*`` the synthesis estimate with ideal clocks, before any repair.
+``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
+hold figure is at FF after repair, and the overflow is the count of gcell
+edges left over capacity, which stopped the run before detailed routing.
 
 Records:
 
@@ -28,6 +33,8 @@ Records:
   placed timing.
 * ``trial_clock_tree.rst``: T1 and T2, the insertion delay at the far
   corner.
+* ``clock_tree_and_checks.rst``: G1, the spine and global routing, K1, the
+  project's own checks, and C2, the CI run on a clean clone.
 
 ``layout.png`` is the placement of run C1, drawn by ``make picture`` and
 reduced by ``make runs/layout.png``.
