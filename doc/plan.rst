@@ -459,8 +459,12 @@ clocks and resets sit at the southwest corner, and the scan pins on the south
 edge next to it.
 
 Signals route on M1 to M7. The grid has followpins on M1 and M2, straps on M5
-and M6 through the logic and over the memories (whose pins are on M4), and M8
-and M9 for the supply, with M9 as the block's supply pins. IR drop is analyzed
+and M6 through the logic and over the memories (whose pins are on M4), narrow
+M7 straps on a 10.8 um pitch that join M6 to the supply mesh where they
+cross, and M8 and M9 for the supply, with M9 as the block's supply pins. M8
+must not be joined straight to M6: where an M8 strap lies on an M6 strap that
+puts a via row along its whole length, which closes M7 across the die
+(record of run G3). IR drop is analyzed
 with each rail fed at bump sites on M9 on a 50 um pitch, the two rails offset
 by 25 um, using 2.0 mW for each 256x128 memory and 0.8 mW for the 128x64 one.
 

@@ -12,6 +12,7 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset [expr {$m6_pitch / 2}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_stripe -grid core -layer M8 -width $supply_width -spacing [expr {$supply_pitch / 2 - $supply_width}] \
   -pitch $supply_pitch -offset $supply_offset
 add_pdn_stripe -grid core -layer M9 -width $supply_width -spacing [expr {$supply_pitch / 2 - $supply_width}] \
@@ -19,7 +20,8 @@ add_pdn_stripe -grid core -layer M9 -width $supply_width -spacing [expr {$supply
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m8_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m6_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
 # Memories: their M4 supply pins join the M5 straps that cross them

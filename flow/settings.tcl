@@ -85,10 +85,16 @@ set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
+# M7 straps join M6 to the supply mesh where they cross. With M8 tied straight to M6, the three M8 straps
+# that lie on an M6 strap (near y 64, 140 and 189 um) got a via row along their whole length, which closed M7
+# across the die there and pushed the vertical routes over the memories' top edge down to M3 and M5.
+set m7_width 0.288
+set m7_spacing 0.096
+set m7_pitch 10.8
 set supply_width 1.6
 set supply_pitch 50.0
 set supply_offset 12.5
-# Cut pitches that keep the upper vias apart (V6 spacing, and the M8 to M9 array)
+# Cut pitches that keep the upper vias apart (V6 and V7 spacing, and the M8 to M9 array)
 set m6_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
@@ -149,9 +155,11 @@ set cts_insertion_budget 350.0
 set hold_margin 6.0
 
 # Routing
-# The kit's own global-route reduction on every signal layer, but less on M6 and M7: over the memories M6 is
-# the only horizontal layer left for the buses, and its supply straps already take a third of it.
-set route_layer_adjustments {M1-M5 0.25 M6-M7 0.10}
+# The kit's own global-route reduction on the layers that reach cell pins, less on M4 and least on M6 and
+# M7. M4 carries no cell pins, only the memories' pins at their edges, and its tracks above the reference
+# builder are the ones its horizontal buses run out of. Over the memories M6 is the only horizontal layer
+# left for the buses, and its supply straps already take part of it.
+set route_layer_adjustments {M1-M3 0.25 M4 0.15 M5 0.25 M6-M7 0.10}
 set min_routing_layer M1
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
