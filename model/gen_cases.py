@@ -368,6 +368,20 @@ def bright_case():
         original = picture[64:128, 64 * column:64 * column + 64].copy()
         merges = exact_merges(original, rng, lambda depth, index: False)
         case.ctus.append(model.CtuInput(column, 1, 30, original, merges))
+
+    # Put two flat CTUs of level 96 at the top left, ahead of row 1. Depth 0 takes the
+    # exact merge, so every depth 0 line ends on 96 or 100, which have bit 5 set. Depth 1
+    # node 0 takes a merge of 95, so node 1 sees 95, with bit 5 clear, on every side. Its
+    # above samples come from the substitution tail, and DC predicts 95 from them, one
+    # short of 96. The right column of 100 keeps intra off node 0 of the second CTU and
+    # gives its first depth 0 line the same end.
+    for column in (1, 0):
+        top = np.full((64, 64), 96, dtype=np.int64)
+        if column == 0:
+            top[:, 63] = 100
+        merges = exact_merges(top, rng, lambda depth, index: depth == 0)
+        merges[(1, 0)] = (0, top[:32, :32] - 1)
+        case.ctus.insert(0, model.CtuInput(column, 0, 30, top, merges))
     return case
 
 

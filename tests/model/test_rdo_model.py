@@ -473,17 +473,29 @@ def test_schedule_dependencies():
 
 # Case content
 
-def test_bright_case_reaches_its_corners():
+def run_bright_case():
     case = gen_cases.bright_case()
     engine = model.Engine(case.config)
     for column in range(case.config.pic_width):
         engine.take_line(0, column, case.lines[(0, column)])
-    lines = []
+    outsides = []
     results = []
     for ctu in case.ctus:
-        outside = engine.outside(ctu.ctu_x, ctu.ctu_y)
-        lines.append(model.substitute(model.pb_neighbor_line(1, 0, ctu.original, outside)))
+        outsides.append(engine.outside(ctu.ctu_x, ctu.ctu_y))
         results.append(engine.run_ctu(ctu))
+    return case, outsides, results
+
+
+def test_bright_case_reaches_its_corners():
+    case, outsides, results = run_bright_case()
+
+    # skip the top row CTUs
+    first = sum(1 for ctu in case.ctus if ctu.ctu_y == 0)
+    ctus = case.ctus[first:]
+    outsides = outsides[first:]
+    results = results[first:]
+    lines = [model.substitute(model.pb_neighbor_line(1, 0, ctu.original, outside))
+             for ctu, outside in zip(ctus, outsides)]
 
     # DC wins the flat CTUs with 32x32 sums at both ends of the rounding step
     for line, result, rounded in zip(lines[:2], results[:2], (63, 0)):
@@ -501,6 +513,32 @@ def test_bright_case_reaches_its_corners():
     node = results[5].nodes[(1, 0)]
     assert model.strong_condition(lines[5])
     assert not node.merge_won and node.mode == 2
+
+
+def test_bright_case_top_row_tail():
+    case, outsides, results = run_bright_case()
+    top = [index for index, ctu in enumerate(case.ctus) if ctu.ctu_y == 0]
+    assert len(top) == 2
+    for index in top:
+        ctu = case.ctus[index]
+        result = results[index]
+        print(f"checking CTU ({ctu.ctu_x}, {ctu.ctu_y})")
+
+        # check that every depth 0 sample has bit 5 set
+        assert result.nodes[(0, 0)].merge_won
+        assert np.all(ctu.original & 32) and np.all(result.reconstruction[0] & 32)
+
+        # check that node 1 fills its above side from a tail of 95
+        raw = model.pb_neighbor_line(1, 1, result.reconstruction[1], outsides[index])
+        assert all(sample is None for sample in raw[64:])
+        line = model.substitute(raw)
+        assert np.all(line == 95)
+
+        # check that sample 77 with bit 5 set moves DC, and that intra wins
+        changed = line.copy()
+        changed[77] |= 32
+        assert model.dc_value(line, 32) == 95 and model.dc_value(changed, 32) == 96
+        assert result.nodes[(1, 0)].merge_won and not result.nodes[(1, 1)].merge_won
 
 
 # Committed cases
