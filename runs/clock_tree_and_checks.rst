@@ -81,3 +81,16 @@ Three mutants survived:
   read at depth 1, and the index walk of a depth whose PBs are all pruned.
   Both change when a CTU ends, never a word, a record or a line, and the
   interface leaves that timing free, so no bench at the pins can catch them.
+
+CI on a clean clone (C3)
+------------------------
+
+After the power grid change of run G3 and a new case for the substitution
+tail, ``.ci/run`` ran again on a fresh clone of commit ``06b6e89`` with an
+empty home folder, in about 18 minutes, and everything passed. The mutant
+check caught 30 of 30 over all modules and 18 of 20 in control logic, with
+only the two timing-only survivors above left. Coverage stayed at 99.9 % of
+lines and 99.4 % of branches, ``ctu_cycles`` at 4,587, and the synthesized
+netlist at 124,946 cells. With the M7 straps the placement's worst setup
+slack at SS rose from +1.8 ps to +19.3 ps, because the estimated routes no
+longer meet the blocked M7 rows.

@@ -20,6 +20,7 @@ T2     ``3fc6a7d``                 trial clock tree   -100.0   -470      n/a    
 G1     ``3fc6a7d``                 global route       +10.5    0         +8.6    9 edges   n/a    124,946
 G2     ``3fc6a7d``                 global route       >= 0     0         >= 0    11 edges  n/a    124,946
 G3     ``3fc6a7d``                 global route       +14.0    0         +8.9    4 edges   n/a    124,946
+C3     ``06b6e89``                 CI, placement      +19.3    0         n/a     n/a       n/a    124,946
 K1     ``a1d3075``                 own checks         n/a      n/a       n/a     n/a       n/a    124,946
 C2     ``821175c``                 CI, placement      +1.8     0         n/a     n/a       n/a    124,946
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
@@ -36,7 +37,7 @@ Records:
 * ``trial_clock_tree.rst``: T1 and T2, the insertion delay at the far
   corner.
 * ``clock_tree_and_checks.rst``: G1, the spine and global routing, K1, the
-  project's own checks, and C2, the CI run on a clean clone.
+  project's own checks, and C2 and C3, the CI runs on a clean clone.
 * ``routing.rst``: G2 and G3, the via rows under M7 in the power grid and the
   overflow left.
 
