@@ -10,6 +10,45 @@ set_routing_layers -signal $signal_layers -clock $spine_layers
 # Route on the global guides
 detailed_route -output_drc $dir/drc_route.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
+# Give the cells under any violation left a site of room on each side, and route their nets again
+# The router can leave a violation where the M1 pins of one cell have more nets than tracks around them.
+# Only those cells' nets lose their wires: with the wires of the neighbours that the legalizer moves
+# taken out as well, the router left 8 of them unrouted, and it mends the neighbours' own wires itself.
+set block [ord::get_db_block]
+set boxes {}
+if {[file exists $dir/drc_route.rpt]} {
+  set stream [open $dir/drc_route.rpt]
+  set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $stream]]
+  close $stream
+}
+set knotted {}
+foreach {all x0 y0 x1 y1} $boxes {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set box [$inst getBBox]
+    if {[micron [$box xMin]] <= $x1 && [micron [$box xMax]] >= $x0 && [micron [$box yMin]] <= $y1 && [micron [$box yMax]] >= $y0} {
+      lappend knotted $inst
+    }
+  }
+}
+if {[llength $knotted]} {
+  set_placement_padding -instances [lmap inst $knotted { $inst getName }] -left 1 -right 1
+  detailed_placement
+  set nets {}
+  foreach inst $knotted {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
+      lappend nets $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "route: [llength $knotted] cells under violations get room, [llength $nets] nets routed again"
+  detailed_route -output_drc $dir/drc_route.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+}
+
 # Count antenna violations
 # The kit has no diode cell, so the router's own bridges at the end of the route are the only repair.
 set antennas [check_antennas -report_file $dir/antenna.rpt]

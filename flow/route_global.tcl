@@ -27,6 +27,15 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Drop the first route's congestion markers before the incremental route
+# A route that ends clean stores no markers, and the router then writes the first route's markers into its report again.
+set block [ord::get_db_block]
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete -force $dir/congestion.rpt
 global_route -end_incremental
 check_placement -verbose
 global_connect

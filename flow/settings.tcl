@@ -155,11 +155,12 @@ set cts_insertion_budget 350.0
 set hold_margin 6.0
 
 # Routing
-# The kit's own global-route reduction on the layers that reach cell pins, less on M4 and least on M6 and
-# M7. M4 carries no cell pins, only the memories' pins at their edges, and its tracks above the reference
-# builder are the ones its horizontal buses run out of. Over the memories M6 is the only horizontal layer
-# left for the buses, and its supply straps already take part of it.
-set route_layer_adjustments {M1-M3 0.25 M4 0.15 M5 0.25 M6-M7 0.10}
+# The kit's own global-route reduction on the layers that reach cell pins, less on M4 and M7, and none on M6.
+# M4 carries no cell pins, only the memories' pins at their edges. North of the memory row the reference
+# builder's adders fill M2 and M6, so their horizontal buses lean on M4. M6 is the only horizontal layer over
+# a memory and the only one left in the gcells at a memory's edge, where a reserve of 10 % cuts 9 tracks to 8.
+# M6 reaches no cell pin anywhere, and the router already counts its supply straps as blockages.
+set route_layer_adjustments {M1-M3 0.25 M4 0.10 M5 0.25 M6 0.0 M7 0.10}
 set min_routing_layer M1
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
