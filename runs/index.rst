@@ -26,6 +26,7 @@ G5     ``87c093c``                 global route       +5.3     0         +7.9   
 D1     ``87c093c``                 detailed route     n/a      n/a       n/a     0 edges   1      124,946
 D2     ``87c093c``                 detailed route     n/a      n/a       n/a     0 edges   13 **  124,946
 D3     ``87c093c``                 final, extracted   -9.4     -16.1     -10.7   0 edges   0      124,946
+X1     ``cb11d7e``                 sign-off timing    +15.8    n/a       +14.9   n/a       n/a    124,946
 K1     ``a1d3075``                 own checks         n/a      n/a       n/a     n/a       n/a    124,946
 C2     ``821175c``                 CI, placement      +1.8     0         n/a     n/a       n/a    124,946
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
@@ -50,6 +51,8 @@ Records:
   overflow left.
 * ``routing_2.rst``: G4 and G5, the routing reserves that cleared the
   overflow, and D1 to D3, detailed routing to a layout without violations.
+* ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
+  before their verdict (setup and hold in X1 are at SS only).
 
 ``layout.png`` is the placement of run C1, drawn by ``make picture`` and
 reduced by ``make runs/layout.png``.
