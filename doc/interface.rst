@@ -78,6 +78,11 @@ order). ``orig_ctu_x``, ``orig_ctu_y`` and ``orig_qp`` are held for all 256 word
 of a CTU, and the macro takes them with the first word. CTUs arrive in the
 order in which the instance codes them, along its CTU rows. While one CTU is
 searched the next is loaded, so ``orig_ready`` stays high for a whole CTU ahead.
+A CTU on the picture's right or bottom edge is sent whole as well. Its
+samples beyond the edge (see ``PIC_LAST``) may hold any value, typically the
+encoder's padding. They are searched and sent east like the others but
+the decided tree does not depend on them, as the specification's section
+Picture edges says.
 
 Merge prediction
 ~~~~~~~~~~~~~~~~
@@ -120,8 +125,9 @@ Decision records
 ~~~~~~~~~~~~~~~~
 
 Each CTU's decided tree is sent in pre-order, one 64-bit record a node that the
-decided tree visits, after the CTU's decision. Records of one CTU precede any
-of the next.
+decided tree visits, after the CTU's decision. A node that lies wholly outside
+the picture gets no record, so a CTU on the picture's right or bottom edge
+sends fewer. Records of one CTU precede any of the next.
 
 ===========  ===============  ==============================================
 bits         field            meaning
@@ -183,6 +189,11 @@ offset    register          type  reset        fields
 0x01C     ``SKIP_SCALE``    RW    0            15:0, Q8
 0x020     ``MODE0``         RW    see below    5:0 ``MODE``, 25:16 ``RATE`` (eighth-bits)
 ...       ``MODE1..7``
+0x040     ``PIC_LAST``      RW    0x0007_0007  2:0 ``LAST_WIDTH`` and 18:16
+                                               ``LAST_HEIGHT``, the last CTU
+                                               column's width and last row's
+                                               height in 8-sample units, less
+                                               one
 0x100     ``LAMBDA0``       RW    0            15:0, Q8, for QP 0
 ...       ``LAMBDA1..51``                      at 0x100 + 4*qp
 ========  ================  ====  ===========  ==========================================
@@ -205,7 +216,7 @@ low, and hold their value between accesses.
 Configuration and the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The engine copies what it uses (``CTRL``, ``PIC_SIZE``, the shortlist, the rates,
+The engine copies what it uses (``CTRL``, ``PIC_SIZE``, ``PIC_LAST``, the shortlist, the rates,
 ``SKIP_SCALE`` and the lambda of the CTU's QP) when a CTU's search starts. A
 write during a search therefore takes effect at the next CTU, and two writes to
 one register take effect in the order of the APB. ``CTRL.ENABLE`` at 0 lets the

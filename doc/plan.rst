@@ -75,7 +75,8 @@ one line ``L[0..4N]``::
 
 where ``p[x][y]`` is the sample at CTU position (x0 + x, y0 + y). Availability
 is decided per group of four samples (a unit), and the corner is a unit of its
-own. For a sample at CTU position (x, y):
+own. A sample that lies outside the picture (see Picture edges) is never
+available. Otherwise, for a sample at CTU position (x, y):
 
 * x = -1 and 0 <= y < 64: the left CTU's right column. Available when
   ``ctu_x > 0``.
@@ -189,7 +190,8 @@ merge candidate. ``J_leaf`` is the winner's J.
 Early skip
 ~~~~~~~~~~
 
-At depths 0, 1 and 2, with ``CTRL.EARLY_SKIP`` set, a node is skipped when::
+At depths 0, 1 and 2, with ``CTRL.EARLY_SKIP`` set, a node that lies inside
+the picture is skipped when::
 
     J_merge < min(2^24 - 1, (lambda * SKIP_SCALE) >> 8)
 
@@ -203,8 +205,9 @@ sequencer does not wait for it.
 Split decision
 ~~~~~~~~~~~~~~
 
-Decisions are made bottom-up. A depth-3 node and a skipped node are leaves,
-with ``J_final = J_leaf``. Any other node is split when::
+Decisions are made bottom-up, with the rules of Picture edges first. A
+depth-3 node and a skipped node are leaves, with ``J_final = J_leaf``. Any
+other node is split when::
 
     J_split = min(2^24 - 1, J_final(c0) + J_final(c1) + J_final(c2) + J_final(c3)
                              + cost(SPLIT_RATE))
@@ -215,6 +218,35 @@ and then ``J_final = J_split``; otherwise it is a leaf with
 
 The decided tree gives each 8x8 area a decided depth, the depth of the leaf
 that covers it.
+
+Picture edges
+~~~~~~~~~~~~~
+
+A picture need not be a whole number of CTUs. ``PIC_SIZE`` gives its size in
+CTUs, rounded up, and ``PIC_LAST`` the width of the last CTU column and the
+height of the last CTU row in units of 8 samples, less one. The CTU at
+(``ctu_x``, ``ctu_y``) therefore has a valid width of
+``W = 8 * (LAST_WIDTH + 1)`` when ``ctu_x = PIC_WIDTH - 1`` and 64 otherwise,
+and a valid height H alike from ``LAST_HEIGHT`` and ``PIC_HEIGHT``. A sample
+at CTU position (x, y) lies outside the picture when x >= W or y >= H, and a
+sample of the above-right CTU's line (y = -1, 64 <= x < 128) when
+``ctu_x + 1 = PIC_WIDTH - 1`` and ``x - 64 >= 8 * (LAST_WIDTH + 1)``.
+
+A node of size S at (x0, y0) is inside when ``x0 + S <= W`` and
+``y0 + S <= H``, outside when ``x0 >= W`` or ``y0 >= H``, and crossing
+otherwise. Because W and H are multiples of 8, only nodes of depths 0 to 2
+can cross. Every node is searched, reconstructed and sent east as in a whole
+CTU, on the samples that the west stream carries beyond the edge, so the
+passes, the streams and the cycle count do not depend on the edge. Only the
+decision changes:
+
+* an outside node is a leaf with ``J_final = 0``, is never skipped and gets no
+  record;
+* a crossing node is never skipped and is always split, with
+  ``J_final = min(2^24 - 1, J_final(c0) + J_final(c1) + J_final(c2) +
+  J_final(c3))``, because HEVC splits a coding block that crosses the picture
+  edge without coding a split flag;
+* an inside node is decided as below.
 
 Lines passed on
 ~~~~~~~~~~~~~~~
@@ -229,7 +261,8 @@ Records
 
 For each CTU, the decided tree is sent to the entropy coder in pre-order: a
 node's record, then, if it is split, its four children's subtrees in Z-order.
-The record format is in the interface document.
+Outside nodes are left out, and ``last`` marks the last record sent. The
+record format is in the interface document.
 
 Cycle budget
 ------------
