@@ -80,9 +80,10 @@ order in which the instance codes them, along its CTU rows. While one CTU is
 searched the next is loaded, so ``orig_ready`` stays high for a whole CTU ahead.
 A CTU on the picture's right or bottom edge is sent whole as well. Its
 samples beyond the edge (see ``PIC_LAST``) may hold any value, typically the
-encoder's padding. They are searched and sent east like the others but
-the decided tree does not depend on them, as the specification's section
-Picture edges says.
+encoder's padding. They are searched and sent east like the others. They can
+move costs near the edge, but every node that crosses the edge is split and
+no node beyond it gets a record, as the specification's section Picture edges
+says.
 
 Merge prediction
 ~~~~~~~~~~~~~~~~

@@ -228,17 +228,20 @@ height of the last CTU row in units of 8 samples, less one. The CTU at
 (``ctu_x``, ``ctu_y``) therefore has a valid width of
 ``W = 8 * (LAST_WIDTH + 1)`` when ``ctu_x = PIC_WIDTH - 1`` and 64 otherwise,
 and a valid height H alike from ``LAST_HEIGHT`` and ``PIC_HEIGHT``. A sample
-at CTU position (x, y) lies outside the picture when x >= W or y >= H, and a
-sample of the above-right CTU's line (y = -1, 64 <= x < 128) when
-``ctu_x + 1 = PIC_WIDTH - 1`` and ``x - 64 >= 8 * (LAST_WIDTH + 1)``.
+at CTU position (x, y) with x < 64 lies outside the picture when x >= W or
+y >= H. A sample of the above-right CTU's line (y = -1, 64 <= x < 128) lies
+outside when ``ctu_x + 1 = PIC_WIDTH - 1`` and
+``x - 64 >= 8 * (LAST_WIDTH + 1)``.
 
 A node of size S at (x0, y0) is inside when ``x0 + S <= W`` and
 ``y0 + S <= H``, outside when ``x0 >= W`` or ``y0 >= H``, and crossing
 otherwise. Because W and H are multiples of 8, only nodes of depths 0 to 2
 can cross. Every node is searched, reconstructed and sent east as in a whole
-CTU, on the samples that the west stream carries beyond the edge, so the
-passes, the streams and the cycle count do not depend on the edge. Only the
-decision changes:
+CTU, on the samples that the west stream carries beyond the edge, and the
+neighbor rules apply to every PB, whatever its class. With early skip off, the
+passes, the streams and the cycle count therefore do not depend on the edge.
+With it on, a crossing or outside node is never skipped, so its subtree is
+searched where a whole CTU might prune it. The decision changes as follows:
 
 * an outside node is a leaf with ``J_final = 0``, is never skipped and gets no
   record;
@@ -247,6 +250,13 @@ decision changes:
   J_final(c3))``, because HEVC splits a coding block that crosses the picture
   edge without coding a split flag;
 * an inside node is decided as below.
+
+The samples beyond the edge can still move the search's estimate near the
+edge: a crossing node's leaf winner depends on them, and an inside node of
+the same depth may take neighbors from that node's reconstruction inside the
+picture. They never make the decided tree illegal, because crossing nodes are
+always split and outside nodes send no record. The encoder's padding is fixed,
+so the result is reproducible.
 
 Lines passed on
 ~~~~~~~~~~~~~~~
