@@ -119,7 +119,8 @@ proc spine_buffer {name master x y input} {
   set bottom [expr {round($y / $row_pitch) * $row_pitch}]
   $inst setLocation [dbu $left] [dbu $bottom]
   $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block $name]
+  # Name the net apart from the buffer, because a netlist reader takes both names into one scope
+  set output [odb::dbNet_create $block ${name}_clk]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
