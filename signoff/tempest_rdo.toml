@@ -3,6 +3,9 @@
 include = "signoff/tempest_rdo.limits.toml"
 design = "design.json"
 
+# About 125,000 cells: every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/synth/tempest_rdo.v"
 def = "build/flow/final/tempest_rdo.def"
@@ -42,3 +45,89 @@ reason = "registers are word aligned, protection is not used, each access is lau
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "it holds the scan data for half a cycle where the chain crosses from clk to pclk registers"
+
+# Clock-domain crossings of the APB bridge (specification, Clocking; interface, Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle"]
+reason = "request and acknowledge toggles of the APB handshake, each through a two-stage synchronizer cleared by either reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released by a two-stage synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_apb_reset_clk.stage1", "u_apb.u_apb_reset_clk.stage2", "u_apb.u_apb_reset_pclk.stage1", "u_apb.u_apb_reset_pclk.stage2"]
+modes = ["func"]
+reason = "APB reset, asserted asynchronously and released by a two-stage synchronizer in pclk and in clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_write", "u_apb.hold_addr", "u_apb.hold_wdata", "u_apb.hold_strb"]
+reason = "the access is held in pclk from the request toggle's flip until its acknowledge returns, and clk captures it only on a new synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.return_rdata", "u_apb.return_slverr"]
+reason = "the answer is held in clk from the acknowledge toggle's flip until the next request, and pclk captures it only on a new synchronized acknowledge"
+
+# Supply bumps: each rail's M9 straps, every 50 um along y, the rails 25 um apart in x.
+# A bump pad covers 16 um of its strap, so it feeds five points along it.
+[power]
+sources.VDD = [
+  ["M9", 39.66, 17.0], ["M9", 39.66, 21.0], ["M9", 39.66, 25.0], ["M9", 39.66, 29.0], ["M9", 39.66, 33.0],
+  ["M9", 39.66, 67.0], ["M9", 39.66, 71.0], ["M9", 39.66, 75.0], ["M9", 39.66, 79.0], ["M9", 39.66, 83.0],
+  ["M9", 39.66, 117.0], ["M9", 39.66, 121.0], ["M9", 39.66, 125.0], ["M9", 39.66, 129.0], ["M9", 39.66, 133.0],
+  ["M9", 39.66, 167.0], ["M9", 39.66, 171.0], ["M9", 39.66, 175.0], ["M9", 39.66, 179.0], ["M9", 39.66, 183.0],
+  ["M9", 89.66, 17.0], ["M9", 89.66, 21.0], ["M9", 89.66, 25.0], ["M9", 89.66, 29.0], ["M9", 89.66, 33.0],
+  ["M9", 89.66, 67.0], ["M9", 89.66, 71.0], ["M9", 89.66, 75.0], ["M9", 89.66, 79.0], ["M9", 89.66, 83.0],
+  ["M9", 89.66, 117.0], ["M9", 89.66, 121.0], ["M9", 89.66, 125.0], ["M9", 89.66, 129.0], ["M9", 89.66, 133.0],
+  ["M9", 89.66, 167.0], ["M9", 89.66, 171.0], ["M9", 89.66, 175.0], ["M9", 89.66, 179.0], ["M9", 89.66, 183.0],
+  ["M9", 139.66, 17.0], ["M9", 139.66, 21.0], ["M9", 139.66, 25.0], ["M9", 139.66, 29.0], ["M9", 139.66, 33.0],
+  ["M9", 139.66, 67.0], ["M9", 139.66, 71.0], ["M9", 139.66, 75.0], ["M9", 139.66, 79.0], ["M9", 139.66, 83.0],
+  ["M9", 139.66, 117.0], ["M9", 139.66, 121.0], ["M9", 139.66, 125.0], ["M9", 139.66, 129.0], ["M9", 139.66, 133.0],
+  ["M9", 139.66, 167.0], ["M9", 139.66, 171.0], ["M9", 139.66, 175.0], ["M9", 139.66, 179.0], ["M9", 139.66, 183.0],
+  ["M9", 189.66, 17.0], ["M9", 189.66, 21.0], ["M9", 189.66, 25.0], ["M9", 189.66, 29.0], ["M9", 189.66, 33.0],
+  ["M9", 189.66, 67.0], ["M9", 189.66, 71.0], ["M9", 189.66, 75.0], ["M9", 189.66, 79.0], ["M9", 189.66, 83.0],
+  ["M9", 189.66, 117.0], ["M9", 189.66, 121.0], ["M9", 189.66, 125.0], ["M9", 189.66, 129.0], ["M9", 189.66, 133.0],
+  ["M9", 189.66, 167.0], ["M9", 189.66, 171.0], ["M9", 189.66, 175.0], ["M9", 189.66, 179.0], ["M9", 189.66, 183.0],
+  ["M9", 239.66, 17.0], ["M9", 239.66, 21.0], ["M9", 239.66, 25.0], ["M9", 239.66, 29.0], ["M9", 239.66, 33.0],
+  ["M9", 239.66, 67.0], ["M9", 239.66, 71.0], ["M9", 239.66, 75.0], ["M9", 239.66, 79.0], ["M9", 239.66, 83.0],
+  ["M9", 239.66, 117.0], ["M9", 239.66, 121.0], ["M9", 239.66, 125.0], ["M9", 239.66, 129.0], ["M9", 239.66, 133.0],
+  ["M9", 239.66, 167.0], ["M9", 239.66, 171.0], ["M9", 239.66, 175.0], ["M9", 239.66, 179.0], ["M9", 239.66, 183.0],
+  ["M9", 289.66, 17.0], ["M9", 289.66, 21.0], ["M9", 289.66, 25.0], ["M9", 289.66, 29.0], ["M9", 289.66, 33.0],
+  ["M9", 289.66, 67.0], ["M9", 289.66, 71.0], ["M9", 289.66, 75.0], ["M9", 289.66, 79.0], ["M9", 289.66, 83.0],
+  ["M9", 289.66, 117.0], ["M9", 289.66, 121.0], ["M9", 289.66, 125.0], ["M9", 289.66, 129.0], ["M9", 289.66, 133.0],
+  ["M9", 289.66, 167.0], ["M9", 289.66, 171.0], ["M9", 289.66, 175.0], ["M9", 289.66, 179.0], ["M9", 289.66, 183.0],
+]
+sources.VSS = [
+  ["M9", 14.66, 17.0], ["M9", 14.66, 21.0], ["M9", 14.66, 25.0], ["M9", 14.66, 29.0], ["M9", 14.66, 33.0],
+  ["M9", 14.66, 67.0], ["M9", 14.66, 71.0], ["M9", 14.66, 75.0], ["M9", 14.66, 79.0], ["M9", 14.66, 83.0],
+  ["M9", 14.66, 117.0], ["M9", 14.66, 121.0], ["M9", 14.66, 125.0], ["M9", 14.66, 129.0], ["M9", 14.66, 133.0],
+  ["M9", 14.66, 167.0], ["M9", 14.66, 171.0], ["M9", 14.66, 175.0], ["M9", 14.66, 179.0], ["M9", 14.66, 183.0],
+  ["M9", 64.66, 17.0], ["M9", 64.66, 21.0], ["M9", 64.66, 25.0], ["M9", 64.66, 29.0], ["M9", 64.66, 33.0],
+  ["M9", 64.66, 67.0], ["M9", 64.66, 71.0], ["M9", 64.66, 75.0], ["M9", 64.66, 79.0], ["M9", 64.66, 83.0],
+  ["M9", 64.66, 117.0], ["M9", 64.66, 121.0], ["M9", 64.66, 125.0], ["M9", 64.66, 129.0], ["M9", 64.66, 133.0],
+  ["M9", 64.66, 167.0], ["M9", 64.66, 171.0], ["M9", 64.66, 175.0], ["M9", 64.66, 179.0], ["M9", 64.66, 183.0],
+  ["M9", 114.66, 17.0], ["M9", 114.66, 21.0], ["M9", 114.66, 25.0], ["M9", 114.66, 29.0], ["M9", 114.66, 33.0],
+  ["M9", 114.66, 67.0], ["M9", 114.66, 71.0], ["M9", 114.66, 75.0], ["M9", 114.66, 79.0], ["M9", 114.66, 83.0],
+  ["M9", 114.66, 117.0], ["M9", 114.66, 121.0], ["M9", 114.66, 125.0], ["M9", 114.66, 129.0], ["M9", 114.66, 133.0],
+  ["M9", 114.66, 167.0], ["M9", 114.66, 171.0], ["M9", 114.66, 175.0], ["M9", 114.66, 179.0], ["M9", 114.66, 183.0],
+  ["M9", 164.66, 17.0], ["M9", 164.66, 21.0], ["M9", 164.66, 25.0], ["M9", 164.66, 29.0], ["M9", 164.66, 33.0],
+  ["M9", 164.66, 67.0], ["M9", 164.66, 71.0], ["M9", 164.66, 75.0], ["M9", 164.66, 79.0], ["M9", 164.66, 83.0],
+  ["M9", 164.66, 117.0], ["M9", 164.66, 121.0], ["M9", 164.66, 125.0], ["M9", 164.66, 129.0], ["M9", 164.66, 133.0],
+  ["M9", 164.66, 167.0], ["M9", 164.66, 171.0], ["M9", 164.66, 175.0], ["M9", 164.66, 179.0], ["M9", 164.66, 183.0],
+  ["M9", 214.66, 17.0], ["M9", 214.66, 21.0], ["M9", 214.66, 25.0], ["M9", 214.66, 29.0], ["M9", 214.66, 33.0],
+  ["M9", 214.66, 67.0], ["M9", 214.66, 71.0], ["M9", 214.66, 75.0], ["M9", 214.66, 79.0], ["M9", 214.66, 83.0],
+  ["M9", 214.66, 117.0], ["M9", 214.66, 121.0], ["M9", 214.66, 125.0], ["M9", 214.66, 129.0], ["M9", 214.66, 133.0],
+  ["M9", 214.66, 167.0], ["M9", 214.66, 171.0], ["M9", 214.66, 175.0], ["M9", 214.66, 179.0], ["M9", 214.66, 183.0],
+  ["M9", 264.66, 17.0], ["M9", 264.66, 21.0], ["M9", 264.66, 25.0], ["M9", 264.66, 29.0], ["M9", 264.66, 33.0],
+  ["M9", 264.66, 67.0], ["M9", 264.66, 71.0], ["M9", 264.66, 75.0], ["M9", 264.66, 79.0], ["M9", 264.66, 83.0],
+  ["M9", 264.66, 117.0], ["M9", 264.66, 121.0], ["M9", 264.66, 125.0], ["M9", 264.66, 129.0], ["M9", 264.66, 133.0],
+  ["M9", 264.66, 167.0], ["M9", 264.66, 171.0], ["M9", 264.66, 175.0], ["M9", 264.66, 179.0], ["M9", 264.66, 183.0],
+]
