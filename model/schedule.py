@@ -10,6 +10,11 @@ GRID = (32, 32, 16, 8)
 PB_COUNT = (4, 4, 16, 64)
 NEVER = math.inf
 
+# cycles after a depth-3 final block in which a depth-1 or depth-2 final pass may start, and
+# the cycles without one after which depth 3 counts as stalled
+FINAL_WINDOW = 14
+DEPTH3_STALLED = 48
+
 
 @dataclass
 class Latency:
@@ -101,8 +106,9 @@ class Context:
 
 
 class Schedule:
-    def __init__(self, lanes, modes, merge_on_lane, latency, early_skip=False):
+    def __init__(self, lanes, modes, merge_on_lane, latency, early_skip=False, policy="release"):
         self.early_skip = early_skip
+        self.policy = policy
         self.lanes = lanes
         self.modes = modes
         self.merge_on_lane = merge_on_lane
@@ -167,66 +173,132 @@ class Schedule:
                     ready = max(ready, recon_ready.get((0, other), NEVER))
             return ready
 
+        def final_size(context):
+            size = GRID[context.depth] if context.depth == 0 else 64 >> context.depth
+            return (size // 4) ** 2
+
+        def between_pbs(context):
+            return context.phase == "candidate" and context.pass_number == 0 and context.block == 0
+
+        # final pass of depth 1 or 2 under the release policy
+        def big_final_allowed(context):
+            depth3 = contexts[3]
+            if depth3.phase != "done" and not between_pbs(depth3):
+                return False
+            since = cycle - last_depth3_final
+            if depth3.phase != "done" and FINAL_WINDOW < since < DEPTH3_STALLED:
+                return False
+            # leave the lanes free for the next transform block's final pass
+            root = contexts[0]
+            if root.phase == "final" and root.pb > 0 and (0, root.pb - 1) in return_ends:
+                blocks = final_size(context)
+                if return_ends[(0, root.pb - 1)] - cycle < blocks + blocks // 4 + 4:
+                    return False
+            return True
+
+        def issue_candidate(context):
+            nonlocal first_issue, lane_slots, issue_cycles
+            if first_issue is None:
+                first_issue = cycle
+            if context.depth == 3 and context.pass_number == 0 and context.block == 0:
+                depth3_starts.append(cycle)
+            trace.append((cycle, context.depth, context.pb, f"pass{context.pass_number}", context.block))
+            lane_slots += self.lanes_busy(context.pass_number)
+            issue_cycles += 1
+            context.block += 1
+            words = self.words[(context.depth, 0 if context.depth == 0 else context.pb)]
+            if context.block == len(words):
+                known = cycle + 1 + latency.decide
+                if context.pass_number == 0 and context.depth < 3:
+                    key = (context.depth, 0 if context.depth == 0 else context.pb)
+                    skip_known[key] = known
+                context.block = 0
+                context.pass_number += 1
+                if context.pass_number == self.passes:
+                    context.phase = "final"
+                    context.leaf_time = known
+                    leaf_times.append(known)
+
+        def issue_final():
+            nonlocal final, lane_slots, issue_cycles, return_end, last_return, last_depth3_final
+            context, blocks, issued = final
+            trace.append((cycle, context.depth, context.pb, "final", issued))
+            final[2] += 1
+            lane_slots += 1
+            issue_cycles += 1
+            if context.depth == 3:
+                last_depth3_final = cycle
+            if final[2] == blocks:
+                taken = cycle + latency.tap + latency.east
+                start = max(taken + latency.partner, return_end + 1)
+                return_end = start + blocks - 1
+                last_return = return_end
+                return_ends[(context.depth, context.pb)] = return_end
+                recon_ready[(context.depth, context.pb)] = return_end + latency.turnaround
+                context.pb += 1
+                context.window_ready = cycle + latency.window
+                final = None
+                if context.pb == PB_COUNT[context.depth]:
+                    context.phase = "done"
+                elif context.depth > 0:
+                    context.phase = "candidate"
+                    context.pass_number = 0
+                    context.block = 0
+
+        return_ends = {}
+        last_depth3_final = -DEPTH3_STALLED
+
         while any(context.phase != "done" for context in contexts):
             if cycle > 100000:
                 raise RuntimeError("schedule does not finish")
 
-            # start the deepest ready final pass
-            if final is None:
-                for context in reversed(contexts):
-                    if final_ready(context) <= cycle:
-                        size = GRID[context.depth] if context.depth == 0 else 64 >> context.depth
-                        final = [context, (size // 4) ** 2, 0]
-                        break
+            if self.policy == "depth3-first":
+                # start the deepest ready final pass, which then runs to its end
+                if final is None:
+                    for context in reversed(contexts):
+                        if final_ready(context) <= cycle:
+                            final = [context, final_size(context), 0]
+                            break
+                if final is not None:
+                    issue_final()
+                else:
+                    for context in reversed(contexts):
+                        if candidate_ready(context) <= cycle:
+                            issue_candidate(context)
+                            break
+                cycle += 1
+                continue
 
-            # issue one block
-            if final is not None:
-                context, blocks, issued = final
-                trace.append((cycle, context.depth, context.pb, "final", issued))
-                final[2] += 1
-                lane_slots += 1
-                issue_cycles += 1
-                if final[2] == blocks:
-                    taken = cycle + latency.tap + latency.east
-                    start = max(taken + latency.partner, return_end + 1)
-                    return_end = start + blocks - 1
-                    last_return = return_end
-                    recon_ready[(context.depth, context.pb)] = return_end + latency.turnaround
-                    context.pb += 1
-                    context.window_ready = cycle + latency.window
-                    final = None
-                    if context.pb == PB_COUNT[context.depth]:
-                        context.phase = "done"
-                    elif context.depth > 0:
-                        context.phase = "candidate"
-                        context.pass_number = 0
-                        context.block = 0
-            else:
-                for context in reversed(contexts):
-                    if candidate_ready(context) > cycle:
-                        continue
-                    if first_issue is None:
-                        first_issue = cycle
-                    if context.depth == 3 and context.pass_number == 0 and context.block == 0:
-                        depth3_starts.append(cycle)
-                    trace.append((cycle, context.depth, context.pb,
-                                  f"pass{context.pass_number}", context.block))
-                    lane_slots += self.lanes_busy(context.pass_number)
-                    issue_cycles += 1
-                    context.block += 1
-                    words = self.words[(context.depth, 0 if context.depth == 0 else context.pb)]
-                    if context.block == len(words):
-                        known = cycle + 1 + latency.decide
-                        if context.pass_number == 0 and context.depth < 3:
-                            key = (context.depth, 0 if context.depth == 0 else context.pb)
-                            skip_known[key] = known
-                        context.block = 0
-                        context.pass_number += 1
-                        if context.pass_number == self.passes:
-                            context.phase = "final"
-                            context.leaf_time = known
-                            leaf_times.append(known)
+            # a PB whose neighbors are in takes the lanes for its first block
+            released = None
+            for context in reversed(contexts):
+                if context.depth > 0 and between_pbs(context) and candidate_ready(context) <= cycle:
+                    released = context
                     break
+            root = contexts[0]
+            if released is None and final is None and final_ready(root) <= cycle:
+                final = [root, final_size(root), 0]
+                issue_final()
+            elif released is not None:
+                issue_candidate(released)
+            elif final is not None:
+                issue_final()
+            elif final_ready(contexts[3]) <= cycle:
+                final = [contexts[3], final_size(contexts[3]), 0]
+                issue_final()
+            elif candidate_ready(contexts[3]) <= cycle:
+                issue_candidate(contexts[3])
+            else:
+                ready = [context for context in contexts[1:3]
+                         if final_ready(context) <= cycle and big_final_allowed(context)]
+                if ready:
+                    final = [ready[-1], final_size(ready[-1]), 0]
+                    issue_final()
+                else:
+                    for context in reversed(contexts[:3]):
+                        if candidate_ready(context) <= cycle:
+                            issue_candidate(context)
+                            break
 
             cycle += 1
 
@@ -284,6 +356,11 @@ def main():
                         help="last leaf winner to the CTU decision")
     parser.add_argument("--early-skip", action="store_true",
                         help="CTRL.EARLY_SKIP set: children wait for the parent's merge cost")
+    parser.add_argument("--policy", choices=("release", "depth3-first"), default="release",
+                        help="release (default): a PB whose neighbors are in takes the lanes for its first block, "
+                        "final passes run ahead of depth-3 candidates, and a final pass of depth 1 or 2 starts only "
+                        f"within {FINAL_WINDOW} cycles of a depth-3 final pass; depth3-first: the deepest ready "
+                        "final pass starts at once and runs to its end")
     parser.add_argument("--trace", metavar="FILE",
                         help="write every issued block as: cycle depth pb pass block")
     parser.add_argument("--lines", type=int, default=defaults.lines,
@@ -302,10 +379,10 @@ def main():
     else:
         configurations = [(4, False), (5, True)]
     for lanes, merge_on_lane in configurations:
-        result = Schedule(lanes, arguments.modes, merge_on_lane, latency, arguments.early_skip).run()
+        result = Schedule(lanes, arguments.modes, merge_on_lane, latency, arguments.early_skip, arguments.policy).run()
         kind = "merge on a lane" if merge_on_lane else "merge SATD unit"
         skip = "early skip on" if arguments.early_skip else "early skip off"
-        report(f"LANES={lanes}, {kind}, {arguments.modes} modes, {skip}", result)
+        report(f"LANES={lanes}, {kind}, {arguments.modes} modes, {skip}, {arguments.policy} policy", result)
         if arguments.trace:
             name = arguments.trace if len(configurations) == 1 else f"{arguments.trace}.lanes{lanes}"
             with open(name, "w") as trace:

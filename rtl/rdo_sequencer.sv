@@ -548,9 +548,94 @@ module rdo_sequencer
   logic [3:0]      can_final_start;
   logic            can_final_continue;
   logic            orig_free;
+  logic [3:0]      orig_loaded;
+  logic [3:0]      orig_want;
+  logic [3:0]      orig_ok;
   logic            credit_ok;
 
   assign orig_free = ~orig_read_valid;
+
+  // Merge reads give way to parking only to keep the merge stream at full rate,
+  // and win the port over it. The parking flags are therefore taken a cycle late,
+  // which keeps the port's queue off the pick path.
+  logic [3:0] park_waiting;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      park_waiting <= 4'd0;
+    end else begin
+      park_waiting <= park_pending;
+    end
+  end
+
+  // block picked for issue
+  logic       pick_valid;
+  logic [1:0] pick_depth;
+  logic       pick_final;
+  logic       pick_final_start;
+
+  // The next transform block's final pass starts as soon as its predecessor is back,
+  // so no other final pass may hold the lanes then. The words still to come up to
+  // the predecessor's last one bound the cycles left, and a final pass of another
+  // depth starts only if it ends within them, with a quarter of its length and
+  // four cycles to spare for pauses.
+  logic [10:0] sent_words;
+  logic [10:0] returned_words;
+  logic [10:0] root_mark;
+  logic [10:0] root_left;
+  logic        root_pending;
+  logic [3:0]  final_room;
+
+  // count a final pass a cycle after its start, off the pick path
+  logic       started_valid;
+  logic [1:0] started_depth;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      started_valid <= 1'b0;
+    end else begin
+      started_valid <= pick_valid & pick_final_start;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    started_depth <= pick_depth;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      sent_words <= '0;
+      returned_words <= '0;
+    end else begin
+      if (started_valid) begin
+        sent_words <= sent_words + ((started_depth == 2'd3) ? 11'd4 : ((started_depth == 2'd2) ? 11'd16 : 11'd64));
+      end
+      if (bypass_valid) begin
+        returned_words <= returned_words + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (started_valid && started_depth == 2'd0) begin
+      root_mark <= sent_words + 11'd64;
+    end
+  end
+
+  assign root_pending = gather_valid[0] & (gather_window >= {passes[1:0], 2'd0}) & (gather_window[1:0] != 2'd0);
+  assign root_left = root_mark - returned_words;
+
+  // registered off the pick path, one word earlier
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      final_room <= 4'hf;
+    end else begin
+      final_room[0] <= 1'b1;
+      final_room[1] <= ~root_pending | (root_left > 11'd85);
+      final_room[2] <= ~root_pending | (root_left > 11'd25);
+      final_room[3] <= ~root_pending | (root_left > 11'd10);
+    end
+  end
   assign credit_ok = (credits != '0) | pred_credit;
 
   for (genvar d = 0; d < 4; d++) begin : g_view
@@ -595,9 +680,10 @@ module rdo_sequencer
 
     assign merge_parked[d] = view_final[d] | ({1'b0, stream_index} < parked_count);
     assign recon_free[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)))
-                           & ~park_pending[d];
+                           & ~park_waiting[d];
     assign view_read[d] = view_merge[d] & ~view_buffer[d];
-    assign memory_ok[d] = orig_free & (~view_read[d] | (recon_free[d] & merge_parked[d]));
+    assign orig_ok[d] = orig_free | (view_switch[d] & orig_loaded[d]);
+    assign memory_ok[d] = orig_ok[d] & (~view_read[d] | (recon_free[d] & merge_parked[d]));
     assign neighbors_in[d] = neighbor_ready[d] | (neighbor_ready_next[d] & bypass_valid);
 
     assign can_candidate[d] = (ctu_state == CTU_SEARCH) & memory_ok[d] & ~view_final[d]
@@ -609,57 +695,97 @@ module rdo_sequencer
     end else begin : g_node_final
       assign can_final_start[d] = (ctu_state == CTU_SEARCH) & memory_ok[d]
                                   & ((state[d] == PB_FINAL_READY) | leaf_due[d])
-                                  & ~final_active & pb_queue_ready & credit_ok;
+                                  & ~final_active & pb_queue_ready & credit_ok & final_room[d];
     end
   end
 
   assign can_final_continue = final_active & (state[final_depth] == PB_FINAL) & memory_ok[final_depth] & credit_ok;
 
-  // block picked for issue
-  logic       pick_valid;
-  logic [1:0] pick_depth;
-  logic       pick_final;
-  logic       pick_final_start;
+  // The first merge word of each depth's next PB is read ahead into that depth's
+  // slot of the buffer in the port. The PB's first block then needs no read of the
+  // reconstruction memory that its predecessor's last word is still being written
+  // into when the PB takes the lanes.
+  logic [3:0]      slot_loaded;
+  logic [3:0]      slot_wanted;
+  logic [3:0][9:0] gather_stream;
+  logic [3:0]      prefetch_want;
+  logic            prefetch_fire;
+  logic [1:0]      prefetch_depth;
 
-  // The merge words of the next depth-3 PB are read ahead into a buffer in the
-  // port. Its pass 0 then needs no read of u_recon3, which the reconstruction of
-  // its predecessor is still writing when the PB takes the lanes.
-  logic [2:0] prefetch_count;
-  logic       buffer_current;
-  logic       prefetch_allowed;
-  logic       prefetch_parked;
-  logic       prefetch_fire;
-  logic [3:0] prefetch_column;
-  logic [3:0] prefetch_row;
-  logic [9:0] prefetch_stream;
+  for (genvar d = 0; d < 4; d++) begin : g_prefetch
+    if (d == 0) begin : g_root_prefetch
+      assign slot_wanted[d] = (gather_window[3:2] == 2'd0) | (gather_window >= {passes[1:0], 2'd0});
+      assign gather_stream[d] = {2'd0, pb_row(2'd0, gather_pb[d]), pb_column(2'd0, gather_pb[d])};
+    end else begin : g_node_prefetch
+      assign slot_wanted[d] = 1'b1;
+      assign gather_stream[d] = merge_offset(2'(d), gather_pb[d]);
+    end
 
-  assign prefetch_allowed = (ctu_state == CTU_SEARCH) & gather_valid[3] & (prefetch_count != 3'd4)
-                            & ~((state[3] == PB_CANDIDATE) & (current_pass[3] == 3'd0) & buffer_current);
-  assign prefetch_column = pb_column(2'd3, gather_pb[3]) + {3'd0, prefetch_count[0]};
-  assign prefetch_row = pb_row(2'd3, gather_pb[3]) + {3'd0, prefetch_count[1]};
-  assign prefetch_stream = merge_offset(2'd3, gather_pb[3]) + {8'd0, prefetch_count[1:0]};
-  assign prefetch_parked = {1'b0, prefetch_stream} < parked_count;
-
-  for (genvar d = 0; d < 3; d++) begin : g_no_buffer
-    assign view_buffer[d] = 1'b0;
+    assign prefetch_want[d] = (ctu_state == CTU_SEARCH) & gather_valid[d] & slot_wanted[d] & ~slot_loaded[d]
+                              & ({1'b0, gather_stream[d]} < parked_count) & recon_free[d];
+    assign view_buffer[d] = view_switch[d] & slot_loaded[d];
   end
 
-  assign view_buffer[3] = ~view_final[3] & (view_pass[3] == 3'd0)
-                          & (view_switch[3] ? (prefetch_count == 3'd4) : buffer_current);
+  always_comb begin
+    prefetch_depth = 2'd0;
+    for (int d = 0; d < 4; d++) begin
+      if (prefetch_want[d]) begin
+        prefetch_depth = 2'(d);
+      end
+    end
+  end
 
-  // Depth-3 work goes first, because the chain of depth-3 nodes sets the CTU time. A
-  // final pass of another depth starts only while depth 3 waits for its neighbors, and
-  // depth-3 candidates may pause it.
-  logic big_final_ok;
+  // A PB whose neighbors have just come in takes the lanes for its first block
+  // whatever else runs, so that it enters within the turnaround. The usual order
+  // resumes with its second block.
+  logic [3:0] fresh;
 
-  assign big_final_ok = (state[3] == PB_EMPTY);
+  for (genvar d = 0; d < 4; d++) begin : g_fresh
+    if (d == 0) begin : g_root_fresh
+      assign fresh[d] = view_switch[d] & (view_final[d] ? can_final_start[d] : can_candidate[d]);
+    end else begin : g_node_fresh
+      assign fresh[d] = view_switch[d] & can_candidate[d];
+    end
+  end
+
+  // Depth-3 work goes first, because the chain of depth-3 nodes sets the CTU time.
+  // A final pass of another depth starts only while depth 3 waits for its
+  // neighbors, and within 14 cycles of a depth-3 final pass. A 16-block pass
+  // started then is back before the next depth-3 PB, and a 64-block pass holds
+  // that PB back the least. After 48 cycles without a depth-3 final pass, depth 3
+  // is taken to wait on other depths and the window no longer applies.
+  logic       big_final_ok;
+  logic [5:0] depth3_idle;
+  logic       depth3_over;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      depth3_idle <= 6'd63;
+    end else if (pick_valid && pick_depth == 2'd3 && pick_final) begin
+      depth3_idle <= 6'd0;
+    end else if (depth3_idle != 6'd63) begin
+      depth3_idle <= depth3_idle + 6'd1;
+    end
+  end
+
+  assign depth3_over = scan_end[3] & ~gather_valid[3];
+  assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
 
   always_comb begin
     pick_valid = 1'b0;
     pick_depth = 2'd0;
     pick_final = 1'b0;
     pick_final_start = 1'b0;
-    if (can_final_continue && final_depth == 2'd3) begin
+    if (|fresh) begin
+      pick_valid = 1'b1;
+      for (int d = 0; d < 4; d++) begin
+        if (fresh[d]) begin
+          pick_depth = 2'(d);
+        end
+      end
+      pick_final = fresh[0] & (fresh[3:1] == 3'd0) & view_final[0];
+      pick_final_start = pick_final;
+    end else if (can_final_continue && final_depth == 2'd3) begin
       pick_valid = 1'b1;
       pick_depth = 2'd3;
       pick_final = 1'b1;
@@ -668,13 +794,15 @@ module rdo_sequencer
       pick_depth = 2'd3;
       pick_final = 1'b1;
       pick_final_start = 1'b1;
-    end else if (can_candidate[3]) begin
-      pick_valid = 1'b1;
-      pick_depth = 2'd3;
     end else if (can_final_continue) begin
       pick_valid = 1'b1;
       pick_depth = final_depth;
       pick_final = 1'b1;
+    end else if (can_candidate[3]) begin
+      pick_valid = 1'b1;
+      pick_depth = 2'd3;
+    end else if ((|orig_want) && orig_free) begin
+      // leave the original memory to the read ahead
     end else if (big_final_ok && (|can_final_start[2:0])) begin
       pick_valid = 1'b1;
       pick_final = 1'b1;
@@ -694,18 +822,91 @@ module rdo_sequencer
     end
   end
 
-  assign prefetch_fire = prefetch_allowed & prefetch_parked & recon_free[3] & ~(pick_valid & view_read[pick_depth]);
+  assign prefetch_fire = (|prefetch_want) & ~(pick_valid & view_read[pick_depth]);
 
   always_ff @(posedge clk) begin
     if (rst || ctu_start) begin
-      prefetch_count <= 3'd0;
-      buffer_current <= 1'b0;
-    end else if (pick_valid && pick_depth == 2'd3 && view_switch[3]) begin
-      prefetch_count <= 3'd0;
-      buffer_current <= prefetch_count == 3'd4;
-    end else if (prefetch_fire) begin
-      prefetch_count <= prefetch_count + 3'd1;
+      slot_loaded <= 4'd0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (pick_valid && pick_depth == 2'(d) && view_switch[d]) begin
+          slot_loaded[d] <= 1'b0;
+        end else if (prefetch_fire && prefetch_depth == 2'(d)) begin
+          slot_loaded[d] <= 1'b1;
+        end
+      end
     end
+  end
+
+  // The original block under that first block is read ahead as well, in a cycle
+  // that leaves the original memory free. A neighbor read of the memory then never
+  // holds a PB back at its first block.
+  logic              orig_fetch;
+  logic [1:0]        orig_fetch_depth;
+  logic [2:0]        orig_fetch_pipe;
+  logic [2:0][1:0]   orig_fetch_pipe_depth;
+  logic [3:0][127:0] orig_first;
+  logic              pick_orig_first;
+
+  for (genvar d = 0; d < 4; d++) begin : g_orig_want
+    assign orig_want[d] = (ctu_state == CTU_SEARCH) & gather_valid[d] & ~orig_loaded[d];
+  end
+
+  always_comb begin
+    orig_fetch_depth = 2'd0;
+    for (int d = 0; d < 4; d++) begin
+      if (orig_want[d]) begin
+        orig_fetch_depth = 2'(d);
+      end
+    end
+  end
+
+  assign orig_fetch = (|orig_want) & ~pick_valid & orig_free;
+  assign pick_orig_first = view_switch[pick_depth] & orig_loaded[pick_depth];
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      orig_loaded <= 4'd0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (pick_valid && pick_depth == 2'(d) && view_switch[d]) begin
+          orig_loaded[d] <= 1'b0;
+        end else if (orig_fetch && orig_fetch_depth == 2'(d)) begin
+          orig_loaded[d] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // the word is captured beside the memory two cycles after the read
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      orig_fetch_pipe <= 3'd0;
+    end else begin
+      orig_fetch_pipe <= {orig_fetch_pipe[1:0], orig_fetch};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    orig_fetch_pipe_depth <= {orig_fetch_pipe_depth[1:0], orig_fetch_depth};
+  end
+
+  for (genvar d = 0; d < 4; d++) begin : g_orig_first
+    logic         first_clock;
+    logic [127:0] first_word;
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (orig_fetch_pipe[2] & (orig_fetch_pipe_depth[2] == 2'(d))),
+      .test_enable (scan_en),
+      .gated_clk   (first_clock)
+    );
+
+    always_ff @(posedge first_clock) begin
+      first_word <= orig_captured;
+    end
+
+    assign orig_first[d] = first_word;
   end
 
   // advance the contexts
@@ -848,6 +1049,7 @@ module rdo_sequencer
     logic [LANES-1:0]   lanes;
     logic [LANES*6-1:0] modes;
     logic               merge;
+    logic               orig_first;
   } block_t;
 
   block_t             pick_block;
@@ -866,6 +1068,7 @@ module rdo_sequencer
     pick_block.first = view_first[pick_depth] & ~pick_final;
     pick_block.last = view_last[pick_depth] & ~pick_final;
     pick_block.merge = view_merge[pick_depth];
+    pick_block.orig_first = pick_orig_first;
     pick_column = view_column[pick_depth];
     pick_row = view_row[pick_depth];
     pick_block.lanes = pick_lanes;
@@ -899,7 +1102,7 @@ module rdo_sequencer
       merge_read_prefetch <= ~(pick_valid & view_read[pick_depth]) & prefetch_fire;
       merge_buffer_valid <= pick_valid & view_buffer[pick_depth];
       final_start_valid <= pick_valid & pick_final_start;
-      lane_read_valid <= pick_valid;
+      lane_read_valid <= (pick_valid & ~pick_orig_first) | orig_fetch;
     end
   end
 
@@ -909,10 +1112,18 @@ module rdo_sequencer
       switch_depth <= pick_depth;
       // the depth also one-hot, four times, for the wide select behind it
       switch_pick <= {4{4'd1 << pick_depth}};
-      merge_buffer_slot <= {view_by[pick_depth][0], view_bx[pick_depth][0]};
-      lane_read_addr <= {pick_row, pick_column};
+      merge_buffer_slot <= pick_depth;
       final_start_depth <= pick_depth;
       final_start_pb <= view_pb[pick_depth];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      lane_read_addr <= {pick_row, pick_column};
+    end else if (orig_fetch) begin
+      lane_read_addr <= {pb_row(orig_fetch_depth, gather_pb[orig_fetch_depth]),
+                         pb_column(orig_fetch_depth, gather_pb[orig_fetch_depth])};
     end
   end
 
@@ -921,9 +1132,10 @@ module rdo_sequencer
       merge_read_depth <= pick_depth;
       merge_read_addr <= {pick_row, pick_column};
     end else if (prefetch_fire) begin
-      merge_read_depth <= 2'd3;
-      merge_read_addr <= {prefetch_row, prefetch_column};
-      merge_read_slot <= prefetch_count[1:0];
+      merge_read_depth <= prefetch_depth;
+      merge_read_addr <= {pb_row(prefetch_depth, gather_pb[prefetch_depth]),
+                          pb_column(prefetch_depth, gather_pb[prefetch_depth])};
+      merge_read_slot <= prefetch_depth;
     end
   end
 
@@ -1014,7 +1226,7 @@ module rdo_sequencer
       lane_bx <= stage2_block.bx;
       lane_by <= stage2_block.by;
       lane_log2n <= (stage2_block.depth == 2'd3) ? 3'd3 : ((stage2_block.depth == 2'd2) ? 3'd4 : 3'd5);
-      lane_orig <= orig_captured;
+      lane_orig <= stage2_block.orig_first ? orig_first[stage2_block.depth] : orig_captured;
     end
   end
 

@@ -667,7 +667,7 @@ module ref_builder
     // readiness of the gathered line
     // count this cycle's loads, so that the window can switch right after the last one
     assign ready_now[d] = active[d] & (&walked[d]) & (&(~available[d] | have[d] | load));
-    assign ready_on_expected[d] = active[d] & (&walked[d]) & (&(~available[d] | have[d] | expected));
+    assign ready_on_expected[d] = active[d] & (&walked[d]) & (&(~available[d] | have[d] | load | expected));
   end
 
   always_ff @(posedge clk) begin
