@@ -197,6 +197,54 @@ check-floorplan-test: $(PLACE_DB)
 clean-flow:
 	rm -rf $(BUILD)
 
+# Hand-off views of the signed-off layout: models at SS, TT and FF, abstract, pins, netlist, parasitics,
+# constraints and GDS. VIEWS_FROM names the flow folder whose route and final stages are handed off.
+VIEWS_FROM ?= $(BUILD)
+VIEWS := $(BUILD)/views
+VIEWS_DB = $(VIEWS_FROM)/route/$(TOP).odb
+VIEW_CORNERS := ss tt ff
+VIEW_THREADS := 3
+STACK_THREADS := 4
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+VIEW_LAYOUT := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pins.tcl $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc
+VIEW_INPUTS = $(VIEWS_DB) flow/corners.tcl constraints/views.sdc $(FLOW_COMMON)
+
+LIBERTY_CHECK = python3 signoff/check_liberty.py --views $(VIEWS) --router "$(ROUTER)" --threads $(VIEW_THREADS) \
+	--work $(CHECKS)/liberty
+STACK_CHECK = python3 signoff/check_stack.py --views $(VIEWS) --router "$(ROUTER)" --threads $(VIEW_THREADS) \
+	--flat-threads $(STACK_THREADS) --work $(CHECKS)/stack
+
+.PHONY: views liberty liberty-test stack stack-test
+
+views: $(VIEW_MODELS) $(VIEW_LAYOUT) $(VIEWS)/$(TOP).gds
+
+# One timing model a session, each from the view constraints
+$(VIEWS)/$(TOP)_%.lib: $(VIEW_INPUTS) flow/views.tcl
+	$(call timed,view_$*,VIEW_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) THREADS=$(VIEW_THREADS) \
+	  $(ROUTER) $(BUILD)/logs/view_$*.log flow/views.tcl)
+	test -s $@
+
+$(VIEW_LAYOUT) &: $(VIEW_INPUTS) flow/abstract.tcl
+	$(call timed,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) THREADS=$(VIEW_THREADS) \
+	  $(ROUTER) $(BUILD)/logs/abstract.log flow/abstract.tcl)
+
+$(VIEWS)/$(TOP).gds: $(VIEWS_FROM)/final/$(TOP).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Models against the extracted netlist at each corner, and the two-instance stack at SS and FF
+liberty: $(VIEW_MODELS) $(VIEW_LAYOUT)
+	$(call timed,check_liberty,$(LIBERTY_CHECK))
+
+liberty-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
+	python3 tests/checks/test_liberty.py $(VIEWS) $(CHECKS)/liberty_test -- $(LIBERTY_CHECK)
+
+stack: $(VIEW_MODELS) $(VIEW_LAYOUT)
+	$(call timed,check_stack,$(STACK_CHECK))
+
+stack-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
+	python3 tests/checks/test_stack.py $(VIEWS) $(CHECKS)/stack_test -- $(STACK_CHECK)
+
 # Verification: model tests, the testbench with its mutants, and the flow's checks
 SIGNOFF_FUNCTION := build/signoff/ci-function
 
