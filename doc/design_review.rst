@@ -99,7 +99,7 @@ names the test or run that covers the finding, or says that none does yet.
        depth, so the lanes can switch depth at any block. The cycle-level
        schedule model gives ``ctu_cycles`` for the policy.
      - schedule model ``model/schedule.py``; testbench run ``workload``
-       (``ctu_cycles`` 4,587, above the target of 4,096, listed as open)
+       (``ctu_cycles`` 4,425, above the target of 4,096, listed as open)
    * - R9
      - Choosing the lane count by cell count alone adds lanes that never save
        a pass, or takes three lanes that need 4,096 cycles of lane work.

@@ -305,26 +305,40 @@ comes in pre-order. The 2,300 cycles of depth 0 to 2 lane work fill the gaps of
 the chain, because the sequencer may switch the lanes to another depth at any
 block (see Sequencing).
 
+The partner returns PBs in order, one word a cycle, so the return port is
+busy 64 cycles for each 32x32 PB (four of depth 0 and four of depth 1), 16
+for each of depth 2 and 4 for each of depth 3, 1,024 cycles a CTU. Between
+two depth-3 returns of the chain the port is free for only about 45 cycles,
+so a 64-word return always delays the chain. Its 64 cycles of final pass, the
+partner's 16 cycles and its 64-word return must fit between two depth-3 PBs,
+which costs at least about 75 cycles against a chain step of about 50, eight
+times a CTU. The four depth-0 transform blocks form a chain of their own,
+because each one's final pass must wait for its predecessor's
+reconstruction.
+
 The cycle-level model of the sequencer (``model/schedule.py``) gives, for
-eight modes on four lanes with no node skipped and the issue priority of
-Sequencing:
+eight modes on four lanes with no node skipped:
 
-==========================  ===========  ================  ====================
-early skip                  ctu_cycles   lane utilization  cycles a depth-3 node
-==========================  ===========  ================  ====================
-on, nothing skipped         4,206        54.8 %            58.7
-off                         4,351        53.0 %            62.5
-==========================  ===========  ================  ====================
+============================  ===========  ===========  ================  ===============
+policy                        early skip   ctu_cycles   lane utilization  cycles a
+                                                                          depth-3 node
+============================  ===========  ===========  ================  ===============
+release first (Sequencing)    off          4,111        56.0 %            58.7
+release first                 on           4,229        54.5 %            59.1
+depth 3 first (earlier RTL)   off          4,351        53.0 %            62.5
+depth 3 first                 on           4,206        54.8 %            58.7
+============================  ===========  ===========  ================  ===============
 
-Neither fits 4,096 cycles. The partner returns PBs in order, so every
-64-word final pass of depths 0 and 1 holds the next depth-3 reconstruction
-back by its own 64 words and the partner's 16 cycles, about 100 cycles on the
-chain each, eight times a CTU. With early skip off the depths start together,
-which brings these passes earlier into the chain, and the figure is no
-better. The RTL issues depth-3 work first and starts other final passes only
-while depth 3 waits, and its workload run measures 4,626 cycles. This miss is
-listed as open. Five lanes with the merge candidate on a lane give the same
-figures, because the chain, not the lane work, binds.
+None fits 4,096 cycles. The RTL's workload run measures 4,425 cycles with
+the release-first policy (4,587 with depth 3 first). The RTL is slower than
+the model because the model leaves out the memory-port conflicts and the
+guards of Sequencing. Both windows of that policy (14 and 48 cycles) were
+chosen on the workload case, which is also the case that measures the
+figure. The miss is listed as open. Only a change of the interface would go
+further, for example letting a depth-3 PB's words pass a paused 64-word final
+pass, with the partner returning blocks in the order of their last words.
+Five lanes with the merge candidate on a lane give the same figures, because
+the chain, not the lane work, binds.
 
 The 5-cycle turnaround runs from the last reconstructed word of a PB at the
 east port to the first block of its Z-order successor at the lane inputs:
@@ -350,16 +364,25 @@ For the next PB of a depth, all but the units inside the PB whose
 reconstruction is in flight are read from memory during the current PB's
 passes, and the rest are captured from the east port.
 
-Depth-3 work is issued first, because the depth-3 chain binds the CTU time.
-Another depth starts a final pass only while depth 3 waits for its neighbors,
-and depth-3 candidate blocks may pause that final pass between two of its
-blocks. Only one final pass is in progress at a time, because the partner
-takes PBs one after another. A final pass may be issued before its leaf
-winner is known. The winner reaches the lanes with the pass's first block,
-because the leaf latency of the cost unit and the lane latency are fixed.
-The merge words of the next depth-3 PB are read ahead into a small buffer, so
-that its pass 0 needs no merge read of the memory that the reconstruction is
-being written into.
+A PB whose neighbors have just become final takes the lanes for its first
+block ahead of all other work, so that it enters the lanes within the 5-cycle
+turnaround. Returns come one word a cycle on one port, so two such releases
+are at least 4 cycles apart. The first merge word and the first original
+block of each depth's next PB are read ahead into registers, so that no
+memory-port conflict delays that first block. After it, the usual order
+resumes: a final pass already running goes first, then depth-3 candidate
+blocks, then the candidate blocks of depths 2, 1 and 0, in that order. The
+order of depths 2, 1 and 0 also bounds the cost unit's queue of four
+depth-3 leaves.
+
+Only one final pass is in progress at a time, because the partner takes PBs
+one after another. A depth-1 or depth-2 final pass starts only within 14
+cycles after a depth-3 final pass, so that its return follows a depth-3
+return, or once depth 3 has started no final pass for 48 cycles, so that an
+early skip that holds depth 3 cannot stall it. A final pass may be issued
+before its leaf winner is known. The winner reaches the lanes with the pass's
+first block, because the leaf latency of the cost unit and the lane latency
+are fixed.
 
 Memory ports
 ~~~~~~~~~~~~
