@@ -385,12 +385,127 @@ def bright_case():
     return case
 
 
+def diagonal_ramp(xs, ys):
+    """Stripes along the 45 degree anti-diagonal as a triangle wave, which mode 34
+    predicts from the above line and the plain filter leaves nearly alone."""
+    phase = (xs + ys) % 32
+    return 60 + 6 * np.minimum(phase, 32 - phase)
+
+
+def border_case():
+    config = model.Config(pic_width=3, pic_height=2, last_width=2, last_height=4, num_modes=6,
+                          modes=[1, 0, 34, 26, 10, 2, 6, 30],
+                          rates=[16, 16, 24, 24, 24, 24, 0, 0],
+                          merge_rate=8, split_rate=16, skip_scale=3,
+                          lambdas=lambda_table(), early_skip=True, strong_smoothing=True)
+    case = Case("border", config)
+    case.loop_lines = True
+    rng = Random(6)
+
+    width = 64 * 2 + 8 * (config.last_width + 1)
+    height = 64 + 8 * (config.last_height + 1)
+    noise = rng.integers(0, 256, (128, 192))
+    picture = np.zeros((128, 192), dtype=np.int64)
+
+    # fill row 0 with a bowl, a gradient and a flat part
+    fill(picture, 0, 0, 64, lambda xs, ys: bowl(xs, ys, 40, 30, 60, 40))
+    fill(picture, 64, 0, 64, lambda xs, ys: gradient(xs, ys, 50, 80, 40))
+    picture[0:64, 128:width] = 100
+
+    # fill row 1 with a gradient that ends flat on the right, and flat parts
+    fill(picture, 0, 64, 64, lambda xs, ys: np.where(xs < 48, gradient(xs, ys, 150, -60, -30), 120))
+    picture[64:128, 64:128] = 120
+
+    # run the diagonal over row 1 column 1, the lines above it and the last column
+    xs, ys = coordinates(96, 40, 96, 88)
+    picture[40:128, 96:192] = diagonal_ramp(xs, ys)
+    picture[64:128, 64:96] = 120
+    picture[64:128, 128:192] = 70
+    picture[64:72, 136:152] = diagonal_ramp(*coordinates(136, 64, 16, 8))
+    xs, ys = coordinates(32, 96, 64, 32)
+    picture[96:128, 32:96] = diagonal_ramp(xs, ys)
+
+    # put noise beyond the edges
+    xs, ys = coordinates(0, 0, 192, 128)
+    picture = clip(np.where((xs >= width) | (ys >= height), noise, picture))
+
+    # Give some nodes of the last column and row the exact merge. Merge index 0
+    # costs 6 against the skip threshold of 18, index 3 costs 24.
+    exact = {
+        (2, 0): {(0, 0): 0, (1, 0): 3, (1, 1): 0, (2, 3): 0, (2, 0): 0},
+        (0, 1): {(1, 2): 1, (2, 9): 3},
+        (1, 1): {(2, 2): 0},
+        (2, 1): {(1, 2): 0, (2, 1): 3},
+    }
+    for row in range(2):
+        for column in range(3):
+            original = picture[64 * row:64 * row + 64, 64 * column:64 * column + 64].copy()
+            chosen = exact.get((column, row), {})
+            merges = exact_merges(original, rng, lambda depth, index: (depth, index) in chosen)
+            for node, merge_index in chosen.items():
+                merges[node] = (merge_index, merges[node][1])
+            case.ctus.append(model.CtuInput(column, row, 30, original, merges))
+    return case
+
+
+def smoothing_case():
+    config = model.Config(pic_width=2, pic_height=2, num_modes=4,
+                          modes=[0, 1, 10, 34, 2, 26, 6, 30],
+                          rates=[16, 16, 16, 16, 0, 0, 0, 0],
+                          merge_rate=40, split_rate=16, skip_scale=0,
+                          lambdas=lambda_table(), early_skip=False, strong_smoothing=False)
+    case = Case("smoothing", config)
+    rng = Random(7)
+    picture = np.zeros((128, 128), dtype=np.int64)
+
+    # lay rows, a diagonal, a gradient and a flat part over the quadrants of CTU 0
+    fill(picture, 0, 0, 64, lambda xs, ys: gradient(xs, ys, 60, 60, 90))
+    fill(picture, 0, 32, 64, lambda xs, ys: np.where(ys % 8 < 4, 70 + xs // 4, 170 - xs // 4))
+    fill(picture, 0, 64, 32, lambda xs, ys: 40 + 5 * (ys % 9) + 0 * xs)
+    fill(picture, 32, 64, 32, diagonal_ramp)
+    fill(picture, 0, 96, 32, lambda xs, ys: gradient(xs, ys, 80, 90, 60))
+    fill(picture, 32, 96, 32, lambda xs, ys: 150 + 0 * xs)
+
+    # mix the same in 16x16 and 8x8 patches over CTU 1
+    patterns = [
+        lambda xs, ys: 40 + 5 * (ys % 9) + 0 * xs,
+        diagonal_ramp,
+        lambda xs, ys: gradient(xs, ys, 80, 90, 60),
+        lambda xs, ys: 150 + 0 * xs,
+    ]
+    for block in range(16):
+        bx, by = model.morton_position(block)
+        fill(picture, 64 + 16 * bx, 64 + 16 * by, 16, patterns[(block + block // 4) % 4])
+    for block in (1, 6, 11, 12):
+        bx, by = model.morton_position(block)
+        for quarter in range(4):
+            qx, qy = model.morton_position(quarter)
+            fill(picture, 64 + 16 * bx + 8 * qx, 64 + 16 * by + 8 * qy, 8, patterns[(quarter + block) % 4])
+
+    # continue the diagonal into the line above, for mode 34 at 32x32
+    fill(picture, 64, 0, 64, lambda xs, ys: gradient(xs, ys, 100, 40, 40))
+    xs, ys = coordinates(32, 48, 96, 16)
+    picture[48:64, 32:128] = diagonal_ramp(xs, ys)
+
+    # add noise so that every line differs from its filtered copy
+    picture = clip(picture + rng.integers(-6, 7, picture.shape))
+    for column in range(2):
+        case.lines[(0, column)] = picture_line(picture, 0, column, rng)
+    for column in range(2):
+        original = picture[64:128, 64 * column:64 * column + 64].copy()
+        merges = exact_merges(original, rng, lambda depth, index: False, 60)
+        case.ctus.append(model.CtuInput(column, 1, [30, 33][column], original, merges))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "skip": skip_case,
     "edges": edges_case,
     "modes": modes_case,
     "bright": bright_case,
+    "border": border_case,
+    "smoothing": smoothing_case,
 }
 
 

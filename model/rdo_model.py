@@ -37,6 +37,7 @@ REG_MERGE_RATE = 0x014
 REG_SPLIT_RATE = 0x018
 REG_SKIP_SCALE = 0x01C
 REG_MODE0 = 0x020
+REG_PIC_LAST = 0x040
 REG_LAMBDA0 = 0x100
 
 CTRL_ENABLE = 1 << 0
@@ -45,6 +46,7 @@ CTRL_STRONG_SMOOTHING = 1 << 2
 
 ID_VALUE = 0x52444F01
 RESET_MODES = (0, 1, 26, 10, 2, 34, 6, 30)
+PIC_LAST_RESET = 0x00070007
 
 
 @dataclass
@@ -54,6 +56,8 @@ class Config:
     strong_smoothing: bool = True
     pic_width: int = 1
     pic_height: int = 1
+    last_width: int = 7
+    last_height: int = 7
     num_modes: int = 8
     modes: list = field(default_factory=lambda: list(RESET_MODES))
     rates: list = field(default_factory=lambda: [0] * 8)
@@ -64,6 +68,15 @@ class Config:
 
     def shortlist(self):
         return [(self.modes[entry], self.rates[entry]) for entry in range(self.num_modes)]
+
+    def pic_last(self):
+        return self.last_width | (self.last_height << 16)
+
+    def valid_width(self, ctu_x):
+        return 8 * (self.last_width + 1) if ctu_x == self.pic_width - 1 else 64
+
+    def valid_height(self, ctu_y):
+        return 8 * (self.last_height + 1) if ctu_y == self.pic_height - 1 else 64
 
 
 def register_read(config, address, ctu_count=0):
@@ -87,6 +100,8 @@ def register_read(config, address, ctu_count=0):
         return config.split_rate
     if address == REG_SKIP_SCALE:
         return config.skip_scale
+    if address == REG_PIC_LAST:
+        return config.pic_last()
     if REG_MODE0 <= address < REG_MODE0 + 32:
         entry = (address - REG_MODE0) // 4
         return config.modes[entry] | (config.rates[entry] << 16)
@@ -115,6 +130,9 @@ def register_write(config, address, data):
         config.split_rate = data & 0x3FF
     elif address == REG_SKIP_SCALE:
         config.skip_scale = data & 0xFFFF
+    elif address == REG_PIC_LAST:
+        config.last_width = data & 7
+        config.last_height = (data >> 16) & 7
     elif REG_MODE0 <= address < REG_MODE0 + 32:
         if data & 0x3F not in SUPPORTED_MODES:
             return False
@@ -137,9 +155,13 @@ def config_from_writes(writes):
 
 
 def writes_for(config):
-    """Register writes that set config from reset, with CTRL last."""
-    writes = [
-        (REG_PIC_SIZE, config.pic_width | (config.pic_height << 16)),
+    """Register writes that set config from reset, with CTRL last. PIC_LAST is written
+    only when it differs from its reset value, which keeps the register writes of
+    pictures of whole CTUs as they were before the register existed."""
+    writes = [(REG_PIC_SIZE, config.pic_width | (config.pic_height << 16))]
+    if config.pic_last() != PIC_LAST_RESET:
+        writes.append((REG_PIC_LAST, config.pic_last()))
+    writes += [
         (REG_NUM_MODES, config.num_modes),
         (REG_MERGE_RATE, config.merge_rate),
         (REG_SPLIT_RATE, config.split_rate),
@@ -193,6 +215,21 @@ def pb_size(depth):
     return GRID[depth] if depth == 0 else node_size(depth)
 
 
+INSIDE = "inside"
+CROSSING = "crossing"
+OUTSIDE = "outside"
+
+
+def node_region(depth, index, width, height):
+    x0, y0 = node_origin(depth, index)
+    size = node_size(depth)
+    if x0 >= width or y0 >= height:
+        return OUTSIDE
+    if x0 + size <= width and y0 + size <= height:
+        return INSIDE
+    return CROSSING
+
+
 def preorder_nodes():
     order = []
 
@@ -213,13 +250,23 @@ PREORDER = preorder_nodes()
 
 @dataclass
 class Outside:
-    """Samples around the CTU: left column registers, above and above-right line, corner."""
+    """Samples around the CTU: left column registers, above and above-right line, corner.
+    width and height are the CTU's valid size, right_width that of the above-right CTU."""
     ctu_x: int
     ctu_y: int
     pic_width: int
     left: np.ndarray
     above: np.ndarray
     corner: int
+    width: int = 64
+    height: int = 64
+    right_width: int = 64
+
+    def in_picture(self, x, y):
+        # cut the above-right line at that CTU's own width
+        if y == -1 and 64 <= x < 128:
+            return x - 64 < self.right_width
+        return x < self.width and y < self.height
 
     def sample(self, x, y):
         if x == -1 and y == -1:
@@ -253,7 +300,9 @@ def neighbor_line(x0, y0, size, index, grid, inside, outside):
     """Raw line L[0..4N] of a PB, None where a sample is unavailable."""
     line = []
     for x, y in neighbor_positions(x0, y0, size):
-        if 0 <= x < 64 and 0 <= y < 64:
+        if not outside.in_picture(x, y):
+            line.append(None)
+        elif 0 <= x < 64 and 0 <= y < 64:
             if morton_index(x // grid, y // grid) < index:
                 line.append(int(inside[y, x]))
             else:
@@ -553,10 +602,13 @@ class Node:
     index: int
     merge_index: int
     merge_prediction: np.ndarray
+    region: str = INSIDE
     merge_satd: int = 0
     j_merge: int = 0
     searched: bool = False
     skipped: bool = False
+    skip_suppressed: bool = False
+    forced_split: bool = False
     intra: list = field(default_factory=list)
     intra_satd: list = field(default_factory=list)
     merge_won: bool = False
@@ -614,7 +666,12 @@ def prune(nodes, config, lambda_q8):
         node.searched = parent is None or (parent.searched and not parent.skipped)
         if not node.searched or depth == 3 or not config.early_skip:
             continue
-        if is_skip(node.j_merge, lambda_q8, config.skip_scale):
+        if not is_skip(node.j_merge, lambda_q8, config.skip_scale):
+            continue
+        # keep nodes at and beyond the picture edge searched
+        if node.region != INSIDE:
+            node.skip_suppressed = True
+        else:
             node.skipped = True
             x0, y0 = node.origin
             span = node.size // 8
@@ -635,11 +692,22 @@ def decide(nodes, lambda_q8, config):
             node = nodes[(depth, index)]
             if not node.searched:
                 continue
+            # leave outside nodes out at no cost
+            if node.region == OUTSIDE:
+                node.split = False
+                node.j_final = 0
+                continue
             if depth == 3 or node.skipped:
                 node.split = False
                 node.j_final = node.j_leaf
                 continue
             children = [nodes[(depth + 1, 4 * index + child)].j_final for child in range(4)]
+            # split crossing nodes, with no split rate
+            if node.region == CROSSING:
+                node.forced_split = not split_decision(node.j_leaf, children, lambda_q8, config.split_rate)[0]
+                node.split = True
+                node.j_split = node.j_final = min(J_MAX, sum(children))
+                continue
             node.j_split = split_cost(children, lambda_q8, config.split_rate)
             node.split, node.j_final = split_decision(node.j_leaf, children, lambda_q8, config.split_rate)
 
@@ -666,6 +734,8 @@ def decision_records(nodes, ctu_x, ctu_y):
 
     def visit(depth, index):
         node = nodes[(depth, index)]
+        if node.region == OUTSIDE:
+            return
         visited.append(node)
         if node.split:
             for child in range(4):
@@ -702,7 +772,9 @@ class Engine:
                 above[64:] = self.lines[(ctu_y - 1, ctu_x + 1)]
             if ctu_x > 0:
                 corner = int(self.lines[(ctu_y - 1, ctu_x - 1)][63])
-        return Outside(ctu_x, ctu_y, self.config.pic_width, self.left.copy(), above, corner)
+        config = self.config
+        return Outside(ctu_x, ctu_y, config.pic_width, self.left.copy(), above, corner,
+                       config.valid_width(ctu_x), config.valid_height(ctu_y), config.valid_width(ctu_x + 1))
 
     def pb_lines(self, depth, index, inside, outside):
         size = pb_size(depth)
@@ -745,7 +817,17 @@ class Engine:
                                   node.merge_satd)
             if by_satd[:2] != (node.merge_won, node.mode):
                 self.coverage[f"depth {depth} rate decides"] += 1
-            if node.skipped:
+            if node.region != INSIDE:
+                parent = nodes.get((depth - 1, node.index >> 2))
+                if node.region == CROSSING:
+                    self.coverage[f"depth {depth} crossing"] += 1
+                elif parent.region != OUTSIDE:
+                    self.coverage[f"depth {depth} outside leaf"] += 1
+                if node.forced_split:
+                    self.coverage[f"depth {depth} crossing split against the cost"] += 1
+                if node.skip_suppressed:
+                    self.coverage[f"depth {depth} {node.region} skip suppressed"] += 1
+            elif node.skipped:
                 self.coverage[f"depth {depth} skip"] += 1
             elif depth < 3:
                 self.coverage[f"depth {depth} " + ("split" if node.split else "leaf")] += 1
@@ -762,7 +844,8 @@ class Engine:
         nodes = {}
         for depth, index in PREORDER:
             merge_index, merge_prediction = ctu.merges[(depth, index)]
-            node = Node(depth, index, merge_index, np.asarray(merge_prediction, dtype=np.int64))
+            node = Node(depth, index, merge_index, np.asarray(merge_prediction, dtype=np.int64),
+                        node_region(depth, index, outside.width, outside.height))
             x0, y0 = node.origin
             original_node = original[y0:y0 + node.size, x0:x0 + node.size]
             node.merge_satd = satd(original_node, node.merge_prediction)

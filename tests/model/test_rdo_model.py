@@ -143,7 +143,75 @@ def test_neighbor_line_availability():
     assert model.neighbor_line(0, 0, 8, 0, 8, inside, outside)[16] == 99
 
 
+def test_samples_outside_the_picture_are_unavailable():
+    inside = np.arange(64 * 64).reshape(64, 64) % 256
+    left = np.arange(64) + 100
+    above = np.arange(128) % 256
+    whole = model.Outside(1, 1, 3, left, above, 99)
+    edge = model.Outside(1, 1, 3, left, above, 99, width=24, height=40)
+
+    # drop the above-right inside the CTU beyond x = 24
+    raw = model.neighbor_line(16, 8, 8, 6, 8, inside, whole)
+    assert raw[25:33] == [int(inside[7, x]) for x in range(24, 32)]
+    raw = model.neighbor_line(16, 8, 8, 6, 8, inside, edge)
+    assert raw[17:25] == [int(inside[7, x]) for x in range(16, 24)]
+    assert raw[25:33] == [None] * 8
+    line = model.substitute(raw)
+    assert list(line[25:33]) == [int(inside[7, 23])] * 8
+
+    # drop the left CTU's column below y = 40
+    raw = model.neighbor_line(0, 32, 8, 32, 8, inside, edge)
+    assert raw[:8] == [None] * 8
+    assert raw[8:16] == [int(left[y]) for y in range(39, 31, -1)]
+    assert list(model.substitute(raw)[:8]) == [int(left[39])] * 8
+
+    # drop the above line beyond x = 24
+    raw = model.neighbor_line(16, 0, 8, 4, 8, inside, edge)
+    assert raw[17:25] == [int(above[x]) for x in range(16, 24)]
+    assert raw[25:33] == [None] * 8
+
+    # drop the above-right CTU's line from its own width on
+    partial = model.Outside(1, 1, 3, left, above, 99, right_width=16)
+    raw = model.neighbor_line(32, 0, 32, 1, 32, inside, partial)
+    assert raw[65:113] == [int(above[x]) for x in range(32, 80)]
+    assert raw[113:129] == [None] * 16
+
+
+def test_engine_gives_each_ctu_its_valid_size():
+    config = model.Config(pic_width=3, pic_height=2, last_width=2, last_height=4)
+    engine = model.Engine(config)
+    for column in range(3):
+        engine.take_line(0, column, np.zeros(64))
+    sizes = {(x, y): engine.outside(x, y) for x in range(3) for y in range(2)}
+    assert [(o.width, o.height, o.right_width) for o in sizes.values()] == [
+        (64, 64, 64), (64, 40, 64), (64, 64, 24), (64, 40, 24), (24, 64, 64), (24, 40, 64)]
+
+
 # Smoothing
+
+HEVC_FILTERED = {
+    8: {0, 2, 18, 34},
+    16: set(range(0, 35)) - {1, 9, 10, 11, 25, 26, 27},
+    32: set(range(0, 35)) - {1, 10, 26},
+}
+
+
+@pytest.mark.parametrize("size", [8, 16, 32])
+def test_smoothing_follows_hevc_thresholds(size):
+    rng = np.random.default_rng(size + 40)
+    line = random_line(rng, size)
+    other = random_line(rng, size)
+    for mode in sorted(model.SUPPORTED_MODES):
+        filtered = mode in HEVC_FILTERED[size]
+        print(f"size {size} mode {mode}: {'filtered' if filtered else 'plain'} line")
+        assert model.uses_filter(mode, size) == filtered, (size, mode)
+
+        # check that the prediction reads the line the rule picks
+        if mode != 1:
+            expected = other if filtered else line
+            assert np.array_equal(model.predict_pb(mode, size, line, other),
+                                  model.predict_pb(mode, size, expected, expected)), (size, mode)
+
 
 def test_filter_choice():
     assert model.uses_filter(0, 8) and not model.uses_filter(1, 32)
@@ -367,6 +435,84 @@ def test_skipped_root_is_one_leaf():
     assert np.all(result.decided_depth == 0)
 
 
+# Picture edges
+
+def edge_ctu(config, perfect, seed=21):
+    """A CTU of a picture of one partial CTU: flat inside, noise beyond the edge."""
+    rng = np.random.default_rng(seed)
+    width = config.valid_width(0)
+    height = config.valid_height(0)
+    original = rng.integers(0, 256, (64, 64))
+    original[:height, :width] = 90
+    merges = flat_merges(original, perfect)
+    return model.Engine(config).run_ctu(model.CtuInput(0, 0, 0, original, merges))
+
+
+def test_outside_nodes_have_no_record_and_no_cost():
+    config = model.Config(last_width=2, last_height=4, lambdas=[400] * 52, split_rate=8, num_modes=4)
+    result = edge_ctu(config, lambda depth, index: False)
+    nodes = result.nodes
+    regions = {key: node.region for key, node in nodes.items()}
+    assert regions[(1, 1)] == regions[(1, 3)] == regions[(2, 12)] == regions[(3, 5)] == model.OUTSIDE
+    assert regions[(0, 0)] == regions[(1, 0)] == regions[(1, 2)] == regions[(2, 1)] == model.CROSSING
+    assert regions[(2, 0)] == regions[(3, 4)] == model.INSIDE
+
+    # check J_final, records and the last flag
+    outside = [node for node in nodes.values() if node.region == model.OUTSIDE]
+    assert all(node.j_final == 0 and not node.split for node in outside)
+    records = [model.Record.unpack(word) for word in result.records]
+    named = {(record.depth, record.x, record.y) for record in records}
+    for node in outside:
+        x0, y0 = node.origin
+        assert (node.depth, x0 // 8, y0 // 8) not in named, (node.depth, node.index)
+    assert [record.last for record in records] == [False] * (len(records) - 1) + [True]
+    assert sum(model.node_size(record.depth) ** 2 for record in records if not record.split) == 24 * 40
+
+    # search and send every node as in a whole CTU
+    assert [len(words) for words in result.pred_words] == [256, 256, 256, 256]
+    print(f"{len(outside)} outside nodes, {len(records)} records")
+
+
+def test_crossing_node_splits_against_the_cost():
+    config = model.Config(last_width=2, last_height=4, lambdas=[2048] * 52, split_rate=40, num_modes=2,
+                          merge_rate=2)
+    result = edge_ctu(config, lambda depth, index: (depth, index) in ((0, 0), (1, 0), (2, 1)))
+    for key in ((0, 0), (1, 0), (2, 1)):
+        node = result.nodes[key]
+        children = [result.nodes[(key[0] + 1, 4 * key[1] + child)].j_final for child in range(4)]
+        print(f"node {key}: J_leaf {node.j_leaf}, children {children}")
+        assert node.region == model.CROSSING and node.merge_won
+        assert node.j_leaf < sum(children) and model.split_cost(children, 2048, 40) >= node.j_leaf
+        assert node.split and node.j_final == sum(children)
+    record = model.Record.unpack(result.records[0])
+    assert record.split and record.merge and record.cost == result.nodes[(0, 0)].j_final
+
+    # saturate the sum like J_split
+    nodes = {key: model.Node(key[0], key[1], 0, None, model.OUTSIDE) for key in model.PREORDER}
+    nodes[(0, 0)].region = model.CROSSING
+    for child in range(4):
+        nodes[(1, child)].region = model.INSIDE
+        nodes[(1, child)].searched = nodes[(0, 0)].searched = True
+        nodes[(1, child)].skipped = True
+        nodes[(1, child)].j_leaf = model.J_MAX - 1
+    model.decide(nodes, 0, config)
+    assert nodes[(0, 0)].split and nodes[(0, 0)].j_final == model.J_MAX
+
+
+def test_early_skip_never_applies_to_crossing_nodes():
+    config = model.Config(last_width=2, last_height=4, early_skip=True, skip_scale=256,
+                          lambdas=[256] * 52, num_modes=2)
+    result = edge_ctu(config, lambda depth, index: (depth, index) in ((0, 0), (1, 0), (1, 1), (2, 0)))
+    nodes = result.nodes
+    for key in ((0, 0), (1, 0), (1, 1)):
+        assert model.is_skip(nodes[key].j_merge, 256, 256), key
+        assert not nodes[key].skipped and nodes[key].skip_suppressed, key
+    assert nodes[(2, 0)].skipped and nodes[(2, 0)].region == model.INSIDE
+    assert nodes[(2, 1)].searched and nodes[(3, 4)].searched and not nodes[(3, 0)].searched
+    skips = [record for record in map(model.Record.unpack, result.records) if record.skip]
+    assert [(record.depth, record.x, record.y) for record in skips] == [(2, 0, 0)]
+
+
 # Depth 0 and the lines passed on
 
 def test_depth0_candidates_use_original_and_final_pass_reconstruction():
@@ -445,6 +591,22 @@ def test_record_round_trip():
     word = record.pack()
     assert word >> 61 == 0
     assert model.Record.unpack(word) == record
+
+
+def test_pic_last_register():
+    config = model.Config()
+    assert model.register_read(config, model.REG_PIC_LAST) == 0x00070007
+    for data in (0, 0xFFFFFFFF, 0x00030004, 0xFFF8FFF8, 0x12345678):
+        assert model.register_write(config, model.REG_PIC_LAST, data), hex(data)
+        assert model.register_read(config, model.REG_PIC_LAST) == data & 0x00070007, hex(data)
+    model.register_write(config, model.REG_PIC_LAST, 0x00040002)
+    assert (config.last_width, config.last_height) == (2, 4)
+
+    # write PIC_LAST only where the picture has a partial CTU
+    assert model.REG_PIC_LAST not in [address for address, _ in model.writes_for(model.Config())]
+    writes = model.writes_for(config)
+    assert (model.REG_PIC_LAST, 0x00040002) in writes and writes[-1][0] == model.REG_CTRL
+    assert model.config_from_writes(writes).pic_last() == 0x00040002
 
 
 def test_register_writes():
