@@ -6,6 +6,8 @@ module cost_emit (
   input  logic        start,
   input  logic [7:0]  ctu_x,
   input  logic [7:0]  ctu_y,
+  input  logic [2:0]  ctu_width,
+  input  logic [2:0]  ctu_height,
   output logic        read_request,
   output logic [6:0]  read_address,
   input  logic        read_granted,
@@ -18,6 +20,7 @@ module cost_emit (
 );
 
   import rdo_pkg::node_address;
+  import rdo_pkg::node_outside;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -34,12 +37,16 @@ module cost_emit (
   logic [63:0] record;
   logic        last_sent;
 
-  // find the next node in pre-order: the first child of a split node, else the
-  // next sibling of the node or of its nearest ancestor that has one
+  // Find the next node in pre-order: the first child of a split node, else the
+  // next sibling of the node or of its nearest ancestor that has one. Siblings
+  // outside the picture are passed over, and the first child of a visited node
+  // never lies outside.
   logic       split;
   logic       found;
   logic [1:0] next_depth;
   logic [5:0] next_node;
+  logic [5:0] ancestor;
+  logic [5:0] sibling;
 
   assign split = record[34];
 
@@ -47,16 +54,23 @@ module cost_emit (
     found = 1'b0;
     next_depth = depth;
     next_node = node;
+    ancestor = node;
+    sibling = node;
     if (split) begin
       found = 1'b1;
       next_depth = depth + 2'd1;
       next_node = {node[3:0], 2'd0};
     end else begin
       for (int k = 0; k < 3; k++) begin
-        if (!found && depth > 2'(k) && 2'(node >> (2*k)) != 2'd3) begin
-          found = 1'b1;
-          next_depth = depth - 2'(k);
-          next_node = (node >> (2*k)) + 6'd1;
+        ancestor = node >> (2*k);
+        for (int t = 1; t < 4; t++) begin
+          sibling = {ancestor[5:2], 2'(t)};
+          if (!found && depth > 2'(k) && 2'(t) > ancestor[1:0]
+              && !node_outside(depth - 2'(k), sibling, ctu_width, ctu_height)) begin
+            found = 1'b1;
+            next_depth = depth - 2'(k);
+            next_node = sibling;
+          end
         end
       end
     end

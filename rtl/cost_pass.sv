@@ -8,6 +8,8 @@ module cost_pass
   input  logic [3:0]            cfg_num_modes,
   input  logic [47:0]           cfg_modes,
   input  logic                  cfg_early_skip,
+  input  logic [2:0]            ctu_width,
+  input  logic [2:0]            ctu_height,
   input  logic [15:0]           mode_cost [MAX_MODES],
   input  logic [15:0]           merge_cost [8],
   input  logic [23:0]           skip_threshold,
@@ -50,6 +52,7 @@ module cost_pass
   assign merge_j_a = 24'(merge_satd) + 24'(merge_cost[pass_merge_index]);
 
   logic        valid_b;
+  logic        inside_b;
   logic [1:0]  depth_b;
   logic [5:0]  node_b;
   logic        first_b;
@@ -73,6 +76,7 @@ module cost_pass
     first_b <= pass_num == 3'd0;
     final_b <= pass_final;
     merge_index_b <= pass_merge_index;
+    inside_b <= node_inside(pass_depth, pass_node, ctu_width, ctu_height);
     lane_valid_b <= lane_valid_a;
     lane_key_b <= lane_key_a;
     merge_j_b <= merge_j_a;
@@ -117,13 +121,14 @@ module cost_pass
     end
   end
 
-  // keep the running best, and the merge cost and skip of pass 0
+  // keep the running best, and the merge cost and skip of pass 0, where only a
+  // node inside the picture can skip
   logic [23:0] merge_j [DEPTHS];
   logic [2:0]  merge_index [DEPTHS];
   logic        skipped [DEPTHS];
   logic        skip_b;
 
-  assign skip_b = cfg_early_skip && depth_b != 2'd3 && merge_j_b < skip_threshold;
+  assign skip_b = cfg_early_skip && inside_b && depth_b != 2'd3 && merge_j_b < skip_threshold;
 
   always_ff @(posedge clk) begin
     if (valid_b) begin

@@ -6,6 +6,8 @@ module cost_tree
   input  logic         clk,
   input  logic         rst,
   input  logic         ctu_start,
+  input  logic [2:0]   ctu_width,
+  input  logic [2:0]   ctu_height,
   input  logic [15:0]  split_cost,
   input  logic         hold,
   input  logic         leaf_valid,
@@ -95,7 +97,7 @@ module cost_tree
     end
   end
 
-  // children sums, started at the split cost
+  // children sums, started at the split cost unless the parent crosses the picture edge
   logic [26:0] child_sum [3];
   logic [2:0]  child_count [3];
   logic [2:0]  count_next [3];
@@ -110,6 +112,7 @@ module cost_tree
   leaf_t       decision_leaf;
   logic        decision_split;
   logic [23:0] decision_cost;
+  logic        decision_parent_inside;
 
   // Decide the nodes of each depth in Z-order, and hold a child while its
   // parent's sum is full or a sibling's decision is still on its way to the sum.
@@ -211,10 +214,26 @@ module cost_tree
   assign fetch_leaf = fetch_depth == 2'd3 ? fetch_queued : upper_leaf[fetch_address];
   assign fetch_sum = fetch_depth == 2'd3 ? '1 : child_sum[fetch_depth];
 
-  // split when the children and the split cost beat the leaf, a tie being no split
-  logic fetch_split;
+  // place the fetched node and its parent against the picture edges
+  logic fetch_inside;
+  logic fetch_outside;
+  logic fetch_crossing;
+  logic fetch_parent_inside;
 
-  assign fetch_split = !fetch_leaf.skip && fetch_sum < 27'(fetch_leaf.cost);
+  assign fetch_inside = node_inside(fetch_depth, fetch_node, ctu_width, ctu_height);
+  assign fetch_outside = node_outside(fetch_depth, fetch_node, ctu_width, ctu_height);
+  assign fetch_crossing = !fetch_inside && !fetch_outside;
+  assign fetch_parent_inside = node_inside(fetch_depth - 2'd1, fetch_node >> 2, ctu_width, ctu_height);
+
+  // Split an inside node when the children and the split cost beat the leaf, a
+  // tie being no split. A crossing node always splits, and an outside node is a
+  // leaf of no cost. The sum of a crossing node needs no clamp at 2^24 - 1,
+  // because a CTU's SATD stays below 2^23 and its rate costs below 2^22.
+  logic        fetch_split;
+  logic [23:0] fetch_leaf_cost;
+
+  assign fetch_split = fetch_crossing || (fetch_inside && !fetch_leaf.skip && fetch_sum < 27'(fetch_leaf.cost));
+  assign fetch_leaf_cost = fetch_outside ? '0 : fetch_leaf.cost;
 
   always_ff @(posedge clk) begin
     if (rst || ctu_start) begin
@@ -229,7 +248,8 @@ module cost_tree
     decision_node <= fetch_node;
     decision_leaf <= fetch_leaf;
     decision_split <= fetch_split;
-    decision_cost <= fetch_split ? fetch_sum[23:0] : fetch_leaf.cost;
+    decision_cost <= fetch_split ? fetch_sum[23:0] : fetch_leaf_cost;
+    decision_parent_inside <= fetch_parent_inside;
   end
 
   // mark leaves, pruned subtrees and decided nodes
@@ -296,7 +316,7 @@ module cost_tree
   always_ff @(posedge clk) begin
     if (decision_valid && decision_depth != 2'd0) begin
       if (child_count[decision_depth - 2'd1] == 3'd0 || child_count[decision_depth - 2'd1] == 3'd4) begin
-        child_sum[decision_depth - 2'd1] <= 27'(split_cost) + 27'(decision_cost);
+        child_sum[decision_depth - 2'd1] <= 27'(decision_parent_inside ? split_cost : 16'd0) + 27'(decision_cost);
       end else begin
         child_sum[decision_depth - 2'd1] <= child_sum[decision_depth - 2'd1] + 27'(decision_cost);
       end
@@ -307,25 +327,7 @@ module cost_tree
   logic [2:0] column;
   logic [2:0] row;
 
-  always_comb begin
-    column = {decision_node[4], decision_node[2], decision_node[0]};
-    row = {decision_node[5], decision_node[3], decision_node[1]};
-    case (decision_depth)
-      2'd0: begin
-        column = 3'd0;
-        row = 3'd0;
-      end
-      2'd1: begin
-        column = {decision_node[0], 2'd0};
-        row = {decision_node[1], 2'd0};
-      end
-      2'd2: begin
-        column = {decision_node[2], decision_node[0], 1'b0};
-        row = {decision_node[3], decision_node[1], 1'b0};
-      end
-      default: ;
-    endcase
-  end
+  assign {row, column} = node_position(decision_depth, decision_node);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -73,6 +73,42 @@ package rdo_pkg;
     end
   endfunction
 
+  // position of a node in 8x8 units, row above column
+  function automatic logic [5:0] node_position(input logic [1:0] depth, input logic [5:0] node);
+    case (depth)
+      2'd0: node_position = 6'd0;
+      2'd1: node_position = {node[1], 2'd0, node[0], 2'd0};
+      2'd2: node_position = {node[3], node[1], 1'b0, node[2], node[0], 1'b0};
+      default: node_position = {node[5], node[3], node[1], node[4], node[2], node[0]};
+    endcase
+  endfunction
+
+  // last 8x8 column or row of a node that starts at the given one
+  function automatic logic [2:0] node_end(input logic [1:0] depth, input logic [2:0] start);
+    case (depth)
+      2'd0: node_end = 3'd7;
+      2'd1: node_end = start | 3'd3;
+      2'd2: node_end = start | 3'd1;
+      default: node_end = start;
+    endcase
+  endfunction
+
+  // Place a node against the picture edges. Width and height are the CTU's last
+  // valid 8x8 column and row, as in PIC_LAST.
+  function automatic logic node_outside(input logic [1:0] depth, input logic [5:0] node,
+                                        input logic [2:0] width, input logic [2:0] height);
+    logic [5:0] position;
+    position = node_position(depth, node);
+    node_outside = (position[2:0] > width) || (position[5:3] > height);
+  endfunction
+
+  function automatic logic node_inside(input logic [1:0] depth, input logic [5:0] node,
+                                       input logic [2:0] width, input logic [2:0] height);
+    logic [5:0] position;
+    position = node_position(depth, node);
+    node_inside = (node_end(depth, position[2:0]) <= width) && (node_end(depth, position[5:3]) <= height);
+  endfunction
+
   // record address of a node
   function automatic logic [6:0] node_address(input logic [1:0] depth, input logic [5:0] node);
     case (depth)

@@ -18,6 +18,8 @@ module rdo_regs (
   output logic        cfg_strong,
   output logic [7:0]  cfg_pic_width,
   output logic [7:0]  cfg_pic_height,
+  output logic [2:0]  cfg_last_width,
+  output logic [2:0]  cfg_last_height,
   output logic [3:0]  cfg_num_modes,
   output logic [9:0]  cfg_merge_rate,
   output logic [9:0]  cfg_split_rate,
@@ -39,6 +41,7 @@ module rdo_regs (
   localparam logic [9:0] WORD_MERGE_RATE = 10'h005;
   localparam logic [9:0] WORD_SPLIT_RATE = 10'h006;
   localparam logic [9:0] WORD_SKIP_SCALE = 10'h007;
+  localparam logic [9:0] WORD_PIC_LAST   = 10'h010;
 
   localparam logic [5:0] MODE_RESET [8] = '{6'd0, 6'd1, 6'd26, 6'd10, 6'd2, 6'd34, 6'd6, 6'd30};
 
@@ -47,6 +50,8 @@ module rdo_regs (
   logic        ctrl_strong;
   logic [7:0]  pic_width;
   logic [7:0]  pic_height;
+  logic [2:0]  last_width;
+  logic [2:0]  last_height;
   logic [3:0]  num_modes;
   logic [9:0]  merge_rate;
   logic [9:0]  split_rate;
@@ -66,6 +71,7 @@ module rdo_regs (
   logic       hit_merge_rate;
   logic       hit_split_rate;
   logic       hit_skip_scale;
+  logic       hit_pic_last;
   logic       hit_mode;
   logic       hit_lambda;
   logic [2:0] mode_index;
@@ -80,6 +86,7 @@ module rdo_regs (
   assign hit_merge_rate = word == WORD_MERGE_RATE;
   assign hit_split_rate = word == WORD_SPLIT_RATE;
   assign hit_skip_scale = word == WORD_SKIP_SCALE;
+  assign hit_pic_last   = word == WORD_PIC_LAST;
   assign hit_mode       = word[9:3] == 7'h01;
   assign hit_lambda     = (word[9:6] == 4'h1) && (word[5:0] < 6'(LAMBDA_COUNT));
   assign mode_index     = word[2:0];
@@ -104,7 +111,7 @@ module rdo_regs (
   logic write;
 
   assign mapped    = hit_id | hit_ctrl | hit_status | hit_pic_size | hit_num_modes | hit_merge_rate
-                   | hit_split_rate | hit_skip_scale | hit_mode | hit_lambda;
+                   | hit_split_rate | hit_skip_scale | hit_pic_last | hit_mode | hit_lambda;
   assign read_only = hit_id | hit_status;
   assign bad_value = req_strb[0] & ((hit_mode & ~mode_legal) | (hit_num_modes & ~num_modes_legal));
   assign error     = ~mapped | (req_write & (read_only | bad_value));
@@ -118,6 +125,8 @@ module rdo_regs (
       ctrl_strong     <= 1'b1;
       pic_width       <= 8'd1;
       pic_height      <= 8'd1;
+      last_width      <= 3'd7;
+      last_height     <= 3'd7;
       num_modes       <= 4'd8;
       merge_rate      <= '0;
       split_rate      <= '0;
@@ -132,6 +141,10 @@ module rdo_regs (
         pic_width <= req_wdata[7:0];
       if (hit_pic_size && req_strb[2])
         pic_height <= req_wdata[23:16];
+      if (hit_pic_last && req_strb[0])
+        last_width <= req_wdata[2:0];
+      if (hit_pic_last && req_strb[2])
+        last_height <= req_wdata[18:16];
       if (hit_num_modes && req_strb[0])
         num_modes <= new_num_modes;
       if (hit_merge_rate && req_strb[0])
@@ -224,6 +237,8 @@ module rdo_regs (
       read_value = {ctu_count, 15'd0, sts_busy};
     if (hit_pic_size)
       read_value = {8'd0, pic_height, 8'd0, pic_width};
+    if (hit_pic_last)
+      read_value = {13'd0, last_height, 13'd0, last_width};
     if (hit_num_modes)
       read_value[3:0] = num_modes;
     if (hit_merge_rate)
@@ -254,14 +269,16 @@ module rdo_regs (
   end
 
   // Drive configuration
-  assign cfg_enable     = ctrl_enable;
-  assign cfg_early_skip = ctrl_early_skip;
-  assign cfg_strong     = ctrl_strong;
-  assign cfg_pic_width  = pic_width;
-  assign cfg_pic_height = pic_height;
-  assign cfg_num_modes  = num_modes;
-  assign cfg_merge_rate = merge_rate;
-  assign cfg_split_rate = split_rate;
-  assign cfg_skip_scale = skip_scale;
+  assign cfg_enable      = ctrl_enable;
+  assign cfg_early_skip  = ctrl_early_skip;
+  assign cfg_strong      = ctrl_strong;
+  assign cfg_pic_width   = pic_width;
+  assign cfg_pic_height  = pic_height;
+  assign cfg_last_width  = last_width;
+  assign cfg_last_height = last_height;
+  assign cfg_num_modes   = num_modes;
+  assign cfg_merge_rate  = merge_rate;
+  assign cfg_split_rate  = split_rate;
+  assign cfg_skip_scale  = skip_scale;
 
 endmodule

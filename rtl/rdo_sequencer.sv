@@ -14,6 +14,8 @@ module rdo_sequencer
   input  logic                   cfg_strong,
   input  logic [7:0]             cfg_pic_width,
   input  logic [7:0]             cfg_pic_height,
+  input  logic [2:0]             cfg_last_width,
+  input  logic [2:0]             cfg_last_height,
   input  logic [3:0]             cfg_num_modes,
   input  logic [9:0]             cfg_merge_rate,
   input  logic [9:0]             cfg_split_rate,
@@ -62,6 +64,8 @@ module rdo_sequencer
   output logic                   ctu_start,
   output logic [7:0]             ctu_x,
   output logic [7:0]             ctu_y,
+  output logic [2:0]             ctu_width,
+  output logic [2:0]             ctu_height,
   output logic [15:0]            ctu_lambda,
   output logic                   ctu_early_skip,
   output logic [3:0]             ctu_num_modes,
@@ -90,6 +94,7 @@ module rdo_sequencer
 
   output logic                   ref_ctu_start,
   output logic [3:0]             ref_outside,
+  output logic [2:0]             ref_right_width,
   output logic                   ref_strong,
   output logic                   setup_valid,
   output logic [1:0]             setup_depth,
@@ -333,6 +338,9 @@ module rdo_sequencer
       ref_outside[1] <= search_ctu_y != 8'd0;
       ref_outside[2] <= (search_ctu_y != 8'd0) && (search_ctu_x + 8'd1 < cfg_pic_width);
       ref_outside[3] <= (search_ctu_x != 8'd0) && (search_ctu_y != 8'd0);
+      ctu_width <= ({1'b0, search_ctu_x} + 9'd1 == {1'b0, cfg_pic_width}) ? cfg_last_width : 3'd7;
+      ctu_height <= ({1'b0, search_ctu_y} + 9'd1 == {1'b0, cfg_pic_height}) ? cfg_last_height : 3'd7;
+      ref_right_width <= ({1'b0, search_ctu_x} + 9'd2 == {1'b0, cfg_pic_width}) ? cfg_last_width : 3'd7;
       passes <= 3'd1;
       for (int c = 1; c < MAX_PASSES; c++) begin
         if ({1'b0, cfg_num_modes} > 5'(LANES * c)) begin

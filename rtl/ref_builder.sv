@@ -9,6 +9,9 @@ module ref_builder
 
   input  logic                  ctu_start,
   input  logic [3:0]            outside,
+  input  logic [2:0]            ctu_width,
+  input  logic [2:0]            ctu_height,
+  input  logic [2:0]            right_width,
   input  logic                  strong_enable,
   input  logic                  setup_valid,
   input  logic [1:0]            setup_depth,
@@ -294,6 +297,8 @@ module ref_builder
   logic [3:0]        walk_column;
   logic [3:0]        walk_row;
   logic              walk_inside;
+  logic              walk_past_width;
+  logic              walk_past_height;
   logic              walk_available;
   logic [1:0]        walk_kind_outside;
   logic [4:0]        walk_index_outside;
@@ -316,21 +321,25 @@ module ref_builder
     walk_row = walk_by[3:0];
     walk_inside = (walk_bx >= 0) && (walk_by >= 0);
 
+    // units past the picture edge, in this CTU or in the above-right one
+    walk_past_width = walk_column[3:1] > (walk_bx[4] ? right_width : ctu_width);
+    walk_past_height = walk_row[3:1] > ctu_height;
+
     // outside samples: corner register, left column or above line
     walk_available = 1'b0;
     walk_kind_outside = READ_CORNER;
     walk_index_outside = 5'(walk_bx);
     if (walk_inside) begin
-      walk_available = (walk_bx < 16) && (walk_by < 16)
+      walk_available = (walk_bx < 16) && (walk_by < 16) && !walk_past_width && !walk_past_height
                        && (grid_index(walk_depth, walk_column, walk_row) < current_pb[walk_depth]);
     end else if (walk_bx < 0 && walk_by < 0) begin
       walk_available = outside[3];
     end else if (walk_bx < 0) begin
-      walk_available = outside[0] && (walk_by < 16);
+      walk_available = outside[0] && (walk_by < 16) && !walk_past_height;
       walk_kind_outside = READ_LEFT;
       walk_index_outside = {1'b0, walk_row};
     end else begin
-      walk_available = (walk_bx < 16) ? outside[1] : outside[2];
+      walk_available = ((walk_bx < 16) ? outside[1] : outside[2]) && !walk_past_width;
       walk_kind_outside = READ_ABOVE;
     end
 

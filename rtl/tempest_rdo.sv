@@ -91,6 +91,8 @@ module tempest_rdo
   logic        cfg_strong;
   logic [7:0]  cfg_pic_width;
   logic [7:0]  cfg_pic_height;
+  logic [2:0]  cfg_last_width;
+  logic [2:0]  cfg_last_height;
   logic [3:0]  cfg_num_modes;
   logic [9:0]  cfg_merge_rate;
   logic [9:0]  cfg_split_rate;
@@ -127,31 +129,33 @@ module tempest_rdo
   );
 
   rdo_regs u_regs (
-    .clk            (clk),
-    .rst            (rst),
-    .req_valid      (req_valid),
-    .req_write      (req_write),
-    .req_addr       (req_addr),
-    .req_wdata      (req_wdata),
-    .req_strb       (req_strb),
-    .ack            (req_ack),
-    .ack_rdata      (ack_rdata),
-    .ack_slverr     (ack_slverr),
-    .sts_busy       (sts_busy),
-    .sts_ctu_done   (sts_ctu_done),
-    .cfg_enable     (cfg_enable),
-    .cfg_early_skip (cfg_early_skip),
-    .cfg_strong     (cfg_strong),
-    .cfg_pic_width  (cfg_pic_width),
-    .cfg_pic_height (cfg_pic_height),
-    .cfg_num_modes  (cfg_num_modes),
-    .cfg_merge_rate (cfg_merge_rate),
-    .cfg_split_rate (cfg_split_rate),
-    .cfg_skip_scale (cfg_skip_scale),
-    .cfg_modes      (cfg_modes),
-    .cfg_rates      (cfg_rates),
-    .lambda_qp      (lambda_qp),
-    .lambda_value   (lambda_value)
+    .clk             (clk),
+    .rst             (rst),
+    .req_valid       (req_valid),
+    .req_write       (req_write),
+    .req_addr        (req_addr),
+    .req_wdata       (req_wdata),
+    .req_strb        (req_strb),
+    .ack             (req_ack),
+    .ack_rdata       (ack_rdata),
+    .ack_slverr      (ack_slverr),
+    .sts_busy        (sts_busy),
+    .sts_ctu_done    (sts_ctu_done),
+    .cfg_enable      (cfg_enable),
+    .cfg_early_skip  (cfg_early_skip),
+    .cfg_strong      (cfg_strong),
+    .cfg_pic_width   (cfg_pic_width),
+    .cfg_pic_height  (cfg_pic_height),
+    .cfg_last_width  (cfg_last_width),
+    .cfg_last_height (cfg_last_height),
+    .cfg_num_modes   (cfg_num_modes),
+    .cfg_merge_rate  (cfg_merge_rate),
+    .cfg_split_rate  (cfg_split_rate),
+    .cfg_skip_scale  (cfg_skip_scale),
+    .cfg_modes       (cfg_modes),
+    .cfg_rates       (cfg_rates),
+    .lambda_qp       (lambda_qp),
+    .lambda_value    (lambda_value)
   );
 
   // original memories
@@ -324,6 +328,8 @@ module tempest_rdo
   logic        ctu_start;
   logic [7:0]  ctu_x;
   logic [7:0]  ctu_y;
+  logic [2:0]  ctu_width;
+  logic [2:0]  ctu_height;
   logic [15:0] ctu_lambda;
   logic        ctu_early_skip;
   logic [3:0]  ctu_num_modes;
@@ -359,6 +365,8 @@ module tempest_rdo
     .ctu_start        (ctu_start),
     .ctu_x            (ctu_x),
     .ctu_y            (ctu_y),
+    .ctu_width        (ctu_width),
+    .ctu_height       (ctu_height),
     .cfg_lambda       (ctu_lambda),
     .cfg_num_modes    (ctu_num_modes),
     .cfg_modes        (ctu_modes),
@@ -400,6 +408,7 @@ module tempest_rdo
   // sequencer to reference builder
   logic       ref_ctu_start;
   logic [3:0] ref_outside;
+  logic [2:0] ref_right_width;
   logic       ref_strong;
   logic       setup_valid;
   logic [1:0] setup_depth;
@@ -501,6 +510,8 @@ module tempest_rdo
     .cfg_strong          (cfg_strong),
     .cfg_pic_width       (cfg_pic_width),
     .cfg_pic_height      (cfg_pic_height),
+    .cfg_last_width      (cfg_last_width),
+    .cfg_last_height     (cfg_last_height),
     .cfg_num_modes       (cfg_num_modes),
     .cfg_merge_rate      (cfg_merge_rate),
     .cfg_split_rate      (cfg_split_rate),
@@ -545,6 +556,8 @@ module tempest_rdo
     .ctu_start           (ctu_start),
     .ctu_x               (ctu_x),
     .ctu_y               (ctu_y),
+    .ctu_width           (ctu_width),
+    .ctu_height          (ctu_height),
     .ctu_lambda          (ctu_lambda),
     .ctu_early_skip      (ctu_early_skip),
     .ctu_num_modes       (ctu_num_modes),
@@ -572,6 +585,7 @@ module tempest_rdo
     .records_done        (records_done),
     .ref_ctu_start       (ref_ctu_start),
     .ref_outside         (ref_outside),
+    .ref_right_width     (ref_right_width),
     .ref_strong          (ref_strong),
     .setup_valid         (setup_valid),
     .setup_depth         (setup_depth),
@@ -626,6 +640,9 @@ module tempest_rdo
     .scan_en              (scan_en),
     .ctu_start            (ref_ctu_start),
     .outside              (ref_outside),
+    .ctu_width            (ctu_width),
+    .ctu_height           (ctu_height),
+    .right_width          (ref_right_width),
     .strong_enable        (ref_strong),
     .setup_valid          (setup_valid),
     .setup_depth          (setup_depth),
