@@ -72,11 +72,11 @@
       "+test=stall +case=skip +seed=3",
       "+test=stall +case=modes +seed=4",
       "+test=stall +case=bright +seed=8",
-      "+test=normal +case=skip +seed=5",
-      "+test=normal +case=edges +seed=6",
-      "+test=normal +case=modes +seed=7",
+      "+test=normal +case=border +seed=9",
+      "+test=normal +case=smoothing +seed=10",
+      "+test=rst_short +case=edges +seed=6",
       "+test=rst_core +case=workload",
-      "+test=rst_apb +case=workload",
+      "+test=rst_apb +case=skip +seed=5",
       "+test=apb +case=modes"
     ]
   },

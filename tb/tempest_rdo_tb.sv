@@ -32,6 +32,7 @@ module tempest_rdo_tb;
   localparam int IDLE_LIMIT = 20000;
   localparam int APB_WAIT_LIMIT = 64;
   localparam int DRAIN_CYCLES = 400;
+  localparam int PCLK_STOP_CYCLES = 4000;
 
   // Register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -39,8 +40,11 @@ module tempest_rdo_tb;
   localparam logic [11:0] REG_STATUS = 12'h008;
   localparam logic [11:0] REG_PIC_SIZE = 12'h00C;
   localparam logic [11:0] REG_NUM_MODES = 12'h010;
+  localparam logic [11:0] REG_MERGE_RATE = 12'h014;
+  localparam logic [11:0] REG_SPLIT_RATE = 12'h018;
   localparam logic [11:0] REG_SKIP_SCALE = 12'h01C;
   localparam logic [11:0] REG_MODE0 = 12'h020;
+  localparam logic [11:0] REG_PIC_LAST = 12'h040;
   localparam logic [11:0] REG_LAMBDA0 = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h5244_4F01;
 
@@ -185,6 +189,9 @@ module tempest_rdo_tb;
   bit core_up = 0;
   bit core_was_up = 0;
   int core_resets = 0;
+  int apb_resets = 0;
+  int unsigned presetn_falls = 0;
+  bit pclk_running = 1;
   int unsigned cycle = 0;
   int unsigned up_cycle = 0;
   int unsigned last_activity = 0;
@@ -214,6 +221,8 @@ module tempest_rdo_tb;
   int pred_index [0:3];
   int open_depth = 0;
   int open_words = 0;
+  int open_x = 0;
+  int open_y = 0;
   int decision_index = 0;
   int above_out_index = 0;
   bit pred_waiting = 0;
@@ -226,6 +235,9 @@ module tempest_rdo_tb;
   int unsigned ctu_done_cycle [0:MAX_CTUS-1];
   int skips_seen = 0;
   int access_count = 0;
+  int access_mark = 0;
+  int unsigned pclk_edges = 0;
+  int unsigned access_edge = 0;
   int access_waits = 0;
   int pred_taken = 0;
   int words_moved = 0;
@@ -324,10 +336,44 @@ module tempest_rdo_tb;
     load_words("decision.hex", DECISION_BASE, MAX_RECORDS, decision_count);
     load_words("above_in.hex", ABOVE_IN_BASE, MAX_LINE_WORDS, above_in_count);
     load_words("above_out.hex", ABOVE_OUT_BASE, MAX_LINE_WORDS, above_out_count);
+    check_record_counts();
 
     note($sformatf("case %s: %0d CTUs, %0d register writes, %0d/%0d/%0d/%0d prediction words, %0d records, %0d north and %0d south words",
                    case_name, ctu_count, regs_count, pred_count[0], pred_count[1], pred_count[2], pred_count[3],
                    decision_count, above_in_count, above_out_count));
+  endtask
+
+  // Take each CTU's record count from its last flag, because a CTU on the
+  // picture's right or bottom edge sends fewer than 85
+  task automatic check_record_counts();
+    logic [63:0] record;
+    logic [21:0] sideband;
+    int ctu;
+    int records;
+    string counts;
+    ctu = 0;
+    records = 0;
+    counts = "";
+    for (int i = 0; i < decision_count; i++) begin
+      record = case_words[DECISION_BASE + i][63:0];
+      sideband = ctu_word(ctu < ctu_count ? ctu : ctu_count - 1);
+      if (ctu >= ctu_count)
+        fail($sformatf("decision.hex: record %0d follows the last record of all %0d CTUs", i, ctu_count));
+      if (record[52:45] !== sideband[21:14] || record[60:53] !== sideband[13:6])
+        fail($sformatf("decision.hex: record %0d names CTU (%0d,%0d), ctu.hex has (%0d,%0d) as CTU %0d",
+                       i, record[52:45], record[60:53], sideband[21:14], sideband[13:6], ctu));
+      records++;
+      if (record[44]) begin
+        if (records > 85)
+          fail($sformatf("decision.hex: CTU %0d has %0d records, more than the 85 nodes of a tree", ctu, records));
+        counts = $sformatf("%s %0d", counts, records);
+        ctu++;
+        records = 0;
+      end
+    end
+    if (ctu != ctu_count)
+      fail($sformatf("decision.hex: %0d CTUs end with a last record, ctu.hex has %0d", ctu, ctu_count));
+    note($sformatf("records per CTU:%s", counts));
   endtask
 
   function automatic logic [43:0] register_write(input int index);
@@ -351,10 +397,15 @@ module tempest_rdo_tb;
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
-  // Start pclk out of phase with clk
+  // Start pclk out of phase with clk. Clearing pclk_running stops pclk low after
+  // its next falling edge, and setting it again resumes on the same grid.
   initial begin
     #1.3;
-    forever #(PCLK_PERIOD / 2.0) pclk = ~pclk;
+    forever begin
+      #(PCLK_PERIOD / 2.0);
+      if (pclk_running || pclk)
+        pclk = ~pclk;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -392,32 +443,64 @@ module tempest_rdo_tb;
 
   task automatic check_quiet(input string when);
     if (handshake_outputs() !== 7'b0)
-      fail($sformatf("%s with rst_n low: %s", when, handshake_text()));
+      fail($sformatf("handshake output high %s: %s", when, handshake_text()));
   endtask
 
-  // Count the edges of the release
-  always @(posedge clk) begin
+  // Count the clk edges of the release
+  always @(posedge clk or negedge rst_n) begin
     if (rst_n !== 1'b1)
       release_edges <= 0;
     else if (release_edges < 2)
       release_edges <= release_edges + 1;
-    if (reset_applied && rst_n === 1'b0)
-      check_quiet("rising clk edge");
   end
+
+  // No word may move from the assertion until the release completes, so every
+  // handshake output stays low at the two clk edges of the synchronizer too
+  always @(posedge clk) begin
+    if (reset_applied && rst_n === 1'b0)
+      check_quiet("at a rising clk edge with rst_n low");
+    else if (reset_applied && release_edges < 2)
+      check_quiet($sformatf("at rising clk edge %0d after rst_n rose", release_edges + 1));
+  end
+
+  always @(posedge pclk)
+    pclk_edges <= pclk_edges + 1;
+
+  // Count presetn pulses, which may fall between two pclk edges
+  always @(negedge presetn)
+    presetn_falls++;
 
   // Hold the APB answer between accesses
   logic [32:0] apb_answer = '0;
+  logic [32:0] apb_answer_at_edge = '0;
   bit apb_answer_reset = 1'b1;
+  bit presetn_low_at_edge = 1'b1;
+  int unsigned presetn_falls_seen = 0;
+  int unsigned presetn_falls_at_edge = 0;
+
+  // Sample the answer and presetn at each rising pclk edge, before the edge acts
+  always @(posedge pclk) begin
+    apb_answer_at_edge = {apb_pslverr, apb_prdata};
+    presetn_low_at_edge = presetn !== 1'b1;
+    presetn_falls_at_edge = presetn_falls;
+  end
 
   // The bridge keeps prdata and pslverr from one answer to the next. Allow a change
-  // only at the edge that raises pready, or while presetn is low.
+  // only at the edge that raises pready, or while presetn is low. Each half of the
+  // pclk cycle is judged on its own, so that a presetn pulse between two edges, or
+  // one while pclk is stopped, lets through only what changed while it was low.
   always @(negedge pclk) begin
-    if (reset_applied && presetn === 1'b1 && !apb_answer_reset && apb_pready !== 1'b1
-        && {apb_pslverr, apb_prdata} !== apb_answer)
-      fail($sformatf("APB answer changed from pslverr %b data %h to pslverr %b data %h with no access completing",
-                     apb_answer[32], apb_answer[31:0], apb_pslverr, apb_prdata));
+    if (reset_applied && apb_answer_at_edge !== apb_answer && !apb_answer_reset && !presetn_low_at_edge
+        && presetn_falls_at_edge == presetn_falls_seen)
+      fail($sformatf("APB answer changed from pslverr %b data %h to pslverr %b data %h between pclk edges with presetn high",
+                     apb_answer[32], apb_answer[31:0], apb_answer_at_edge[32], apb_answer_at_edge[31:0]));
+    if (reset_applied && {apb_pslverr, apb_prdata} !== apb_answer_at_edge && apb_pready !== 1'b1 && !presetn_low_at_edge
+        && presetn === 1'b1 && presetn_falls == presetn_falls_at_edge)
+      fail($sformatf("APB answer changed from pslverr %b data %h to pslverr %b data %h since the rising pclk edge, with presetn high and no access completing",
+                     apb_answer_at_edge[32], apb_answer_at_edge[31:0], apb_pslverr, apb_prdata));
     apb_answer = {apb_pslverr, apb_prdata};
     apb_answer_reset = presetn !== 1'b1;
+    presetn_falls_seen = presetn_falls;
   end
 
   // ---------------------------------------------------------------------------
@@ -529,6 +612,38 @@ module tempest_rdo_tb;
                      expected[280], expected[279:276], expected[275:272], actual[280], actual[279:276], actual[275:272]);
   endfunction
 
+  // Side in blocks of what runs from one pred_last to the next: the transform
+  // block at depth 0, the PB at the other depths
+  function automatic int unit_blocks(input int depth);
+    return depth == 0 ? 8 : 16 >> depth;
+  endfunction
+
+  // Check that the word continues the open PB in raster order, or starts a new one
+  task automatic check_pred_order(input int depth);
+    int side;
+    int x;
+    int y;
+    side = unit_blocks(depth);
+    x = int'(pred_x);
+    y = int'(pred_y);
+    if (open_depth >= 0 && depth != open_depth)
+      fail($sformatf("PB of depth %0d at block (%0d,%0d) interrupted after %0d words by a word of depth %0d at (%0d,%0d)",
+                     open_depth, open_x, open_y, open_words, depth, x, y));
+    if (open_depth < 0) begin
+      if (x % side != 0 || y % side != 0)
+        fail($sformatf("PB of depth %0d starts at block (%0d,%0d), which is not the corner of a %0dx%0d-block PB",
+                       depth, x, y, side, side));
+      open_x = x;
+      open_y = y;
+    end else if (x != open_x + open_words % side || y != open_y + open_words / side) begin
+      fail($sformatf("PB of depth %0d at block (%0d,%0d): word %0d is block (%0d,%0d), expected (%0d,%0d) in raster order",
+                     depth, open_x, open_y, open_words, x, y, open_x + open_words % side, open_y + open_words / side));
+    end
+    if (pred_last !== (open_words == side * side - 1))
+      fail($sformatf("PB of depth %0d at block (%0d,%0d): pred_last %b on word %0d of %0d",
+                     depth, open_x, open_y, pred_last, open_words, side * side));
+  endtask
+
   task automatic check_pred_word();
     int depth;
     int index;
@@ -539,9 +654,7 @@ module tempest_rdo_tb;
     depth = int'(pred_depth);
     index = pred_index[depth];
     actual = {pred_last, pred_x, pred_y, pred_data};
-    if (open_depth >= 0 && depth != open_depth)
-      fail($sformatf("PB of depth %0d (word %0d) interrupted by a word of depth %0d at (%0d,%0d)",
-                     open_depth, pred_index[open_depth], depth, pred_x, pred_y));
+    check_pred_order(depth);
     if (index >= pred_count[depth])
       fail($sformatf("extra pred word of depth %0d at (%0d,%0d) after all %0d expected", depth, pred_x, pred_y, pred_count[depth]));
     expected = expected_pred(depth, index);
@@ -724,7 +837,7 @@ module tempest_rdo_tb;
     cycle = cycle + 1;
     core_up = reset_applied && rst_n === 1'b1 && release_edges >= 2;
     if (reset_applied && rst_n === 1'b0)
-      check_quiet("falling clk edge");
+      check_quiet("at a falling clk edge with rst_n low");
     if (!core_up) begin
       restart_streams();
     end else begin
@@ -732,6 +845,8 @@ module tempest_rdo_tb;
         up_cycle = cycle;
       if (cycle == up_cycle && core_resets > 1 && orig_ready !== 1'b1)
         fail("orig_ready low in the first cycle after the core reset release");
+      if (cycle == up_cycle && core_resets > 1)
+        note("first clk cycle after the release: orig word 0 offered with orig_ready high");
       if ($isunknown({orig_ready, merge_ready, above_in_ready, recon_ready}))
         fail($sformatf("ready output unknown: %s", handshake_text()));
       if (recon_ready !== 1'b1)
@@ -766,7 +881,7 @@ module tempest_rdo_tb;
   endfunction
 
   function automatic bit is_mapped(input logic [11:0] address);
-    return address[11:2] < 10'd16 || is_lambda(address);
+    return address[11:2] <= REG_PIC_LAST[11:2] || is_lambda(address);
   endfunction
 
   function automatic bit is_writable(input logic [11:0] address);
@@ -784,6 +899,7 @@ module tempest_rdo_tb;
       10'd4: return 32'h0000_000F;
       10'd5, 10'd6: return 32'h0000_03FF;
       10'd7: return 32'h0000_FFFF;
+      10'd16: return 32'h0007_0007;
       default: return 32'h0;
     endcase
   endfunction
@@ -815,6 +931,7 @@ module tempest_rdo_tb;
     shadow[REG_CTRL[11:2]] = 32'h0000_0004;
     shadow[REG_PIC_SIZE[11:2]] = 32'h0001_0001;
     shadow[REG_NUM_MODES[11:2]] = 32'h0000_0008;
+    shadow[REG_PIC_LAST[11:2]] = 32'h0007_0007;
     for (int entry = 0; entry < 8; entry++)
       shadow[int'(REG_MODE0[11:2]) + entry] = modes[entry];
   endtask
@@ -829,12 +946,17 @@ module tempest_rdo_tb;
   // APB master
 
   // Leave psel high after an access marked back to back, so that the next one
-  // starts its setup phase right after the completing edge
+  // starts its setup phase right after the completing edge. With restart_pclk the
+  // setup phase is driven at once, with pclk stopped low, and pclk then resumes,
+  // so that the setup phase meets the first rising edge.
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                             input logic [3:0] strobe, output logic [31:0] read_data, output logic error,
-                            input bit back_to_back = 0);
+                            input bit back_to_back = 0, input bit restart_pclk = 0);
     int waits;
-    @(negedge pclk);
+    if (restart_pclk && (pclk_running || pclk !== 1'b0))
+      fail("access set up for a pclk restart while pclk runs");
+    if (!restart_pclk)
+      @(negedge pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -842,6 +964,11 @@ module tempest_rdo_tb;
     apb_pwdata = write ? data : 'x;
     apb_pstrb = write ? strobe : 4'b0000;
     apb_pprot = 3'(next_apb_random());
+    if (restart_pclk) begin
+      #0.1;
+      pclk_running = 1;
+      note("pclk restarted");
+    end
     @(negedge pclk);
     apb_penable = 1'b1;
     waits = 0;
@@ -855,6 +982,7 @@ module tempest_rdo_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
+    access_edge = pclk_edges + 1;
     access_count++;
     access_waits = waits;
     if ($isunknown(error))
@@ -868,12 +996,12 @@ module tempest_rdo_tb;
   endtask
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           input bit back_to_back = 0);
+                           input bit back_to_back = 0, input bit restart_pclk = 0);
     logic [31:0] read_data;
     logic error;
     logic refused;
     refused = write_refused(address, data, strobe);
-    apb_access(1'b1, address, data, strobe, read_data, error, back_to_back);
+    apb_access(1'b1, address, data, strobe, read_data, error, back_to_back, restart_pclk);
     if (error !== refused)
       fail($sformatf("APB write of %h to %03h with strobe %b: pslverr %b, expected %b", data, address, strobe, error, refused));
     if (!refused)
@@ -913,7 +1041,7 @@ module tempest_rdo_tb;
   endtask
 
   task automatic check_all_registers();
-    for (int word = 0; word < 16; word++)
+    for (int word = 0; word <= int'(REG_PIC_LAST[11:2]); word++)
       if (word != int'(REG_STATUS[11:2]))
         check_register(12'(4 * word));
     for (int qp = 0; qp < 52; qp++)
@@ -1000,7 +1128,7 @@ module tempest_rdo_tb;
     rst_n = 1'b0;
     core_resets++;
     #(0.1 * clk_period);
-    check_quiet("right after assertion");
+    check_quiet("right after rst_n fell");
   endtask
 
   // Release and leave the caller in the first pclk cycle after the synchronizer
@@ -1078,6 +1206,170 @@ module tempest_rdo_tb;
     configure();
   endtask
 
+  // Start a reset pulse 0.3 of a clk period after a rising clk edge that comes
+  // within 0.25 ns of a rising pclk edge. A pulse of two clk periods then ends
+  // before the falling pclk edge, so that the next access meets the first rising
+  // edge after the release with its setup phase.
+  task automatic wait_pulse_start();
+    realtime pclk_edge;
+    int tries;
+    tries = 0;
+    do begin
+      @(posedge pclk);
+      pclk_edge = $realtime;
+      @(posedge clk);
+      tries++;
+      if (tries > 64)
+        fail("no rising clk edge within 0.25 ns of a rising pclk edge");
+    end while ($realtime - pclk_edge > 0.25);
+    #(0.3 * clk_period);
+  endtask
+
+  task automatic stop_pclk();
+    @(negedge pclk);
+    pclk_running = 0;
+    note("pclk stopped low");
+  endtask
+
+  function automatic bit accesses_odd();
+    return (access_count - access_mark) % 2 == 1;
+  endfunction
+
+  // Write a value other than its reset value into every RW register but the
+  // lambdas, and into LAMBDA17, the given register last, with an odd or even
+  // count of accesses since the last reset
+  task automatic write_other_values(input bit odd, input logic [11:0] last_address, input logic [31:0] last_value);
+    logic [11:0] addresses [0:15];
+    logic [31:0] values [0:15];
+    addresses = '{REG_PIC_SIZE, REG_NUM_MODES, REG_MERGE_RATE, REG_SPLIT_RATE, REG_SKIP_SCALE, REG_PIC_LAST,
+                  REG_MODE0, REG_MODE0 + 12'h4, REG_MODE0 + 12'h8, REG_MODE0 + 12'hC, REG_MODE0 + 12'h10,
+                  REG_MODE0 + 12'h14, REG_MODE0 + 12'h18, REG_MODE0 + 12'h1C, REG_LAMBDA0 + 12'h44, REG_CTRL};
+    values = '{32'h0002_0003, 32'h0000_0003, 32'h0000_0155, 32'h0000_02AA, 32'h0000_A5A5, 32'h0003_0005,
+               32'h0041_0002, 32'h0042_0003, 32'h0043_0004, 32'h0044_0005, 32'h0045_0007,
+               32'h0046_0008, 32'h0047_0009, 32'h0048_001B, 32'h0000_1357, 32'h0000_0002};
+    foreach (addresses[i])
+      if (addresses[i] != last_address)
+        apb_write(addresses[i], values[i], 4'b1111);
+    if (accesses_odd() == odd)
+      check_register(REG_ID);
+    apb_write(last_address, last_value, 4'b1111);
+    if (shadow[last_address[11:2]] === 32'h0)
+      fail($sformatf("the last write before the reset leaves %03h at 0", last_address));
+  endtask
+
+  // Pulse rst_n for two clk periods after an odd or even count of accesses, with
+  // pclk running or stopped, then check that no access reappears
+  task automatic short_core_reset(input bit odd, input bit stop, input logic [11:0] last_address,
+                                  input logic [31:0] last_value);
+    logic [31:0] read_data;
+    logic error;
+    int accesses;
+    int unsigned release_edge;
+
+    write_other_values(odd, last_address, last_value);
+    accesses = access_count - access_mark;
+    repeat (16) @(posedge clk);
+    if (stop) begin
+      stop_pclk();
+      repeat (4) @(posedge clk);
+      #(0.3 * clk_period);
+    end else begin
+      wait_pulse_start();
+    end
+    assert_core_reset();
+    #(1.9 * clk_period);
+    rst_n = 1'b1;
+    release_edge = pclk_edges;
+    note($sformatf("rst_n pulsed for %0.3f ns after %0d accesses, the last a write of %h to %03h, pclk %s",
+                   2.0 * clk_period, accesses, last_value, last_address, stop ? "stopped" : "running"));
+    shadow_reset();
+    if (stop)
+      repeat (PCLK_STOP_CYCLES) @(posedge clk);
+
+    // Expect the first access to be refused while the pclk side still sees the reset
+    apb_access(1'b1, REG_MERGE_RATE, 32'h0000_00C3, 4'b1111, read_data, error, 0, stop);
+    if (error !== 1'b1 || read_data !== 32'h0 || access_waits != 0)
+      fail($sformatf("write in the first pclk cycle after the core reset: pslverr %b data %h after %0d wait states, expected pslverr with 0 at once",
+                     error, read_data, access_waits));
+    note($sformatf("first access after the release refused at once, at rising pclk edge %0d after it",
+                   access_edge - release_edge));
+    access_mark = access_count;
+
+    // Expect the next access to complete, and the configuration at reset
+    check_register(last_address);
+    repeat (16) @(posedge clk);
+    check_all_registers();
+    check_register(REG_MERGE_RATE);
+    check_status(1'b1);
+    note("configuration reads its reset values, no access replayed");
+  endtask
+
+  // Pulse presetn for one clk period with the core running, after an odd count
+  // of accesses, then check that the streams went on and the configuration held
+  task automatic short_apb_reset(input bit stop, input logic [11:0] last_address, input logic [11:0] next_address);
+    int moved;
+    int accesses;
+    int unsigned release_edge;
+
+    if (accesses_odd())
+      check_register(REG_ID);
+    apb_write(last_address, 32'h0000_2468, 4'b1111);
+    accesses = access_count - access_mark;
+    if (stop) begin
+      stop_pclk();
+      repeat (4) @(posedge clk);
+      #(0.3 * clk_period);
+    end else begin
+      wait_pulse_start();
+    end
+    moved = words_moved;
+    presetn = 1'b0;
+    apb_resets++;
+    #(clk_period);
+    presetn = 1'b1;
+    release_edge = pclk_edges;
+    note($sformatf("presetn pulsed for %0.3f ns after %0d accesses, the last a write to %03h, pclk %s",
+                   clk_period, accesses, last_address, stop ? "stopped" : "running"));
+    if (stop)
+      repeat (200) @(posedge clk);
+    else
+      repeat (16) @(posedge clk);
+    if (words_moved == moved)
+      fail("no stream word moved after the APB reset");
+    note($sformatf("%0d stream words moved since the APB reset", words_moved - moved));
+
+    // Expect the first access to complete normally, since the core is not in reset
+    apb_write(next_address, 32'h0000_1B1B, 4'b1111, 0, stop);
+    note($sformatf("first access after the APB reset completed after %0d wait states, at rising pclk edge %0d after it",
+                   access_waits, access_edge - release_edge));
+    access_mark = access_count - 1;
+    check_register(last_address);
+    check_register(next_address);
+    check_all_registers();
+    check_status(1'b0);
+    note("configuration kept, no access replayed or invented");
+  endtask
+
+  task automatic run_short_resets();
+    logic [11:0] spare [0:1];
+
+    // Core resets of the idle engine
+    short_core_reset(1'b1, 1'b0, REG_CTRL, 32'h0000_0002);
+    short_core_reset(1'b0, 1'b0, REG_SKIP_SCALE, 32'h0000_0A5A);
+    short_core_reset(1'b1, 1'b1, REG_PIC_SIZE, 32'h0004_0006);
+    short_core_reset(1'b0, 1'b1, REG_LAMBDA0 + 12'h44, 32'h0000_0BCD);
+
+    // APB resets with CTUs in search
+    configure();
+    wait (pred_taken > 0);
+    spare[0] = unused_lambda(0);
+    spare[1] = unused_lambda(1);
+    if (spare[1] == 12'hFFF)
+      fail("fewer than two QPs unused by the case, no spare lambda registers");
+    short_apb_reset(1'b0, spare[0], spare[1]);
+    short_apb_reset(1'b1, spare[1], spare[0]);
+  endtask
+
   // Reset the APB side in the access phase of an access to the given register
   task automatic apb_reset_in_access(input logic write, input logic [11:0] address, input logic [31:0] data);
     int moved;
@@ -1145,21 +1437,34 @@ module tempest_rdo_tb;
   endtask
 
   task automatic run_register_checks();
+    logic [31:0] pic_last_values [0:4];
     logic [31:0] read_data;
     logic [31:0] value;
     logic [3:0] strobe;
     logic [11:0] address;
     logic error;
     int modes_used;
+    pic_last_values = '{32'h0000_0000, 32'hFFFF_FFFF, 32'h5A02_C305, 32'h0005_0003, 32'hFFF9_FFF8};
 
     // Reset values and unmapped offsets before the engine starts
     check_all_registers();
     check_status(1'b1);
-    check_register(12'h040);
+    check_register(12'h044);
     check_register(12'h0FC);
     check_register(12'h1D0);
     check_register(12'hFFC);
     note("reset values read back");
+
+    // Write PIC_LAST fields with random and full strobes, then restore the reset value
+    foreach (pic_last_values[i]) begin
+      apb_write(REG_PIC_LAST, pic_last_values[i], 4'(next_apb_random()));
+      check_register(REG_PIC_LAST);
+      apb_write(REG_PIC_LAST, pic_last_values[i], 4'b1111);
+      check_register(REG_PIC_LAST);
+    end
+    apb_write(REG_PIC_LAST, 32'h0007_0007, 4'b1111);
+    check_register(REG_PIC_LAST);
+    note("PIC_LAST takes every field value");
 
     configure();
     wait (pred_taken > 0);
@@ -1213,7 +1518,7 @@ module tempest_rdo_tb;
 
     // Refused accesses change nothing
     for (int i = 0; i < 4; i++) begin
-      address = i == 0 ? 12'h040 : i == 1 ? 12'h0FC : i == 2 ? 12'h1D0 : 12'h800;
+      address = i == 0 ? 12'h044 : i == 1 ? 12'h0FC : i == 2 ? 12'h1D0 : 12'h800;
       apb_write(address, 32'h0000_0001, 4'b1111);
       check_register(address);
     end
@@ -1268,6 +1573,8 @@ module tempest_rdo_tb;
                      orig_index, orig_count, merge_word, merge_count, above_in_index, above_in_count));
     if (test_name == "rst_core" && core_resets != 3)
       fail("the core reset was not applied");
+    if (test_name == "rst_short" && (core_resets != 5 || apb_resets != 2))
+      fail($sformatf("%0d core and %0d APB resets applied, expected 5 and 2", core_resets, apb_resets));
     if (ctus_done != ctu_count)
       fail($sformatf("%0d CTUs ended with a last record, expected %0d", ctus_done, ctu_count));
     if (skips_seen != skip_count)
@@ -1325,7 +1632,7 @@ module tempest_rdo_tb;
     case (test_name)
       "workload": set_stalls(0, 1'b0, 0);
       "stall": set_stalls(128, 1'b1, 2048);
-      "normal", "apb", "rst_core", "rst_apb": set_stalls(32, 1'b0, 256);
+      "normal", "apb", "rst_core", "rst_apb", "rst_short": set_stalls(32, 1'b0, 256);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     note($sformatf("test %s, case %s, seed %0d, clk period %0.5f ns", test_name, case_name, seed, clk_period));
@@ -1339,6 +1646,7 @@ module tempest_rdo_tb;
       "apb": run_register_checks();
       "rst_core": run_core_reset();
       "rst_apb": run_apb_reset();
+      "rst_short": run_short_resets();
       default: run_plain();
     endcase
     finish_run();
