@@ -211,8 +211,12 @@ An access gets ``apb_pslverr`` and changes nothing when it:
   ``pclk`` domain.
 
 Read data is 0 with ``apb_pslverr``. ``apb_prdata`` and ``apb_pslverr`` change
-only at the ``pclk`` edge that raises ``apb_pready``, or while ``presetn`` is
-low, and hold their value between accesses.
+only at the ``pclk`` edge that raises ``apb_pready``, or at a ``pclk`` edge while
+the APB reset is seen in the ``pclk`` domain, which lasts from ``presetn``
+falling to the second rising edge after it rises. There they clear to 0, so
+after a short ``presetn`` pulse, or one while ``pclk`` is stopped, they can
+clear at an edge where the pin is already high. They hold their value between
+accesses.
 
 Configuration and the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -477,16 +477,26 @@ module tempest_rdo_tb;
   bit presetn_low_at_edge = 1'b1;
   int unsigned presetn_falls_seen = 0;
   int unsigned presetn_falls_at_edge = 0;
+  int unsigned edges_since_release = 2;
+  bit release_edge = 1'b0;
 
-  // Sample the answer and presetn at each rising pclk edge, before the edge acts
+  always @(negedge presetn)
+    edges_since_release = 0;
+
+  // Sample the answer and presetn at each rising pclk edge, before the edge acts.
+  // The first two edges with presetn high still see the synchronized APB reset.
   always @(posedge pclk) begin
     apb_answer_at_edge = {apb_pslverr, apb_prdata};
     presetn_low_at_edge = presetn !== 1'b1;
     presetn_falls_at_edge = presetn_falls;
+    release_edge = presetn === 1'b1 && edges_since_release < 2;
+    if (release_edge)
+      edges_since_release++;
   end
 
   // The bridge keeps prdata and pslverr from one answer to the next. Allow a change
-  // only at the edge that raises pready, or while presetn is low. Each half of the
+  // only at the edge that raises pready, while presetn is low, or a clear to 0 at
+  // the two edges that release the synchronized APB reset. Each half of the
   // pclk cycle is judged on its own, so that a presetn pulse between two edges, or
   // one while pclk is stopped, lets through only what changed while it was low.
   always @(negedge pclk) begin
@@ -495,7 +505,8 @@ module tempest_rdo_tb;
       fail($sformatf("APB answer changed from pslverr %b data %h to pslverr %b data %h between pclk edges with presetn high",
                      apb_answer[32], apb_answer[31:0], apb_answer_at_edge[32], apb_answer_at_edge[31:0]));
     if (reset_applied && {apb_pslverr, apb_prdata} !== apb_answer_at_edge && apb_pready !== 1'b1 && !presetn_low_at_edge
-        && presetn === 1'b1 && presetn_falls == presetn_falls_at_edge)
+        && presetn === 1'b1 && presetn_falls == presetn_falls_at_edge
+        && !(release_edge && {apb_pslverr, apb_prdata} === 33'd0))
       fail($sformatf("APB answer changed from pslverr %b data %h to pslverr %b data %h since the rising pclk edge, with presetn high and no access completing",
                      apb_answer_at_edge[32], apb_answer_at_edge[31:0], apb_pslverr, apb_prdata));
     apb_answer = {apb_pslverr, apb_prdata};
