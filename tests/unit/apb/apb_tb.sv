@@ -82,6 +82,8 @@ module apb_tb;
   logic        cfg_strong;
   logic [7:0]  cfg_pic_width;
   logic [7:0]  cfg_pic_height;
+  logic [2:0]  cfg_last_width;
+  logic [2:0]  cfg_last_height;
   logic [3:0]  cfg_num_modes;
   logic [9:0]  cfg_merge_rate;
   logic [9:0]  cfg_split_rate;
@@ -141,6 +143,8 @@ module apb_tb;
     .cfg_strong     (cfg_strong),
     .cfg_pic_width  (cfg_pic_width),
     .cfg_pic_height (cfg_pic_height),
+    .cfg_last_width (cfg_last_width),
+    .cfg_last_height(cfg_last_height),
     .cfg_num_modes  (cfg_num_modes),
     .cfg_merge_rate (cfg_merge_rate),
     .cfg_split_rate (cfg_split_rate),
@@ -169,6 +173,7 @@ module apb_tb;
   localparam int WORD_SPLIT_RATE = 6;
   localparam int WORD_SKIP_SCALE = 7;
   localparam int WORD_MODE       = 8;
+  localparam int WORD_PIC_LAST   = 16;
   localparam int WORD_LAMBDA     = 64;
   localparam int LAMBDA_COUNT    = 52;
   localparam int WORD_LAST       = WORD_LAMBDA + LAMBDA_COUNT - 1;
@@ -177,7 +182,7 @@ module apb_tb;
   logic [15:0] model_ctu_count;
 
   function automatic bit model_mapped(input int word);
-    return (word <= WORD_MODE + 7) || (word >= WORD_LAMBDA && word <= WORD_LAST);
+    return (word <= WORD_MODE + 7) || (word == WORD_PIC_LAST) || (word >= WORD_LAMBDA && word <= WORD_LAST);
   endfunction
 
   function automatic logic [31:0] field_mask(input int word);
@@ -191,6 +196,8 @@ module apb_tb;
       return 32'h0000_03FF;
     if (word == WORD_SKIP_SCALE)
       return 32'h0000_FFFF;
+    if (word == WORD_PIC_LAST)
+      return 32'h0007_0007;
     if (word >= WORD_MODE && word <= WORD_MODE + 7)
       return 32'h03FF_003F;
     if (word >= WORD_LAMBDA && word <= WORD_LAST)
@@ -242,6 +249,7 @@ module apb_tb;
     model_image[WORD_CTRL]      = 32'h0000_0004;
     model_image[WORD_PIC_SIZE]  = 32'h0001_0001;
     model_image[WORD_NUM_MODES] = 32'h0000_0008;
+    model_image[WORD_PIC_LAST]  = 32'h0007_0007;
     for (int i = 0; i < 8; i++)
       model_image[WORD_MODE + i] = {26'd0, modes[i]};
     model_ctu_count = '0;
@@ -439,13 +447,15 @@ module apb_tb;
 
   // Compare configuration outputs with the model
   task automatic check_config(input string where);
-    bit [7:0] wrong;
+    bit [8:0] wrong;
     wrong = 0;
     @(negedge clk);
     if ({cfg_strong, cfg_early_skip, cfg_enable} !== model_image[WORD_CTRL][2:0])
       wrong[0] = 1'b1;
     if (cfg_pic_width !== model_image[WORD_PIC_SIZE][7:0] || cfg_pic_height !== model_image[WORD_PIC_SIZE][23:16])
       wrong[1] = 1'b1;
+    if (cfg_last_width !== model_image[WORD_PIC_LAST][2:0] || cfg_last_height !== model_image[WORD_PIC_LAST][18:16])
+      wrong[8] = 1'b1;
     if (cfg_num_modes !== model_image[WORD_NUM_MODES][3:0])
       wrong[2] = 1'b1;
     if (cfg_merge_rate !== model_image[WORD_MERGE_RATE][9:0] || cfg_split_rate !== model_image[WORD_SPLIT_RATE][9:0])
@@ -465,7 +475,7 @@ module apb_tb;
         wrong[7] = 1'b1;
     end
     if (wrong != 0)
-      fail($sformatf("%s: configuration outputs differ from the model (groups 0x%02h)", where, wrong));
+      fail($sformatf("%s: configuration outputs differ from the model (groups 0x%03h)", where, wrong));
   endtask
 
   // Read every mapped register

@@ -62,6 +62,8 @@ module cost_tb;
   logic [63:0]         dec_data;
   logic                dec_valid;
   logic                dec_ready;
+  logic [2:0]          ctu_width = 3'd7;
+  logic [2:0]          ctu_height = 3'd7;
 
   cost_decide dut (.*);
 
