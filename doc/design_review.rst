@@ -128,3 +128,84 @@ names the test or run that covers the finding, or says that none does yet.
      - minor
      - Mirrored pairs whose pin edges share a 20 um channel without blockage.
      - floorplan check in CI
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases below.
+Each has a directed test, an assertion or a check, run on the design as it
+stood. The outcome column says whether the design was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - outcome
+     - fix or reason
+     - covered by
+   * - S1
+     - Four instances abut north to south. Scan, clock, reset and APB pins
+       on the south edge touch the north edge of the instance below, which
+       leaves no channel, so the chip cannot reach them on three instances
+       of four.
+     - fixed
+     - The clock, reset, APB and scan pins stand on the west edge at its
+       south end. The south edge holds only the ``above_out_*`` pins.
+     - floorplan check in CI (pin sides), and its failing-input test
+   * - S2
+     - The last CTU row of an 8K picture is 32 lines high. Costing all 85
+       nodes by cost alone can send an unsplit 64x64 record that crosses
+       the picture edge, which HEVC cannot code, and the costs of nodes
+       outside the picture distort the others.
+     - fixed
+     - ``PIC_LAST`` gives the valid size of the last CTU column and row.
+       Crossing nodes are always split and never skipped, outside nodes are
+       leaves with no cost and no record, and samples outside the picture
+       are unavailable (specification, Picture edges).
+     - test case ``border`` (crossing and outside nodes at every depth,
+       noise beyond the edges); model tests of each rule
+   * - S3
+     - After an odd number of APB accesses the request toggle is 1. A core
+       reset of two cycles just after a ``pclk`` edge, or any core reset
+       with ``pclk`` stopped, clears the core side first, and the core then
+       takes the stale toggle as a new request and repeats the last write.
+     - already handled
+     - The toggles rest at 1 after a clear, and the core side acts on a
+       toggle only after it has seen a 1 cross from the ``pclk`` side since
+       its own clear, so a stale toggle is never taken for a request.
+     - testbench runs of short core and APB resets, with ``pclk`` running
+       and stopped
+   * - S4
+     - A depth-3 PB interrupts a 32x32 final pass on ``pred_*``. Returns
+       ordered by first word and by last word then differ, and
+       ``recon_*`` carries no block identifier, so a partner may write one
+       block's samples as another's.
+     - already handled
+     - PBs are never mixed word by word on ``pred_*``, and the partner
+       returns them in the order sent (interface document, Prediction and
+       residual).
+     - testbench assertion on every run: a PB's words are contiguous, in
+       raster order, and returns follow the order sent
+   * - S5
+     - Smoothing depends on mode and size, so in one pass planar and mode 34
+       need the filtered line while DC and mode 10 need the plain one. A
+       single smoothed window per depth predicts two lanes from wrong
+       samples.
+     - already handled
+     - The reference builder keeps both lines of each depth's window, and
+       each lane selects by its mode and the PB size.
+     - test case ``smoothing`` (planar, DC, modes 10 and 34 in one pass at
+       every size); model test of the smoothing rule
+   * - S6
+     - Each CTU returns eight 64-word PBs on the one return port, which the
+       depth-3 chain also needs. The budget of about 58 cycles a depth-3
+       node leaves the port free for too short a time, so each large return
+       delays the chain.
+     - still open
+     - The cycle budget counts the return port. A release-first sequencer
+       with final passes timed to the depth-3 returns brings the workload
+       from 4,587 to 4,425 cycles, still over 4,096 (open item in
+       ``signoff/pending``).
+     - testbench run ``workload`` (``ctu_cycles``); schedule model
