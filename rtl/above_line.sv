@@ -207,10 +207,20 @@ module above_line (
   assign line_read_depth = decided_depth[2*area_index +: 2];
   assign line_read_addr = {read_y, read_x};
 
+  // Count the reads in a block of their own. Inside the state case, the count
+  // took an x in the states that leave it alone, and the equivalence proof then
+  // had to let such values pass.
+  always_ff @(posedge clk) begin
+    if (rst || (line_state == LINE_WAIT && !south_busy)) begin
+      read_count <= 5'd0;
+    end else if (line_read_valid && line_read_ready) begin
+      read_count <= read_count + 5'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       line_state <= LINE_IDLE;
-      read_count <= 5'd0;
       response_count <= 5'd0;
       line_done <= 1'b0;
     end else begin
@@ -224,16 +234,12 @@ module above_line (
         LINE_WAIT: begin
           if (!south_busy) begin
             line_state <= LINE_READ;
-            read_count <= 5'd0;
             response_count <= 5'd0;
           end
         end
         LINE_READ: begin
-          if (line_read_ready) begin
-            read_count <= read_count + 5'd1;
-            if (read_count == 5'd30) begin
-              line_state <= LINE_DRAIN;
-            end
+          if (line_read_ready && read_count == 5'd30) begin
+            line_state <= LINE_DRAIN;
           end
         end
         default: begin

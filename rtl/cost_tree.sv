@@ -55,6 +55,19 @@ module cost_tree
     end
   end
 
+  // Read through a view of 32 entries, so that no read address can pass the end.
+  // Addresses 21 to 31 never occur and alias entries 5 to 15 (bit 4 dropped).
+  leaf_t            upper_view [32];
+  logic [UPPER-1:0] upper_skip;
+
+  for (genvar n = 0; n < 32; n++) begin : g_view
+    assign upper_view[n] = upper_leaf[n < UPPER ? n : n - 16];
+  end
+
+  for (genvar n = 0; n < UPPER; n++) begin : g_skip
+    assign upper_skip[n] = upper_leaf[n].skip;
+  end
+
   // depth-3 leaves, decided in arrival order
   localparam int QUEUE = 4;
 
@@ -149,7 +162,7 @@ module cost_tree
       assign waiting = queue_count != 3'd0;
     end else begin : g_upper
       assign waiting = next_found[d] && known[next_address[d]]
-                       && (upper_leaf[next_address[d]].skip || full[d]);
+                       && (upper_skip[next_address[d]] || full[d]);
     end
     assign ready[d] = waiting && !blocked && !hold;
   end
@@ -177,12 +190,13 @@ module cost_tree
   assign queue_pop = pick && pick_depth == 2'd3;
 
   always_comb begin
+    pick_node = queue_node[queue_head];
     pick_address = '0;
-    if (pick_depth == 2'd3) begin
-      pick_node = queue_node[queue_head];
-    end else begin
-      pick_node = next_node[pick_depth];
-      pick_address = next_address[pick_depth];
+    for (int d = 0; d < 3; d++) begin
+      if (pick_depth == 2'(d)) begin
+        pick_node = next_node[d];
+        pick_address = next_address[d];
+      end
     end
   end
 
@@ -211,8 +225,16 @@ module cost_tree
   leaf_t       fetch_leaf;
   logic [26:0] fetch_sum;
 
-  assign fetch_leaf = fetch_depth == 2'd3 ? fetch_queued : upper_leaf[fetch_address];
-  assign fetch_sum = fetch_depth == 2'd3 ? '1 : child_sum[fetch_depth];
+  assign fetch_leaf = fetch_depth == 2'd3 ? fetch_queued : upper_view[fetch_address];
+
+  always_comb begin
+    case (fetch_depth)
+      2'd0: fetch_sum = child_sum[0];
+      2'd1: fetch_sum = child_sum[1];
+      2'd2: fetch_sum = child_sum[2];
+      default: fetch_sum = '1;
+    endcase
+  end
 
   // place the fetched node and its parent against the picture edges
   logic fetch_inside;
@@ -282,15 +304,40 @@ module cost_tree
   end
 
   // add each decided node to its parent's sum, and keep the blocking terms in registers
+  logic [2:0]  parent_count;
+  logic [26:0] parent_sum;
+
+  always_comb begin
+    case (decision_depth)
+      2'd1: begin
+        parent_count = child_count[0];
+        parent_sum = child_sum[0];
+      end
+      2'd2: begin
+        parent_count = child_count[1];
+        parent_sum = child_sum[1];
+      end
+      2'd3: begin
+        parent_count = child_count[2];
+        parent_sum = child_sum[2];
+      end
+      default: begin
+        parent_count = '0;
+        parent_sum = '0;
+      end
+    endcase
+  end
+
   always_comb begin
     count_next = child_count;
     if (decision_valid) begin
-      if (decision_depth != 2'd0) begin
-        count_next[decision_depth - 2'd1] = (child_count[decision_depth - 2'd1] == 3'd4 ? 3'd0
-                                             : child_count[decision_depth - 2'd1]) + 3'd1;
-      end
-      if (decision_depth != 2'd3) begin
-        count_next[decision_depth] = 3'd0;
+      for (int d = 0; d < 3; d++) begin
+        if (decision_depth == 2'(d + 1)) begin
+          count_next[d] = (parent_count == 3'd4 ? 3'd0 : parent_count) + 3'd1;
+        end
+        if (decision_depth == 2'(d)) begin
+          count_next[d] = 3'd0;
+        end
       end
     end
   end
@@ -313,12 +360,16 @@ module cost_tree
     end
   end
 
+  logic [26:0] parent_next;
+
+  assign parent_next = (parent_count == 3'd0 || parent_count == 3'd4)
+                       ? 27'(decision_parent_inside ? split_cost : 16'd0) + 27'(decision_cost)
+                       : parent_sum + 27'(decision_cost);
+
   always_ff @(posedge clk) begin
-    if (decision_valid && decision_depth != 2'd0) begin
-      if (child_count[decision_depth - 2'd1] == 3'd0 || child_count[decision_depth - 2'd1] == 3'd4) begin
-        child_sum[decision_depth - 2'd1] <= 27'(decision_parent_inside ? split_cost : 16'd0) + 27'(decision_cost);
-      end else begin
-        child_sum[decision_depth - 2'd1] <= child_sum[decision_depth - 2'd1] + 27'(decision_cost);
+    for (int d = 0; d < 3; d++) begin
+      if (decision_valid && decision_depth == 2'(d + 1)) begin
+        child_sum[d] <= parent_next;
       end
     end
   end

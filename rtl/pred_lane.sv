@@ -286,6 +286,18 @@ module pred_lane
     assign difference_2[j] = $signed({1'b0, taps_2[j + 1]}) - $signed({1'b0, taps_2[j]});
   end
 
+  // Taps and differences that column u can take, one for each step. A step of
+  // two bits then selects from four entries, and no index can pass an end.
+  logic [7:0]        step_taps_2 [4][4];
+  logic signed [8:0] step_difference_2 [4][4];
+
+  for (genvar u = 0; u < 4; u++) begin : g_step_column
+    for (genvar k = 0; k < 4; k++) begin : g_step
+      assign step_taps_2[u][k] = taps_2[u + k];
+      assign step_difference_2[u][k] = difference_2[u + k];
+    end
+  end
+
   for (genvar u = 0; u < 4; u++) begin : g_planar_slope
     assign planar_slope_2[u] = $signed({1'b0, taps_2[u + 1]}) - $signed({1'b0, fill_2});
   end
@@ -321,11 +333,11 @@ module pred_lane
         end else if (fill_all_2) begin
           base = fill_side_2 ? side_2[v][7:0] : fill_2;
         end else begin
-          base = taps_2[3'(step_2[v]) + 3'(u)];
+          base = step_taps_2[u][step_2[v]];
         end
       end
       assign start_2[v][u] = planar_2 ? row_start_2[v] + 14'(u) * row_step_2[v] : {1'b0, base, 5'd16};
-      assign slope_2[v][u] = planar_2 ? planar_slope_2[u] : difference_2[3'(step_2[v]) + 3'(u)];
+      assign slope_2[v][u] = planar_2 ? planar_slope_2[u] : step_difference_2[u][step_2[v]];
     end
   end
 
