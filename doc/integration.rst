@@ -53,8 +53,20 @@ compensation, the east edge exchanges prediction, residual and reconstruction
 with the transform-reconstruction partition and sends the decision records to
 the entropy coder. Their formats and orders are in the interface document. The
 partner must return each PB's reconstruction in the order the PBs were sent,
-and should start it 16 cycles after the PB's last prediction word to keep the
-throughput of 4,096 cycles a CTU.
+and should start it 16 cycles after the PB's last prediction word. With that
+partner a CTU takes 4,425 cycles on the workload, above the specification's
+4,096 (see the README).
+
+Pictures that are not a whole number of CTUs
+--------------------------------------------
+
+Write ``PIC_SIZE`` in CTUs, rounded up, and ``PIC_LAST`` with the width of the
+last CTU column and the height of the last CTU row in units of 8 samples, less
+one. For an 8K picture of 7,680 x 4,320 samples that is 120 x 68 CTUs and
+``PIC_LAST`` = 0x0003_0007 (64 samples wide, 32 lines high). Send edge CTUs
+whole, padded as your encoder pads the picture. The macro splits every node
+that crosses the edge and sends no record for a node beyond it, so every
+decided tree can be coded.
 
 The reconstruction is the search's estimate
 -------------------------------------------
@@ -68,6 +80,23 @@ produces the reference picture.
 Hand-off views
 --------------
 
-The GDS, LEF abstract, Liberty models at SS, TT and FF, the netlist, SPEF and
-SDC are built from the signed-off database by the Makefile. Their status is in
-the README.
+``make views`` writes the hand-off views of the routed database into
+``build/flow/views/``: the GDS, the LEF abstract, the pin placement, timing
+models at SS, TT and FF, the netlist, its SPEF and the SDC. Each timing model
+is written in a session that loads only its own corner, from the functional
+constraints without their input drivers, because a model written with several
+corners loaded or with the drivers in place misstates clock-to-output and
+hold. ``make liberty`` checks each model against the extracted netlist, and
+``make stack`` times two abutted instances from the models and flat from
+both netlists. Their figures are in the README.
+
+Two points matter when you time the column from the models:
+
+* Setup and hold arcs already contain the macro's 5 % derate, and the
+  clock-to-output arcs contain none. Derate the model cells at the top like
+  any other cell, and do not exempt them, or clock-to-output reads about 5 %
+  optimistic.
+* The reset pins carry recovery arcs that include the clock latency inside
+  the macro. The macro's own constraints bound the resets with a maximum
+  delay that ignores clock latency, so a top that does the same reads the
+  models up to about 260 ps looser than the macro is.
