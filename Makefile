@@ -110,6 +110,7 @@ $(PICTURE): $(BUILD)/picture/inputs.sha256
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_GLOBAL_DB := $(BUILD)/route_global/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ECO_DB := $(BUILD)/eco/$(TOP).odb
 GDS := $(BUILD)/gds/$(TOP).gds
 FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
@@ -118,11 +119,12 @@ GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
 
-.PHONY: cts route_global route gds final
+.PHONY: cts route_global route eco gds final
 
 cts: $(CTS_DB)
 route_global: $(ROUTE_GLOBAL_DB)
 route: $(ROUTE_DB)
+eco: $(ECO_DB)
 gds: $(GDS)
 final: $(FINAL_DEF) $(FINAL_GDS)
 
@@ -141,24 +143,31 @@ $(ROUTE_GLOBAL_DB): $(BUILD)/route_global/inputs.sha256
 	$(call timed,route_global,$(ROUTER) $(BUILD)/logs/route_global.log flow/route_global.tcl)
 
 # Detailed routing and fill; any violation left stops the stage
-$(BUILD)/route/inputs.sha256: $(ROUTE_GLOBAL_DB) flow/route.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/route/inputs.sha256: $(ROUTE_GLOBAL_DB) flow/route.tcl flow/reroute.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
 $(ROUTE_DB): $(BUILD)/route/inputs.sha256
 	$(call timed,route,$(ROUTER) $(BUILD)/logs/route.log flow/route.tcl)
 
-# GDS of the routed DEF with the kit's cell layouts; the kit has none for the memories, which stay empty cells
-$(BUILD)/gds/inputs.sha256: $(ROUTE_DB) flow/gds.py FORCE
+# Repair on the routed wires, with the touched nets routed again; any violation left stops the stage
+$(BUILD)/eco/inputs.sha256: $(ROUTE_DB) flow/eco.tcl flow/reroute.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+	$(hash_inputs)
+
+$(ECO_DB): $(BUILD)/eco/inputs.sha256
+	$(call timed,eco,$(ROUTER) $(BUILD)/logs/eco.log flow/eco.tcl)
+
+# GDS of the repaired DEF with the kit's cell layouts; the kit has none for the memories, which stay empty cells
+$(BUILD)/gds/inputs.sha256: $(ECO_DB) flow/gds.py FORCE
 	$(hash_inputs)
 
 $(GDS): $(BUILD)/gds/inputs.sha256
-	$(call timed,gds,python3 flow/gds.py --def $(BUILD)/route/$(TOP).def --top $(TOP) --out $@ \
+	$(call timed,gds,python3 flow/gds.py --def $(BUILD)/eco/$(TOP).def --top $(TOP) --out $@ \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty 'fakeram.*' \
 	  2>&1 | tee $(BUILD)/logs/gds.log)
 	test -s $@
 
 # The sign-off files and the timing on extracted wires
-$(BUILD)/final/inputs.sha256: $(ROUTE_DB) flow/final.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
+$(BUILD)/final/inputs.sha256: $(ECO_DB) flow/final.tcl flow/stages.tcl $(FLOW_COMMON) FORCE
 	$(hash_inputs)
 
 $(FINAL_DEF): $(BUILD)/final/inputs.sha256

@@ -26,6 +26,17 @@ proc read_constraints {} {
   set_dont_use $place_dont_use
 }
 
+# Run a script with the scan enable free
+# The functional constraints hold scan_en at 0, and the timer gives a constant net no slew, so repair and the
+# limit reports would pass over its tree. The script must bring the parasitics up to date before it times.
+proc without_scan_case {script} {
+  global scan_enable_port
+  set port [get_ports $scan_enable_port]
+  unset_case_analysis $port
+  uplevel 1 $script
+  set_case_analysis 0 $port
+}
+
 proc set_layers {} {
   global signal_layers clock_layers
   set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -8,7 +8,7 @@ open_corners place 0
 set dir [stage_dir cts]
 set block [ord::get_db_block]
 
-# Estimate clock wires on M5 and M6, route the spine on M6 and M7
+# Estimate and route every clock wire on the spine's layers
 set_wire_rc -clock -layers $cts_wire_layers
 set_routing_layers -signal $signal_layers -clock $spine_layers
 
@@ -124,10 +124,14 @@ foreach gate $gates {
 global_connect
 puts "spine: [llength $branches] branch buffers, [llength $gates] clock gates in [llength $gated_nets] copies, $copies new"
 
-# Trunk: repeaters from the pin to the middle of the taps, then halves, rows and taps
+# Trunk: a root in the core right beside the clk pin, repeaters to the middle of the taps, then halves, rows and taps
+set core [$block getCoreArea]
 set pin_box [[$block findBTerm clk] getBBox]
+set root_reach [expr {[micron [[[ord::get_db] findMaster $spine_inverter] getWidth]] / 2 + $site_pitch}]
 set pin_x [micron [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_y [expr {[micron [[$block getCoreArea] yMin]] + $row_pitch}]
+set pin_y [micron [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set pin_x [expr {min(max($pin_x, [micron [$core xMin]] + $root_reach), [micron [$core xMax]] - $root_reach)}]
+set pin_y [expr {min(max($pin_y, [micron [$core yMin]] + $row_pitch), [micron [$core yMax]] - $row_pitch)}]
 set center [mean_point $tap_points]
 set root [spine_buffer spine_root $spine_inverter $pin_x $pin_y $clock_net]
 set trunk [list $root]
@@ -197,6 +201,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Insertion from the pin at every sink, late edge at the slow corner
+# The constraints give the clk port the chip's driver, whose delay comes before the pin, so insertion
+# counts from the arrival at the pin's load and the arrival with that driver is recorded beside it.
+set pin_loads [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+set pin_arrival [tcl::mathfunc::min {*}[lmap pin $pin_loads { get_property $pin arrival_max_rise }]]
 set port_box [[$block findBTerm clk] getBBox]
 set port_x [micron [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [micron [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
@@ -220,7 +228,7 @@ foreach pin $sinks {
   incr sink_count
   lassign [inst_center $inst] x y
   set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-  set insertion [get_property $pin arrival_max_rise]
+  set insertion [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
   puts $file [format "%s\t%.1f\t%.1f\t%.1f\t%.1f" [get_full_name $pin] $x $y $distance $insertion]
   set least [expr {min($least, $insertion)}]
   set most [expr {max($most, $insertion)}]
@@ -255,12 +263,15 @@ puts $file [format "far_distance_um %.1f" $far_distance]
 puts $file [format "far_insertion_ps %.1f" $far_insertion]
 puts $file [format "max_insertion_ps %.1f" $most]
 puts $file [format "min_insertion_ps %.1f" $least]
+puts $file [format "port_driver_ps %.1f" $pin_arrival]
+puts $file [format "max_arrival_ps %.1f" [expr {$most + $pin_arrival}]]
 puts $file [format "skew_ps %.1f" $skew]
 puts $file [format "insertion_budget_ps %.1f" $cts_insertion_budget]
 puts $file [format "skew_limit_ps %.1f" $cts_skew_limit]
 close $file
 puts [format "cts: insertion %.1f ps at the far corner (%.0f um from the pin), %.1f ps at most, skew %.1f ps over %d sinks" \
   $far_insertion $far_distance $most $skew $sink_count]
+puts [format "cts: the port's driver adds %.1f ps ahead of the pin, %.1f ps at most with it" $pin_arrival [expr {$most + $pin_arrival}]]
 puts [format "cts: registers lie up to %.0f um from their tap, 95%% within %.0f um" $tap_far $tap_most]
 if {$most > $cts_insertion_budget} {
   puts [format "cts: insertion over the budget of %.0f ps" $cts_insertion_budget]
@@ -271,12 +282,18 @@ if {$skew > $cts_skew_limit} {
 report_clock_skew > $dir/skew.txt
 report_clock_latency > $dir/latency.txt
 
+# Repair the nets that the copied clock gates spread, the scan enable's among them
+without_scan_case {
+  estimate_parasitics -placement
+  repair_design
+}
+
 # Read the constraints again, so that port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
 read_sdc $func_sdc
 
-# Repair the nets that the copied clock gates spread, then setup at the slow corner and hold at both
-repair_design
+# Repair setup at the slow corner and hold at both
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -290,7 +307,10 @@ check_supply_pins
 estimate_parasitics -placement
 report_corners $dir cts
 report_worst_paths $dir/worst_paths.tsv 400
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
+without_scan_case {
+  estimate_parasitics -placement
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
+}
 report_design_area
 
 save_stage cts

@@ -69,9 +69,24 @@ proc pin_center {name} {
   return [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# West edge: streams into the original memories
+# West edge, south end: the core clock nearest the corner, then the other clock, resets and APB, then the scan pins
+set corner_names [ports_of $corner_pins]
+set corner_names [concat [lsearch -all -inline -exact $corner_names clk] [lsearch -all -inline -exact -not $corner_names clk]]
+set corner_end [expr {$corner_pins_start + [llength $corner_names] * $pin_spacing}]
+spread_pins $corner_names west $corner_layers $corner_pins_start $corner_end
+set scan_names [ports_of $scan_pins]
+set scan_end [expr {$corner_end + [llength $scan_names] * $pin_spacing}]
+spread_pins $scan_names west $corner_layers $corner_end $scan_end
+if {[pin_layer clk] ne [lindex $corner_layers 0]} {
+  error "clk landed on [pin_layer clk], not on [lindex $corner_layers 0]"
+}
+puts [format "pins: clocks, resets and APB on the west edge at y %.3f to %.3f um, scan at %.3f to %.3f um" \
+  [lindex [pin_center [lindex $corner_names 0]] 1] [lindex [pin_center [lindex $corner_names end]] 1] \
+  [lindex [pin_center [lindex $scan_names 0]] 1] [lindex [pin_center [lindex $scan_names end]] 1]]
+
+# West edge, north of the corner group: streams into the original memories
 set edge_margin [expr {$core_margin + 2.0}]
-spread_pins [ports_of $west_pins] west $west_layers $edge_margin [expr {$die_y1 - $edge_margin}]
+spread_pins [ports_of $west_pins] west $west_layers [expr {$scan_end + $corner_gap}] [expr {$die_y1 - $edge_margin}]
 
 # East edge, south to north: decisions beside the node memory, reconstruction, prediction
 set east_names [concat [ports_of {decision_*}] [ports_of {recon_*}] [ports_of {pred_*}]]
@@ -79,13 +94,6 @@ if {[lsort $east_names] ne [lsort [ports_of $east_pins]]} {
   error "east pin groups do not cover the east patterns"
 }
 spread_pins $east_names east $east_layers $edge_margin [expr {$die_y1 - $edge_margin}]
-
-# Southwest corner: clocks, resets and APB, then the scan pins
-set corner_names [ports_of $corner_pins]
-set corner_end [expr {$corner_pins_start + [llength $corner_names] * $pin_spacing}]
-spread_pins $corner_names south $south_layers $corner_pins_start $corner_end
-set scan_names [ports_of $scan_pins]
-spread_pins $scan_names south $south_layers $corner_end [expr {$corner_end + [llength $scan_names] * $pin_spacing}]
 
 # North and south link: each above_in pin at the x of its above_out twin, over the reference builder
 set link_in [ports_of $link_in_pins]

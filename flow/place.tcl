@@ -5,10 +5,12 @@ source flow/common.tcl
 open_stage place_global
 set dir [stage_dir place]
 
-# Buffer long and heavy nets, scan enable among them
+# Buffer long and heavy nets, the scan enable's among them
 set_max_fanout $place_max_fanout [current_design]
-estimate_parasitics -placement
-repair_design
+without_scan_case {
+  estimate_parasitics -placement
+  repair_design
+}
 detailed_placement
 report_timing_summary $dir place_design
 

@@ -2,52 +2,21 @@
 
 source flow/common.tcl
 source flow/stages.tcl
+source flow/reroute.tcl
 
 open_corners route_global
 set dir [stage_dir route]
 set_routing_layers -signal $signal_layers -clock $spine_layers
 
 # Route on the global guides
-detailed_route -output_drc $dir/drc_route.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+# The router can settle at a few spacing violations and go on for all its iterations without a gain (19 on
+# M2 from iteration 21 to 27), so it stops earlier and the cells under what is left get room below.
+set route_iterations 24
+detailed_route -output_drc $dir/drc_route.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations -verbose 1
 
 # Give the cells under any violation left a site of room on each side, and route their nets again
-# The router can leave a violation where the M1 pins of one cell have more nets than tracks around them.
-# Only those cells' nets lose their wires: with the wires of the neighbours that the legalizer moves
-# taken out as well, the router left 8 of them unrouted, and it mends the neighbours' own wires itself.
-set block [ord::get_db_block]
-set boxes {}
-if {[file exists $dir/drc_route.rpt]} {
-  set stream [open $dir/drc_route.rpt]
-  set boxes [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} [read $stream]]
-  close $stream
-}
-set knotted {}
-foreach {all x0 y0 x1 y1} $boxes {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
-    set box [$inst getBBox]
-    if {[micron [$box xMin]] <= $x1 && [micron [$box xMax]] >= $x0 && [micron [$box yMin]] <= $y1 && [micron [$box yMax]] >= $y0} {
-      lappend knotted $inst
-    }
-  }
-}
-if {[llength $knotted]} {
-  set_placement_padding -instances [lmap inst $knotted { $inst getName }] -left 1 -right 1
-  detailed_placement
-  set nets {}
-  foreach inst $knotted {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $nets} continue
-      lappend nets $net
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts "route: [llength $knotted] cells under violations get room, [llength $nets] nets routed again"
-  detailed_route -output_drc $dir/drc_route.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-}
+mend_violations $dir route
 
 # Count antenna violations
 # The kit has no diode cell, so the router's own bridges at the end of the route are the only repair.
@@ -62,6 +31,24 @@ check_placement -verbose
 file delete -force $dir/drc.rpt
 detailed_route -check_only -output_drc $dir/drc.rpt
 set violations [expr {[file exists $dir/drc.rpt] ? [count_markers $dir/drc.rpt] : 0}]
+for {set seed 1} {$violations && $seed <= 3} {incr seed} {
+  remove_fillers
+  set stream [open $dir/drc.rpt]
+  set text [read $stream]
+  close $stream
+  set stream [open $dir/drc_route.rpt w]
+  puts -nonewline $stream [regsub -all {\(\s*([0-9.]+),\s*([0-9.]+)\s*\)} $text {(\1, \2)}]
+  close $stream
+  mend_violations $dir route
+  route_violating_nets $dir/drc.rpt route $seed
+  set antennas [check_antennas -report_file $dir/antenna.rpt]
+  puts "route: $antennas antenna violations after that route"
+  filler_placement $fill_cells
+  global_connect
+  file delete -force $dir/drc.rpt
+  detailed_route -check_only -output_drc $dir/drc.rpt
+  set violations [expr {[file exists $dir/drc.rpt] ? [count_markers $dir/drc.rpt] : 0}]
+}
 set unrouted [unrouted_nets]
 puts "route: $violations violations left, [llength $unrouted] nets without wire"
 
@@ -76,3 +63,14 @@ save_stage route
 if {$antennas || $violations || [llength $unrouted]} {
   error "routing left $violations violations, $antennas antenna violations and [llength $unrouted] nets without wire, such as [lrange $unrouted 0 4]; see $dir"
 }
+
+# Time the routed wires and keep their parasitics for the repair
+# Extraction drops the router's patches, so it runs once the database is saved.
+extract_corner_parasitics $dir/$design_top.spef
+report_corners $dir route
+report_insertion $dir route
+without_scan_case {
+  read_corner_parasitics $dir/$design_top.spef
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
+}
+puts "route: [count_limit_violations $dir/limits.txt] slew, capacitance and fanout violations"

@@ -69,9 +69,13 @@ set scan_pins {scan_en scan_in* scan_out*}
 set west_layers {M4}
 set east_layers {M4 M6}
 set link_layers {M5 M7}
-set south_layers {M5 M7}
+# The stacked column leaves no channel between instances, so the corner group stands on the west edge.
+# It alternates M6 and M4 with clk first on M6, the spine's own layer, so that the wide root net leaves
+# the pin without a via stack and same-layer neighbours stand two pin pitches apart.
+set corner_layers {M6 M4}
 set pin_spacing 0.192
 set corner_pins_start 4.0
+set corner_gap 2.0
 set link_pins_width 40.0
 
 # Power grid
@@ -127,7 +131,8 @@ set scan_band 12.0
 # Trial clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-set cts_wire_layers {M5 M6}
+# The router gives every clock net M6 and M7, so the tree's wires are estimated there
+set cts_wire_layers {M6 M7}
 set cts_insertion_limit 300.0
 set cts_skew_limit 80.0
 
@@ -145,9 +150,13 @@ set spine_inverter CKINVDCx20_ASAP7_75t_L
 set spine_buffer BUFx24_ASAP7_75t_L
 set spine_gate ICGx8DC_ASAP7_75t_L
 set spine_branch_buffer BUFx16f_ASAP7_75t_L
-set spine_branch_size 200
+# Three rows of taps keep 95 % of the registers within about 40 um of their tap, and a branch buffer or a
+# clock gate copy of 100 registers drives half the leaf buffers that 200 needed. Each cut about 10 ps of the
+# latest insertion, which the trunk's own depth and length did not: without the halves or with a repeater
+# less, the far taps came no earlier.
+set spine_branch_size 100
 set spine_columns 6
-set spine_rows 2
+set spine_rows 3
 set spine_repeat_distance 120.0
 set cts_max_slew 50.0
 set cts_insertion_budget 350.0
@@ -155,12 +164,14 @@ set cts_insertion_budget 350.0
 set hold_margin 6.0
 
 # Routing
-# The kit's own global-route reduction on the layers that reach cell pins, less on M4 and M7, and none on M6.
+# The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
 # M4 carries no cell pins, only the memories' pins at their edges. North of the memory row the reference
 # builder's adders fill M2 and M6, so their horizontal buses lean on M4. M6 is the only horizontal layer over
 # a memory and the only one left in the gcells at a memory's edge, where a reserve of 10 % cuts 9 tracks to 8.
 # M6 reaches no cell pin anywhere, and the router already counts its supply straps as blockages.
-set route_layer_adjustments {M1-M3 0.25 M4 0.10 M5 0.25 M6 0.0 M7 0.10}
+# M4 keeps back 5 % and M5 15 %, because the copies of the clock gates add leaf nets over the adders north of
+# the memory row and along its top edge, and neither layer reaches a cell pin.
+set route_layer_adjustments {M1-M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10}
 set min_routing_layer M1
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}

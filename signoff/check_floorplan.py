@@ -14,7 +14,7 @@ SETTINGS = [
     "design_top", "tech_lef", "cell_lefs", "memory_lefs", "memory_masters", "memory_pairs", "node_memory",
     "core_utilization", "core_aspect", "macro_core_distance", "macro_channel", "macro_halo", "tap_cell",
     "west_pins", "east_pins", "link_in_pins", "link_out_pins", "corner_pins", "scan_pins",
-    "west_layers", "east_layers", "link_layers", "south_layers", "signal_layers", "max_routing_layer",
+    "west_layers", "east_layers", "link_layers", "corner_layers", "signal_layers", "max_routing_layer",
     "place_max_utilization", "scan_chains", "scan_tail_clock", "scan_tail_chain", "lockup_latch",
     "scan_in_port", "scan_out_port", "power_net", "ground_net",
 ]
@@ -369,8 +369,8 @@ def check_pins(settings, layout, fails):
               ("east", settings["east_pins"], words(settings["east_layers"])),
               ("north", settings["link_in_pins"], words(settings["link_layers"])),
               ("south", settings["link_out_pins"], words(settings["link_layers"])),
-              ("south", settings["corner_pins"], words(settings["south_layers"])),
-              ("south", settings["scan_pins"], words(settings["south_layers"]))]
+              ("west", settings["corner_pins"], words(settings["corner_layers"])),
+              ("west", settings["scan_pins"], words(settings["corner_layers"]))]
     covered = set()
     for wanted, patterns, allowed in groups:
         group = matching(names, patterns)
@@ -387,15 +387,28 @@ def check_pins(settings, layout, fails):
             fails.check(not same, f"{len(same)} neighbours of {patterns} share a layer, such as {same[:3]}")
     fails.check(covered == names, f"pins outside every group: {sorted(names - covered)[:5]}")
 
-    # Clocks, resets and APB at the southwest corner, scan pins next to them
+    # Clocks, resets and APB at the south end of the west edge, clk first, then the scan pins, then the streams
     corner = matching(names, settings["corner_pins"])
     scan = matching(names, settings["scan_pins"])
-    corner_x = [pin_center(pins[name])[1] for name in corner]
-    scan_x = [pin_center(pins[name])[1] for name in scan]
-    width = die[2] - die[0]
-    fails.check(max(corner_x) < die[0] + 0.15 * width, f"corner pins reach {max(corner_x):.1f} um, beyond the southwest corner")
-    fails.check(min(scan_x) >= max(corner_x) and min(scan_x) - max(corner_x) < 5.0,
-                "scan pins do not follow the corner pins along the south edge")
+    streams = matching(names, settings["west_pins"])
+    corner_y = [pin_center(pins[name])[2] for name in corner]
+    scan_y = [pin_center(pins[name])[2] for name in scan]
+    stream_y = [pin_center(pins[name])[2] for name in streams]
+    height = die[3] - die[1]
+    if corner and scan and streams:
+        fails.check(max(corner_y) < die[1] + 0.15 * height, f"corner pins reach y {max(corner_y):.1f} um, beyond the southwest corner")
+        fails.check(min(scan_y) >= max(corner_y) and min(scan_y) - max(corner_y) < 5.0,
+                    "scan pins do not follow the corner pins up the west edge")
+        fails.check(min(stream_y) > max(scan_y), f"west stream pins start at y {min(stream_y):.1f} um, among the corner group")
+        print(f"  corner group y {min(corner_y):.3f} to {max(corner_y):.3f} um, scan {min(scan_y):.3f} to {max(scan_y):.3f} um, "
+              f"west streams {min(stream_y):.3f} to {max(stream_y):.3f} um")
+    fails.check("clk" in pins and pin_center(pins["clk"])[2] == min(corner_y + scan_y, default=None),
+                "clk is not the southernmost pin of the corner group")
+
+    # Only the link pins on the north and south edges, where the column abuts
+    abutted = [name for name in names if side(name) in ("north", "south")]
+    links = set(matching(names, settings["link_in_pins"])) | set(matching(names, settings["link_out_pins"]))
+    fails.check(set(abutted) <= links, f"pins other than the link on an abutted edge: {sorted(set(abutted) - links)[:5]}")
 
     # Each above_in pin at exactly the x of its above_out twin, on the same layer
     for name in matching(names, settings["link_in_pins"]):
@@ -540,7 +553,8 @@ def clock_port(inst, layout, masters, drivers, net_of_pin):
             return None
         cell = driver[0]
         master = masters[layout["components"][cell]["master"]]
-        inputs = [pin for pin, data in master["pins"].items() if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+        # a clock gate's CLK pin is of use CLOCK, the others' inputs of use SIGNAL
+        inputs = [pin for pin, data in master["pins"].items() if data["direction"] == "INPUT" and data["use"] in ("SIGNAL", "CLOCK")]
         pin = "CLK" if "CLK" in inputs else inputs[0] if len(inputs) == 1 else None
         if pin is None:
             return None

@@ -25,6 +25,14 @@ def move_west_pin(text):
     return pattern.sub(lambda m: f"{m.group(1)}{int(die.group(1)) // 2} {die.group(2)}{m.group(4)}", text, count=1), "off the west edge"
 
 
+def move_clock_pin(text):
+    """Put clk back on the south edge near the southwest corner, where an abutted instance covers it."""
+    pattern = re.compile(r"(- clk .*?\+ (?:PLACED|FIXED) \( )(-?\d+) (-?\d+)( \) \S+ ;)", re.S)
+    if not pattern.search(text):
+        raise SystemExit("test: clk is not in the layout")
+    return pattern.sub(lambda m: f"{m.group(1)}21000 0{m.group(4)}", text, count=1), "off the west edge"
+
+
 def move_memory(text):
     """Push the first original memory to the core edge."""
     pattern = re.compile(r"(- u_orig0\.u_mem fakeram_256x128 \+ FIXED \( )(\d+)( \d+ \) \S+ ;)")
@@ -38,7 +46,7 @@ def cut_short(text):
     return text[: len(text) // 2], "can't read"
 
 
-CASES = [move_link_pin, move_west_pin, move_memory, cut_short]
+CASES = [move_link_pin, move_west_pin, move_clock_pin, move_memory, cut_short]
 
 
 def main():

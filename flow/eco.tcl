@@ -1,0 +1,152 @@
+# Tempest-RDO repair on the routed wires
+
+source flow/common.tcl
+source flow/stages.tcl
+source flow/reroute.tcl
+
+open_corners route
+set dir [stage_dir eco]
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $spine_layers
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+
+# Time the routed wires at each corner
+set spef $build_dir/route/$design_top.spef
+read_corner_parasitics $spef
+report_corners $dir eco_first
+without_scan_case {
+  read_corner_parasitics $spef
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits_first.txt
+}
+puts "eco_first: [count_limit_violations $dir/limits_first.txt] slew, capacitance and fanout violations"
+
+# Record every cell and every net's pins, to find what the repair touches
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set nets_before [net_pins]
+
+# Repair design rules, then setup at the slow corner and hold at both
+remove_fillers
+global_route -start_incremental
+without_scan_case {
+  read_corner_parasitics $spef
+  repair_design
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize the new and resized cells around the others, which stay put
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# Take the wires off every net whose cells or pins changed, and route those nets again
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] &&
+      [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+dict for {name pins} [net_pins] {
+  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added new cells, [dict size $touched] nets routed again"
+
+# The detailed route and its check judge the result, so a gcell edge left full does not stop the repair
+global_route -end_incremental -allow_congestion
+file delete -force $dir/drc_route.rpt
+set route_iterations 24
+detailed_route -output_drc $dir/drc_route.rpt -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -droute_end_iter $route_iterations -verbose 1
+mend_violations $dir eco
+
+# Count antenna violations
+set antennas [check_antennas -report_file $dir/antenna.rpt]
+puts "eco: $antennas antenna violations"
+
+# Fill, then check the rules and the connections with the fill in place
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+check_supply_pins
+file delete -force $dir/drc.rpt
+detailed_route -check_only -output_drc $dir/drc.rpt
+set violations [expr {[file exists $dir/drc.rpt] ? [count_markers $dir/drc.rpt] : 0}]
+for {set seed 1} {$violations && $seed <= 3} {incr seed} {
+  remove_fillers
+  set stream [open $dir/drc.rpt]
+  set text [read $stream]
+  close $stream
+  set stream [open $dir/drc_route.rpt w]
+  puts -nonewline $stream [regsub -all {\(\s*([0-9.]+),\s*([0-9.]+)\s*\)} $text {(\1, \2)}]
+  close $stream
+  mend_violations $dir eco
+  route_violating_nets $dir/drc.rpt eco $seed
+  set antennas [check_antennas -report_file $dir/antenna.rpt]
+  puts "eco: $antennas antenna violations after that route"
+  filler_placement $fill_cells
+  global_connect
+  file delete -force $dir/drc.rpt
+  detailed_route -check_only -output_drc $dir/drc.rpt
+  set violations [expr {[file exists $dir/drc.rpt] ? [count_markers $dir/drc.rpt] : 0}]
+}
+set unrouted [unrouted_nets]
+puts "eco: $violations violations left, [llength $unrouted] nets without wire"
+
+set file [open $dir/summary.txt w]
+puts $file "antenna_violations $antennas"
+puts $file "drc_violations $violations"
+puts $file "unrouted_nets [llength $unrouted]"
+puts $file "nets_routed_again [dict size $touched]"
+close $file
+save_stage eco
+
+if {$antennas || $violations || [llength $unrouted]} {
+  error "the repair left $violations violations, $antennas antenna violations and [llength $unrouted] nets without wire, such as [lrange $unrouted 0 4]; see $dir"
+}
+
+# Time the new wires
+# Extraction drops the router's patches, so it runs once the database is saved.
+extract_corner_parasitics $dir/$design_top.spef
+report_corners $dir eco
+report_worst_paths $dir/worst_paths.tsv 400
+report_insertion $dir eco
+without_scan_case {
+  read_corner_parasitics $dir/$design_top.spef
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/limits.txt
+}
+puts "eco: [count_limit_violations $dir/limits.txt] slew, capacitance and fanout violations"
