@@ -83,6 +83,10 @@ foreach pass {1 2} {
   set core_height [expr {$core_width / $core_aspect}]
   set core_width [expr {round($core_width / ($site_pitch * 2)) * $site_pitch * 2}]
   set core_height [expr {round($core_height / ($row_pitch * 2)) * $row_pitch * 2}]
+  if {[info exists frozen_core]} {
+    puts [format "core for 52 %%: %.3f x %.3f um; the frozen outline stands" $core_width $core_height]
+    lassign $frozen_core core_width core_height
+  }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   set core_x0 $core_margin

@@ -38,6 +38,8 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DHL* DLL*}
 set site asap7sc7p5t
 set core_utilization 0.52
 set core_aspect 1.5
+# Outline frozen at RTL freeze: the core that 52 % gives at 3:2 for the synthesized netlist of that RTL
+set frozen_core {290.736 193.860}
 set core_margin 2.16
 set row_pitch 0.27
 set site_pitch 0.054
@@ -104,7 +106,9 @@ set m8_m9_cut_pitch {0.114 0.114}
 set supply_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Routing layers
-set signal_layers M1-M7
+# Signal wires start on M2 and reach the cells' M1 pins by vias. An M1 wire that runs onto a pin widens
+# the pin's M1 over a V0 cut inside the cell, which the kit's deck flags (V0.M1.AUX.3).
+set signal_layers M2-M7
 set clock_layers M4-M7
 set max_routing_layer M7
 
@@ -150,13 +154,9 @@ set spine_inverter CKINVDCx20_ASAP7_75t_L
 set spine_buffer BUFx24_ASAP7_75t_L
 set spine_gate ICGx8DC_ASAP7_75t_L
 set spine_branch_buffer BUFx16f_ASAP7_75t_L
-# Three rows of taps keep 95 % of the registers within about 40 um of their tap, and a branch buffer or a
-# clock gate copy of 100 registers drives half the leaf buffers that 200 needed. Each cut about 10 ps of the
-# latest insertion, which the trunk's own depth and length did not: without the halves or with a repeater
-# less, the far taps came no earlier.
-set spine_branch_size 100
+set spine_branch_size 200
 set spine_columns 6
-set spine_rows 3
+set spine_rows 2
 set spine_repeat_distance 120.0
 set cts_max_slew 50.0
 set cts_insertion_budget 350.0
@@ -169,10 +169,10 @@ set hold_margin 6.0
 # builder's adders fill M2 and M6, so their horizontal buses lean on M4. M6 is the only horizontal layer over
 # a memory and the only one left in the gcells at a memory's edge, where a reserve of 10 % cuts 9 tracks to 8.
 # M6 reaches no cell pin anywhere, and the router already counts its supply straps as blockages.
-# M4 keeps back 5 % and M5 15 %, because the copies of the clock gates add leaf nets over the adders north of
-# the memory row and along its top edge, and neither layer reaches a cell pin.
+# M4 keeps back 5 % and M5 15 %, because the reference builder's windows north of the memory row and along
+# its top edge fill the layers that reach cell pins, and neither layer reaches one.
 set route_layer_adjustments {M1-M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10}
-set min_routing_layer M1
+set min_routing_layer M2
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
 foreach vt $cell_vts {
