@@ -31,8 +31,11 @@ row 0.
 Clock, resets and APB
 ---------------------
 
-``clk``, ``pclk``, ``rst_n``, ``presetn`` and the APB pins sit at the southwest
-corner, where the chip's clock tree drops for all four instances. ``clk`` runs at
+``clk``, ``pclk``, ``rst_n``, ``presetn``, the APB pins and the scan pins stand
+on the west edge at its south end, from y 4.1 to 24.8 um, with ``clk``
+southernmost. That is the southwest corner, where the chip's clock tree drops
+for all four instances, and the west edge stays reachable when the instances
+abut, whereas the south edge of an upper instance touches the one below. ``clk`` runs at
 1.0625 GHz and ``pclk`` at 200 MHz, asynchronous to each other. Both resets are
 asserted asynchronously and released inside the macro through two-stage
 synchronizers.

@@ -9,7 +9,8 @@ Ports
 -----
 
 Every data port is registered inside the macro, so no path runs from one port
-to another. All stream ports are on ``clk``.
+to another. All stream ports are on ``clk``. "Southwest" means the west edge at
+its south end, below the west stream pins.
 
 ========================  =====  ===========  ==========================================
 port                      dir    edge         use
@@ -57,9 +58,9 @@ port                      dir    edge         use
 ``apb_prdata[31:0]``      out    southwest
 ``apb_pready``            out    southwest
 ``apb_pslverr``           out    southwest
-``scan_en``               in     south        scan shift enable, 0 in functional mode
-``scan_in[7:0]``          in     south        scan chain inputs
-``scan_out[7:0]``         out    south        scan chain outputs
+``scan_en``               in     southwest    scan shift enable, 0 in functional mode
+``scan_in[7:0]``          in     southwest    scan chain inputs
+``scan_out[7:0]``         out    southwest    scan chain outputs
 ========================  =====  ===========  ==========================================
 
 Streams

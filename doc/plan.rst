@@ -493,12 +493,14 @@ a die of 293.5 x 197.1 um.
 ==========  ======  ===========================================
 edge        pins    ports
 ==========  ======  ===========================================
-west        285     original samples (152), merge prediction (133)
+west        285     original samples (152), merge prediction (133),
+                    from y 27.2 um to the north end
+west, SW    92+17   clocks and resets (4), APB (88), scan (17),
+                    from y 4.1 to 24.8 um, ``clk`` southernmost
 east        481     prediction and residual (285), reconstruction
                     (130), decision records (66)
 north       66      above line in
-south       66+17   above line out, scan
-southwest   92      APB (88), clocks and resets (4)
+south       66      above line out
 ==========  ======  ===========================================
 
 At a pitch of 0.192 um on each of two layers, the east edge needs about
@@ -518,11 +520,14 @@ and south link pins. The sequencer and the APB bridge sit in the southwest
 corner beside their pins. Memories stand at least 10 um from the core edge,
 with soft placement blockages on their backs.
 
-Pins: west pins on M4, east pins alternating between M4 and M6, north and
-south pins on M5 and M7. Each ``above_in_*`` pin sits at exactly the x offset of
-its ``above_out_*`` twin, so that stacked instances connect by abutment. APB,
-clocks and resets sit at the southwest corner, and the scan pins on the south
-edge next to it.
+Pins: west stream pins on M4, east pins alternating between M4 and M6, north
+and south pins on M5 and M7. Each ``above_in_*`` pin sits at exactly the x
+offset of its ``above_out_*`` twin, so that stacked instances connect by
+abutment. Abutted instances leave no channel between them, so the south edge
+holds only the ``above_out_*`` pins. The clocks, resets, APB and scan pins
+stand on the west edge at its south end, the southwest corner where the
+chip's clock tree drops, alternating between M6 and M4 with ``clk`` first on
+M6, the spine's layer.
 
 Signals route on M1 to M7. The grid has followpins on M1 and M2, straps on M5
 and M6 through the logic and over the memories (whose pins are on M4), narrow
