@@ -421,9 +421,9 @@ def check_pins(settings, layout, fails):
         fails.check(abs(x_in - x_out) < 5e-4 and layer_in == layer_out,
                     f"{name} at x {x_in:.3f} on {layer_in}, {twin} at x {x_out:.3f} on {layer_out}")
 
-    # Signals on M1 to M7, supplies on M9
+    # Signals within M1 to M7 (wires from M2, as the kit's deck needs), supplies on M9
     top = settings["max_routing_layer"]
-    fails.check(settings["signal_layers"] == f"M1-{top}" and top == "M7", f"signal layers are {settings['signal_layers']} (wanted M1-M7)")
+    fails.check(settings["signal_layers"] == f"M2-{top}" and top == "M7", f"signal layers are {settings['signal_layers']} (wanted M2-M7)")
     high = [name for name, pin in pins.items() if int(pin_center(pin)[0][1:]) > int(top[1:])]
     fails.check(not high, f"signal pins above {top}: {high[:3]}")
     for net in (settings["power_net"], settings["ground_net"]):
