@@ -207,10 +207,10 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # Hand-off views of the signed-off layout: models at SS, TT and FF, abstract, pins, netlist, parasitics,
-# constraints and GDS. VIEWS_FROM names the flow folder whose route and final stages are handed off.
+# constraints and GDS. VIEWS_FROM names the flow folder whose ECO and final stages are handed off.
 VIEWS_FROM ?= $(BUILD)
 VIEWS := $(BUILD)/views
-VIEWS_DB = $(VIEWS_FROM)/route/$(TOP).odb
+VIEWS_DB = $(VIEWS_FROM)/eco/$(TOP).odb
 VIEW_CORNERS := ss tt ff
 VIEW_THREADS := 3
 STACK_THREADS := 4
@@ -254,6 +254,17 @@ stack: $(VIEW_MODELS) $(VIEW_LAYOUT)
 stack-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
 	python3 tests/checks/test_stack.py $(VIEWS) $(CHECKS)/stack_test -- $(STACK_CHECK)
 
+# Whole sign-off: the layout to GDS, the views, the sign-off command and every own check on the final layout
+SIGNOFF_JOBS ?= 3
+
+.PHONY: signoff
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_MODELS) $(VIEW_LAYOUT)
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=$$?; \
+	$(MAKE) -k checks liberty stack SCAN_NETLIST=$(BUILD)/final/$(TOP).v || status=$$?; \
+	echo "signoff: exit $$status"; \
+	test $$status -eq 0
+
 # Verification: model tests, the testbench with its mutants, and the flow's checks
 SIGNOFF_FUNCTION := build/signoff/ci-function
 
@@ -286,7 +297,7 @@ CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CLOCK_DEF = $(BUILD)/$(CLOCK_STAGE)/$(TOP).def
 SCAN_NETLIST := $(BUILD)/place/$(TOP).v
 SCAN_CHAINS := $(BUILD)/place_global/scan_chains.txt
-SIM_MODELS := sim/ICGx1_ASAP7_75t_L.v sim/fakeram_256x128.v sim/fakeram7_128x64.v
+SIM_MODELS := $(sort $(wildcard sim/ICG*_ASAP7_75t_L.v)) sim/fakeram_256x128.v sim/fakeram7_128x64.v
 SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 SCAN_SHIFT = python3 signoff/check_scan_shift.py --sim "$(SIM)" --models $(SIM_MODELS) --work $(CHECKS)/scan_shift
