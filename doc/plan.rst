@@ -468,6 +468,18 @@ registers dominate: the per-depth neighbor lines and windows, the window
 copies beside the lanes and the lanes' pipelines hold most of them, which the
 first estimate of 12,000 scan flip-flops left out.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit ``14583c5``. Since commit ``3fc6a7d`` it gained
+the picture-edge rules (``PIC_LAST``), the release-first sequencing that
+meets the 5-cycle turnaround, and indices that never leave their arrays.
+It synthesizes flat to 126,917 cells with 34,215 registers (run F1). The outline is frozen with it: 52 %
+utilization at 3:2 gives a core of 290.736 x 193.860 um and, with the
+2.16 um margin, a die of 295.056 x 198.180 um (58,474 um2), which
+``flow/settings.tcl`` now fixes. A later change of the RTL needs a reason
+from a report, a review or a failing test.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -485,10 +497,10 @@ The first estimate was 8,000 um2 of standard cells and 8,790 um2 of memories
 (six 16.72 x 84 um and one 16.72 x 21.6 um). The outline is a 3:2 rectangle at
 52 % utilization (standard cells, taps and memories over the core), recomputed
 from the synthesized netlist by the floorplan script and frozen at RTL
-freeze. For commit ``3fc6a7d`` the cells take 19,991 um2 and the memories
-8,788 um2, 28,779 um2 in all, and the taps 0.40 % of the core. At 52 % that
-gives a core of 289.2 x 192.8 um (55,757 um2) and, with the 2.16 um margin,
-a die of 293.5 x 197.1 um.
+freeze. For the frozen RTL the cells take 20,299 um2 and the memories
+8,788 um2, 29,087 um2 in all, and the taps 0.40 % of the core. At 52 % that
+gives a core of 290.736 x 193.860 um (56,362 um2) and, with the 2.16 um
+margin, a die of 295.056 x 198.180 um (section RTL freeze).
 
 ==========  ======  ===========================================
 edge        pins    ports
@@ -538,6 +550,9 @@ puts a via row along its whole length, which closes M7 across the die
 (record of run G3). IR drop is analyzed
 with each rail fed at bump sites on M9 on a 50 um pitch, the two rails offset
 by 25 um, using 2.0 mW for each 256x128 memory and 0.8 mW for the 128x64 one.
+A bump's pad covers 16 um of its M9 strap, so each site feeds five points
+along the strap, 4 um apart, at y = 25, 75, 125 and 175 um on every strap
+of its rail.
 
 Clocking
 --------
