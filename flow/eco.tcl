@@ -37,7 +37,7 @@ without_scan_case {
   repair_design
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Legalize the new and resized cells around the others, which stay put
 set held {}

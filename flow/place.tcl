@@ -5,6 +5,12 @@ source flow/common.tcl
 open_stage place_global
 set dir [stage_dir place]
 
+# Buffer every port, the scan enable too, so that no port meets logic directly
+# The scan enable's case analysis is lifted, because the buffering passes over an input that it holds.
+without_scan_case {
+  buffer_ports -inputs -outputs
+}
+
 # Buffer long and heavy nets, the scan enable's among them
 set_max_fanout $place_max_fanout [current_design]
 without_scan_case {

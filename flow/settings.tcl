@@ -162,6 +162,8 @@ set cts_max_slew 50.0
 set cts_insertion_budget 350.0
 # Top-level flat timing reads hold inside a block up to 6 ps worse than the block alone does
 set hold_margin 6.0
+# The routed repair keeps more, because sign-off's extraction read hold 7 ps worse than the flow's at an input port (run F2)
+set eco_hold_margin 12.0
 
 # Routing
 # The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
