@@ -50,6 +50,12 @@ set_input_delay {*}$apb_clock -min 0 $apb_in
 set_output_delay {*}$apb_clock -max 2500 $apb_out
 set_output_delay {*}$apb_clock -min 0 $apb_out
 
+# APB crossings
+# In shift the scan enable selects the scan input of every flip-flop, so the functional crossings from pclk into
+# clk (the request toggle and the held access) capture nothing. No scan chain runs from pclk to clk registers:
+# chain 0 ends on the pclk registers behind its lockup latch.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
 # Resets
 # Both resets assert asynchronously: bound their paths to the synchronizers and the stream gating to one shift period
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {rst_n presetn}]
