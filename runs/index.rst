@@ -29,14 +29,35 @@ D3     ``87c093c``                 final, extracted   -9.4     -16.1     -10.7  
 X1     ``cb11d7e``                 sign-off timing    +15.8    n/a       +14.9   n/a       n/a    124,946
 K1     ``a1d3075``                 own checks         n/a      n/a       n/a     n/a       n/a    124,946
 C2     ``821175c``                 CI, placement      +1.8     0         n/a     n/a       n/a    124,946
+X2     ``cb11d7e`` (layout of D3)  sign-off layout    n/a      n/a       n/a     n/a       0 ***  124,946
+X3     ``cb11d7e`` (layout of D3)  sign-off decks     n/a      n/a       n/a     n/a       2 **** 124,946
+F1     ``14583c5``, flow of        final, extracted   +12.6    0         +0.7    0 edges   0      126,917 /
+       ``b351a5c``                                                                                28,899 um2
+K2     ``14583c5``                 own checks         n/a      n/a       n/a     n/a       n/a    126,917
+V1     ``14583c5``                 views and stack    -33.0 ** n/a       n/a     n/a       n/a    126,917
+C4     ``5241584``                 CI, placement      +19.2    0         n/a     n/a       n/a    126,917
+W1     ``14583c5``, layout of F1   whole sign-off,    -0.05    -0.05     -221.8  n/a       n/a    126,917
+                                   stopped                                                        
+F2     ``14583c5``, flow of        sign-off timing    +6.3     0         -0.6    0 edges   0      126,917
+       ``e818c37`` without its
+       hold margin
+F3     ``14583c5``, flow of        sign-off timing    +2.8     0         +5.7  0 edges   0      126,917
+       ``be8cd30``
+K3     ``14583c5``, layout of F3   own checks         n/a      n/a       n/a     n/a       n/a    126,917
+V2     ``14583c5``, layout of F3   views and stack    +29.8 ** n/a       n/a     n/a       n/a    126,917
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
 hold figure is at FF after repair, and the overflow is the count of gcell
 edges left over capacity, which stopped the run before detailed routing.
-``**`` 13 opens, 8 nets without wire. D3's timing is on extracted wires
+``**`` 13 opens, 8 nets without wire; for V1, the link's setup at SS in the
+two-instance stack. ``***`` the sign-off routing check on the router's
+rules. ``****`` markers of the kit's deck in a rule that stock blocks do not
+break. D3's timing is on extracted wires
 after detailed routing (setup at SS, hold at FF), with no repair on the
-routed wires; the DRC column is the router's own count.
+routed wires; the DRC column is the router's own count. W1, F2 and F3 give
+the sign-off's own figures, setup at SS and hold at the worst mode and
+corner (for W1 the shift mode's APB crossings).
 
 Records:
 
@@ -53,6 +74,13 @@ Records:
   overflow, and D1 to D3, detailed routing to a layout without violations.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
+* ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck
+  checks on D3.
+* ``final_layout.rst``: F1, the layout of the frozen RTL, with the own
+  checks K2 and the views V1.
+* ``signoff.rst``: W1, the whole sign-off run on F1, stopped before its
+  verdict, the layouts F2 and F3 that followed it with their timing checks,
+  the views V2, and the CI run C4. K3 is in the same record.
 
-``layout.png`` is the placement of run C1, drawn by ``make picture`` and
+``layout.png`` is the placement of run F1, drawn by ``make picture`` and
 reduced by ``make runs/layout.png``.
