@@ -544,7 +544,12 @@ M6, the spine's layer.
 Signals route on M1 to M7. The grid has followpins on M1 and M2, straps on M5
 and M6 through the logic and over the memories (whose pins are on M4), narrow
 M7 straps on a 10.8 um pitch that join M6 to the supply mesh where they
-cross, and M8 and M9 for the supply, with M9 as the block's supply pins. M8
+cross, and M8 and M9 for the supply, with M9 as the block's supply pins.
+M8 and M9 carry no signals, so each rail has a 1.6 um strap on both every
+10 um, at x and y = 4.66 um plus multiples of 10 um for VSS and 9.66 um plus
+multiples of 10 um for VDD. At the first 50 um pitch the cells between two
+M8 straps of a rail hung on up to 37 um of the narrow M7 straps, and the
+drop was 8.1 % on VDD and 16.4 % on VSS (record of run R1). M8
 must not be joined straight to M6: where an M8 strap lies on an M6 strap that
 puts a via row along its whole length, which closes M7 across the die
 (record of run G3). IR drop is analyzed

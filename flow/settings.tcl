@@ -97,9 +97,12 @@ set m6_pitch 5.4
 set m7_width 0.288
 set m7_spacing 0.096
 set m7_pitch 10.8
+# M8 and M9 carry no signals, so each rail has a 1.6 um strap every 10 um on both. With one strap a rail every
+# 50 um, the cells between two M8 straps of a rail were fed over up to 37 um of the narrow M7 straps, and the
+# drop reached 8.1 % on VDD and 16.4 % on VSS (record of run R1). The offset keeps every bump site on its rail.
 set supply_width 1.6
-set supply_pitch 50.0
-set supply_offset 12.5
+set supply_pitch 10.0
+set supply_offset 2.5
 # Cut pitches that keep the upper vias apart (V6 and V7 spacing, and the M8 to M9 array)
 set m6_m8_cut_pitch {0.078 0.078}
 set m8_m9_cut_pitch {0.114 0.114}
