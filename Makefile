@@ -256,11 +256,13 @@ stack-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and every own check on the final layout
 SIGNOFF_JOBS ?= 3
+# SIGNOFF_RECORD=--record renews runs/signoff.csv, the figures that later runs are held to
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_MODELS) $(VIEW_LAYOUT)
 	status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(TOP) || status=$$?; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP) || status=$$?; \
 	$(MAKE) -k checks liberty stack SCAN_NETLIST=$(BUILD)/final/$(TOP).v || status=$$?; \
 	echo "signoff: exit $$status"; \
 	test $$status -eq 0
