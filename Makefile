@@ -28,7 +28,8 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 PLACE_GLOBAL_DB := $(BUILD)/place_global/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 CTS_REPORT := $(BUILD)/cts_trial/summary.txt
-PICTURE := $(BUILD)/picture/$(TOP).png
+PICTURE := $(BUILD)/picture_place/$(TOP).png
+FINAL_PICTURE := $(BUILD)/picture_final/$(TOP).png
 EARLY_DEF := $(BUILD)/early/$(TOP).def
 
 .PHONY: ci test-model bench all synth synth-count floorplan place_global place cts_trial picture \
@@ -99,10 +100,10 @@ $(CTS_REPORT): $(BUILD)/cts_trial/inputs.sha256
 	$(call timed,cts_trial,$(ROUTER) $(BUILD)/logs/cts_trial.log flow/cts_trial.tcl)
 
 # Picture of the placement, drawn by OpenROAD
-$(BUILD)/picture/inputs.sha256: $(PLACE_DB) flow/picture.tcl flow/settings.tcl FORCE
+$(BUILD)/picture_place/inputs.sha256: $(PLACE_DB) flow/picture.tcl flow/settings.tcl FORCE
 	$(hash_inputs)
 
-$(PICTURE): $(BUILD)/picture/inputs.sha256
+$(PICTURE): $(BUILD)/picture_place/inputs.sha256
 	$(call timed,picture,QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture.log)
 	test -s $@
 
@@ -176,9 +177,17 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha256
 $(FINAL_GDS): $(GDS) $(FINAL_DEF)
 	cp $(GDS) $@
 
+# The routed layout, for the README
+$(BUILD)/picture_final/inputs.sha256: $(FINAL_DEF) flow/picture.tcl flow/settings.tcl FORCE
+	$(hash_inputs)
+
+$(FINAL_PICTURE): $(BUILD)/picture_final/inputs.sha256
+	$(call timed,picture_final,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl \
+	  2>&1 | tee $(BUILD)/logs/picture_final.log)
+
 # Small copy of the picture for the README
-runs/layout.png: $(PICTURE)
-	convert $(PICTURE) -resize 600x -colors 64 PNG8:$@
+runs/layout.png: $(FINAL_PICTURE)
+	convert $(FINAL_PICTURE) -resize 600x -colors 64 PNG8:$@
 
 # Checks for CI
 ci-flow: $(PLACE_GLOBAL_DB)

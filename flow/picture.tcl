@@ -6,14 +6,26 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $memory_lefs] {
   read_lef $lef
 }
-read_def $build_dir/place/$design_top.def
-set dir $build_dir/picture
+# Placement by default, or the stage that PICTURE_STAGE names
+set stage place
+if {[info exists ::env(PICTURE_STAGE)]} {
+  set stage $::env(PICTURE_STAGE)
+}
+read_def $build_dir/$stage/$design_top.def
+set dir $build_dir/picture_$stage
 file mkdir $dir
 
 # The offscreen view has no size until a first save, which fails; draw once to size it
 save_image -resolution 0.2 [file normalize $dir/sizing.png]
 gui::fit
 gui::set_display_controls "Nets/*" visible false
+
+# Hide the fill and the supply mesh, which cover the routed layout
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/M8" visible false
+gui::set_display_controls "Layers/M9" visible false
+gui::set_display_controls "Layers/V7" visible false
+gui::set_display_controls "Layers/V8" visible false
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]
