@@ -32,7 +32,7 @@ PICTURE := $(BUILD)/picture_place/$(TOP).png
 FINAL_PICTURE := $(BUILD)/picture_final/$(TOP).png
 EARLY_DEF := $(BUILD)/early/$(TOP).def
 
-.PHONY: ci test-model bench all synth synth-count floorplan place_global place cts_trial picture \
+.PHONY: ci test-model bench all synth synth-count floorplan place_global place cts_trial picture picture_final \
 	ci-flow equivalence early check-floorplan check-floorplan-test clean-flow FORCE
 
 all: place cts_trial picture
@@ -43,6 +43,7 @@ place_global: $(PLACE_GLOBAL_DB)
 place: $(PLACE_DB)
 cts_trial: $(CTS_REPORT)
 picture: $(PICTURE)
+picture_final: $(FINAL_PICTURE)
 
 # A stage runs again only when the content of its inputs or the tools change
 define hash_inputs
