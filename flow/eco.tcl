@@ -36,6 +36,11 @@ without_scan_case {
   read_corner_parasitics $spef
   repair_design
 }
+# Give the ready handshake's two ports 100 ps more outside the macro while repairing. The link closes across two
+# instances, and the clocks of its launching and capturing registers arrive away from the port registers' mean.
+set link_clock [at_mean_arrival clk]
+set_input_delay {*}$link_clock -max [expr {$link_budget + $link_ready_margin}] [get_ports above_out_ready]
+set_output_delay {*}$link_clock -max [expr {$link_budget + $link_ready_margin}] [get_ports above_in_ready]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -167,6 +167,9 @@ set cts_insertion_budget 350.0
 set hold_margin 6.0
 # The routed repair keeps more, because sign-off's extraction read hold 7 ps worse than the flow's at an input port (run F2)
 set eco_hold_margin 12.0
+# The link's port budget, and what the routed repair adds to it on the ready handshake (two-instance stack check)
+set link_budget 330.0
+set link_ready_margin 100.0
 
 # Routing
 # The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
