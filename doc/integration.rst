@@ -48,6 +48,19 @@ core. An APB reset alone leaves the core running with its configuration.
 In scan shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
+Power
+-----
+
+The macro's supply pins are its M9 straps, 1.6 um wide, running the height of
+the core: VSS at x = 4.66 um plus multiples of 10 um and VDD at x = 9.66 um
+plus multiples of 10 um. M8 carries straps of the same width and pitch across
+the core, and the macro routes no signal above M7. Connect the straps to the
+chip's bumps or to the top-level mesh from above. The macro's IR drop was
+analyzed with each rail fed at bump sites on a 50 um pitch, the rails offset
+by 25 um (VDD on the strap at x = 39.66 um plus multiples of 50 um, VSS at
+x = 14.66 um plus multiples of 50 um, each at y = 25, 75, 125 and 175 um),
+and the drop inside the macro adds to that of the chip's own grid.
+
 Streams
 -------
 

@@ -13,7 +13,7 @@ Layouts
 F4 is the frozen RTL (commit ``14583c5``) through the flow of commit
 ``aef39aa``, whose flow scripts are those of run F3. It reproduced F3 in
 every figure that was compared: the clock check read 386.2 ps and 52.0 ps of
-skew at the clock tree stage, and the sign-off timing of run T1 on F4 gave
+skew at the clock tree stage, and the sign-off timing of run X4 on F4 gave
 F3's +2.79 ps of setup at SS and +5.68 ps of hold at FF. The whole flow took
 about six minutes on 8 threads.
 

@@ -58,5 +58,7 @@ nets routed again by the ECO stage     10,254        10,261
 =====================================  ============  ============
 
 F6 is F5's layout up to detailed routing (the route stage's DEF is the same
-file), with the ECO stage's repair of the ready path. Its sign-off timing is
-run T3 (``runs/index.rst``); the whole sign-off run W2 is on F5, not on F6.
+file), with the ECO stage's repair of the ready path. Its sign-off timing
+alone (run X6, ``--only slack,electrical``) passed: setup +5.8 ps at SS and
+hold +3.0 ps at FF. F6 is the layout of the whole sign-off run W3
+(``runs/signoff_2.rst``).
