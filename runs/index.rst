@@ -45,6 +45,25 @@ F3     ``14583c5``, flow of        sign-off timing    +2.8     0         +5.7  0
        ``be8cd30``
 K3     ``14583c5``, layout of F3   own checks         n/a      n/a       n/a     n/a       n/a    126,917
 V2     ``14583c5``, layout of F3   views and stack    +29.8 ** n/a       n/a     n/a       n/a    126,917
+F4     ``14583c5``, flow of        final, extracted   +0.3     0         n/a     0 edges   0      126,917
+       ``aef39aa``
+X4     ``14583c5``, layout of F4   sign-off timing    +2.8     0         +5.7    n/a       n/a    126,917
+R1     ``14583c5``, F4 and F5      sign-off power,    n/a      n/a       n/a     n/a       n/a    126,917
+                                   IR drop
+F5     ``14583c5``, flow of        final, extracted   +0.2     0         n/a     0 edges   0      126,917
+       ``c7694af``
+X5     ``14583c5``, layout of F5   sign-off timing    +6.0     0         +1.1    n/a       n/a    126,917
+K4     ``14583c5``, layout of F5   own checks, views  -0.8 **  n/a       n/a     n/a       n/a    126,917
+W2     ``14583c5``, layout of F5   whole sign-off,    +6.0     0         +1.1    n/a       n/a    126,917
+                                   stopped
+F6     ``14583c5``, flow of        final, extracted   +0.2     0         n/a     0 edges   0      126,917
+       ``0b3a172``
+X6     ``14583c5``, layout of F6   sign-off timing    +5.8     0         +3.0    n/a       n/a    126,917
+K5     ``14583c5``, layout of F6   views and stack    +52.0 ** n/a       n/a     n/a       n/a    126,917
+T3-T8  ``14583c5``, flow of        clock tree trials  n/a      n/a       n/a     n/a       n/a    126,917
+       ``aef39aa`` and own tree
+W3     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
+                                   stopped
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -72,6 +91,14 @@ Records:
   overflow left.
 * ``routing_2.rst``: G4 and G5, the routing reserves that cleared the
   overflow, and D1 to D3, detailed routing to a layout without violations.
+* ``ir_drop.rst``: F4, F5 and R1, the sparse supply mesh behind the drop of
+  W1 and the dense mesh that cures it, with X4 on F4.
+* ``stack_link.rst``: K4, F6 and K5, the ready handshake that missed the
+  two-instance stack and the routed repair that closes it, with X6 on F6.
+* ``clock_tree_2.rst``: T3 to T8, hand-built levels below the clock taps,
+  which cut insertion to 366.1 ps and were not kept.
+* ``signoff_2.rst``: W2, the whole sign-off on F5 stopped by the machine's
+  memory limit, X5 on F5, and W3, the whole sign-off on F6.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck
@@ -82,5 +109,5 @@ Records:
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
 
-``layout.png`` is the placement of run F1, drawn by ``make picture`` and
-reduced by ``make runs/layout.png``.
+``layout.png`` is the routed layout of run F6, drawn by ``make
+picture_final`` and reduced by ``make runs/layout.png``.
