@@ -64,6 +64,8 @@ T3-T8  ``14583c5``, flow of        clock tree trials  n/a      n/a       n/a    
        ``aef39aa`` and own tree
 W3     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
                                    stopped
+W4     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
+                                   stopped
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -98,7 +100,8 @@ Records:
 * ``clock_tree_2.rst``: T3 to T8, hand-built levels below the clock taps,
   which cut insertion to 366.1 ps and were not kept.
 * ``signoff_2.rst``: W2, the whole sign-off on F5 stopped by the machine's
-  memory limit, X5 on F5, and W3, the whole sign-off on F6.
+  memory limit, X5 on F5, and W3 and W4, the whole sign-off on F6, both
+  stopped by machine shutdowns.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck

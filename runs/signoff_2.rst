@@ -83,4 +83,24 @@ they too rest on the random runs, and W4 followed.
 W4
 --
 
-W4_RESULTS
+W4 ran the whole sign-off on the layout rebuilt from the same commits as F6
+(flow of ``0b3a172``, sign-off configuration of ``417b812``), at ``-j 6``.
+It started from a layout rebuilt from an empty build folder and was stopped
+about 105 minutes in, when the machine was shut down. It wrote no verdict
+and no report, and its folder was lost with the machine. What follows is
+what its log showed before the stop:
+
+* pass: ``lock`` (2 of 2), ``size`` (2 of 2), ``design`` (14 of 14),
+  ``placement`` (4 of 4), ``structure`` (7 of 7), ``grid`` (7 of 7),
+  ``bench`` (16 of 16), ``crossings`` (7 of 7), ``coverage`` (3 of 3),
+  ``equiv`` (6 of 6), ``lvs`` (7 of 7), ``macros`` (11 of 11),
+  ``electrical`` (13 of 13), ``parasitics`` (3 of 3), ``slack`` (42 of 42),
+  ``corners`` (11 of 11) and ``power`` (4 of 4);
+* not applicable: ``frozen``, ``rebuilt``, ``antenna``;
+* not reported before the stop: ``ir``, ``rtl``, ``gatesim``, ``routing``,
+  ``drc``, ``mutants``, ``clocks``, ``sdc``, ``constrained``,
+  ``exceptions``, ``goals`` and ``record``, and none of the own checks.
+
+So W4 says nothing yet of the ``rtl`` item after the second ``[[retimed]]``
+listing. The slack figures behind its 42 passing ``slack`` items were in the
+lost report; the sign-off timing of this layout stands in X6 above.
