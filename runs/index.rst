@@ -66,6 +66,7 @@ W3     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a    
                                    stopped
 W4     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
                                    stopped
+K6     ``14583c5``, layout of F6   own checks, views  +52.0 ** n/a       n/a     n/a       n/a    126,917
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -102,6 +103,8 @@ Records:
 * ``signoff_2.rst``: W2, the whole sign-off on F5 stopped by the machine's
   memory limit, X5 on F5, and W3 and W4, the whole sign-off on F6, both
   stopped by machine shutdowns.
+* ``signoff_3.rst``: K6, the own checks and views of F6, and the whole
+  sign-off that followed.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck
