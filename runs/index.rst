@@ -67,6 +67,8 @@ W3     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a    
 W4     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
                                    stopped
 K6     ``14583c5``, layout of F6   own checks, views  +52.0 ** n/a       n/a     n/a       n/a    126,917
+W5     ``14583c5``, layout of F6   whole sign-off,    +5.8     0         +3.0    n/a       0      126,917
+                                   SIGNOFF OPEN
 =====  ==========================  =================  =======  ========  ======  ========  =====  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -77,7 +79,7 @@ two-instance stack. ``***`` the sign-off routing check on the router's
 rules. ``****`` markers of the kit's deck in a rule that stock blocks do not
 break. D3's timing is on extracted wires
 after detailed routing (setup at SS, hold at FF), with no repair on the
-routed wires; the DRC column is the router's own count. W1, F2 and F3 give
+routed wires; the DRC column is the router's own count. W1, F2, F3 and W5 give
 the sign-off's own figures, setup at SS and hold at the worst mode and
 corner (for W1 the shift mode's APB crossings).
 
@@ -103,8 +105,9 @@ Records:
 * ``signoff_2.rst``: W2, the whole sign-off on F5 stopped by the machine's
   memory limit, X5 on F5, and W3 and W4, the whole sign-off on F6, both
   stopped by machine shutdowns.
-* ``signoff_3.rst``: K6, the own checks and views of F6, and the whole
-  sign-off that followed.
+* ``signoff_3.rst``: K6, the own checks and views of F6, and W5, the first
+  whole sign-off to give its verdict (``signoff_w5.txt`` holds its output,
+  ``signoff.csv`` the figures that it recorded).
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck

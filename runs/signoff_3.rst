@@ -46,3 +46,60 @@ The figures are those of K5 and K4 on the same layout, to the last digit. The
 clock check reads the clock tree stage (registers 333.2 to 379.3 ps, memory
 clock pins 360.3 to 384.6 ps, latest at ``u_nodes.u_mem/clk``); its row stands
 in ``signoff/pending``.
+
+W5, the whole sign-off on F6
+----------------------------
+
+W5 is the sign-off command of ``make signoff``, ``signoff run
+signoff/tempest_rdo.toml -j 6 --record --out build/signoff/tempest_rdo``,
+run alone on F6 right after K6 (the make target's own checks are K6 above,
+on the same layout). It started at 18:46 and gave its verdict 2 hours and
+8 minutes later:
+
+    SIGNOFF OPEN tempest_rdo (not signed off): 27 passed; open: goals;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The one open item is ``goals``: ``bench_ctu_cycles`` at 4,425 cycles a CTU
+against 4,096, which stands in ``signoff/pending`` with its cause. Every other
+check passed: ``lock``, ``size``, ``design``, ``placement``, ``structure``,
+``bench`` (16 of 16), ``grid``, ``crossings``, ``coverage``, ``equiv``,
+``lvs``, ``electrical`` (13 of 13), ``parasitics``, ``corners``, ``slack``
+(42 of 42), ``macros``, ``power``, ``ir``, ``gatesim`` (24 of 24),
+``routing``, ``drc`` (120 windows), ``rtl`` (7 of 7), ``mutants``,
+``exceptions``, ``constrained``, ``clocks`` and ``sdc``. The command's
+output is in ``runs/signoff_w5.txt``, and ``--record`` wrote its figures to
+``runs/signoff.csv``, which later runs are held to.
+
+Worst slack from the report of W5, in ps:
+
+=====  ======  ========  ======  ==========================================
+mode   corner  setup     hold    worst setup / worst hold endpoint
+=====  ======  ========  ======  ==========================================
+func   SS      +5.8      +29.1   ``g_lane[0].u_lane.u_satd.tap_res_n[31]`` /
+                                 ``u_recon_port.merge_buffer[302]`` (SI)
+func   TT      +124.8    +18.2   ``u_seq.u_merge.taken_count[6]`` from
+                                 ``merge_valid`` / ``u_ref.u_window.stage_line[549]`` (SI)
+func   FF      +182.8    +3.0    ``u_seq.u_merge.taken_count[3]`` from
+                                 ``merge_valid`` / ``u_above.in_data_q[13]``
+                                 from ``above_in_data[13]``
+shift  SS      +4,539.4  +29.1   ``u_apb.prdata_q[31]`` (SI) from
+                                 ``scan_lockup_0``
+shift  TT      +4,629.4  +18.2   as at SS
+shift  FF      +4,674.0  +3.0    as at SS / as in func at FF
+=====  ======  ========  ======  ==========================================
+
+Other figures of the report: output setup +91.6 ps and output hold +54.2 ps
+at their worst corners in functional mode; static IR drop 1.77 % on VDD
+(12.4 mV) and 1.53 % on VSS; power 100.6 mW at TT on the workload, 27.6 mW of
+it in the clock; 0 routing violations, opens or shorts in 165,362 signal
+nets, 1.452 m of wire; 0 deck violations in the 120 windows that the deck
+drew (76,782 markers in 14 rules that stock blocks break too, which it does
+not judge); coverage 100 % of lines and 99.7 % of branches; mutants 30 of 30
+and 18 of 20 in control logic, with the two survivors that ``tb/README.rst``
+gives; clock arrival at SS 339.5 ps on average over the ``clk`` port
+registers, with a port skew of 17.2 ps.
+
+The ``rtl`` check passed with the second ``[[retimed]]`` listing: 2,465 of
+its 103,132 compare points rest on 20,000 random cycles rather than a proof,
+as its note says. The run's peak memory on the machine was 33.0 GB, and the
+swap file was not used; unlike W3 and W4 the machine was not shut down.
