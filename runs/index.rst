@@ -6,70 +6,70 @@ ps with scan flip-flops, clock gates, 5 % OCV and the specification's
 uncertainty, from the stage named; hold is not judged before the clock tree.
 Area is the standard-cell area of the synthesized netlist by Liberty.
 
-=====  ==========================  =================  =======  ========  ======  ========  =====  =============
-run    RTL                         stage reached      WNS      TNS       hold    overflow  DRC    cells / area
-=====  ==========================  =================  =======  ========  ======  ========  =====  =============
-S1     ``acaf9ce`` and control     synthesis          -647 *   n/a       n/a     n/a       n/a    201,943 hier
+=====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
+run    RTL                         stage reached      WNS         TNS       hold    overflow  DRC         cells / area
+=====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
+S1     ``acaf9ce`` and control     synthesis          -647 \*     n/a       n/a     n/a       n/a         201,943 hier
        units before commit
-P1     snapshot of 19 Dec 23:21    placement          -20.1    -1,723    n/a     n/a       n/a    146,724 /
-                                                                                                  31,203 um2
-T1     snapshot of 19 Dec 23:47    trial clock tree   -62.9    -21,642   n/a     n/a       n/a    145,655
-C1     ``3fc6a7d``                 placement          +1.8     0         n/a     n/a       n/a    124,946 /
-                                                                                                  28,591 um2
-T2     ``3fc6a7d``                 trial clock tree   -100.0   -470      n/a     n/a       n/a    124,946
-G1     ``3fc6a7d``                 global route       +10.5    0         +8.6    9 edges   n/a    124,946
-G2     ``3fc6a7d``                 global route       >= 0     0         >= 0    11 edges  n/a    124,946
-G3     ``3fc6a7d``                 global route       +14.0    0         +8.9    4 edges   n/a    124,946
-C3     ``06b6e89``                 CI, placement      +19.3    0         n/a     n/a       n/a    124,946
-G4     ``87c093c``                 global route       +10.6    0         +8.8    3 edges   n/a    124,946
-G5     ``87c093c``                 global route       +5.3     0         +7.9    0 edges   n/a    124,946
-D1     ``87c093c``                 detailed route     n/a      n/a       n/a     0 edges   1      124,946
-D2     ``87c093c``                 detailed route     n/a      n/a       n/a     0 edges   13 **  124,946
-D3     ``87c093c``                 final, extracted   -9.4     -16.1     -10.7   0 edges   0      124,946
-X1     ``cb11d7e``                 sign-off timing    +15.8    n/a       +14.9   n/a       n/a    124,946
-K1     ``a1d3075``                 own checks         n/a      n/a       n/a     n/a       n/a    124,946
-C2     ``821175c``                 CI, placement      +1.8     0         n/a     n/a       n/a    124,946
-X2     ``cb11d7e`` (layout of D3)  sign-off layout    n/a      n/a       n/a     n/a       0 ***  124,946
-X3     ``cb11d7e`` (layout of D3)  sign-off decks     n/a      n/a       n/a     n/a       2 **** 124,946
-F1     ``14583c5``, flow of        final, extracted   +12.6    0         +0.7    0 edges   0      126,917 /
-       ``b351a5c``                                                                                28,899 um2
-K2     ``14583c5``                 own checks         n/a      n/a       n/a     n/a       n/a    126,917
-V1     ``14583c5``                 views and stack    -33.0 ** n/a       n/a     n/a       n/a    126,917
-C4     ``5241584``                 CI, placement      +19.2    0         n/a     n/a       n/a    126,917
-W1     ``14583c5``, layout of F1   whole sign-off,    -0.05    -0.05     -221.8  n/a       n/a    126,917
-                                   stopped                                                        
-F2     ``14583c5``, flow of        sign-off timing    +6.3     0         -0.6    0 edges   0      126,917
+P1     snapshot of 19 Dec 23:21    placement          -20.1       -1,723    n/a     n/a       n/a         146,724 /
+                                                                                                          31,203 um2
+T1     snapshot of 19 Dec 23:47    trial clock tree   -62.9       -21,642   n/a     n/a       n/a         145,655
+C1     ``3fc6a7d``                 placement          +1.8        0         n/a     n/a       n/a         124,946 /
+                                                                                                          28,591 um2
+T2     ``3fc6a7d``                 trial clock tree   -100.0      -470      n/a     n/a       n/a         124,946
+G1     ``3fc6a7d``                 global route       +10.5       0         +8.6    9 edges   n/a         124,946
+G2     ``3fc6a7d``                 global route       >= 0        0         >= 0    11 edges  n/a         124,946
+G3     ``3fc6a7d``                 global route       +14.0       0         +8.9    4 edges   n/a         124,946
+C3     ``06b6e89``                 CI, placement      +19.3       0         n/a     n/a       n/a         124,946
+G4     ``87c093c``                 global route       +10.6       0         +8.8    3 edges   n/a         124,946
+G5     ``87c093c``                 global route       +5.3        0         +7.9    0 edges   n/a         124,946
+D1     ``87c093c``                 detailed route     n/a         n/a       n/a     0 edges   1           124,946
+D2     ``87c093c``                 detailed route     n/a         n/a       n/a     0 edges   13 \*\*     124,946
+D3     ``87c093c``                 final, extracted   -9.4        -16.1     -10.7   0 edges   0           124,946
+X1     ``cb11d7e``                 sign-off timing    +15.8       n/a       +14.9   n/a       n/a         124,946
+K1     ``a1d3075``                 own checks         n/a         n/a       n/a     n/a       n/a         124,946
+C2     ``821175c``                 CI, placement      +1.8        0         n/a     n/a       n/a         124,946
+X2     ``cb11d7e`` (layout of D3)  sign-off layout    n/a         n/a       n/a     n/a       0 \*\*\*    124,946
+X3     ``cb11d7e`` (layout of D3)  sign-off decks     n/a         n/a       n/a     n/a       2 \*\*\*\*  124,946
+F1     ``14583c5``, flow of        final, extracted   +12.6       0         +0.7    0 edges   0           126,917 /
+       ``b351a5c``                                                                                        28,899 um2
+K2     ``14583c5``                 own checks         n/a         n/a       n/a     n/a       n/a         126,917
+V1     ``14583c5``                 views and stack    -33.0 \*\*  n/a       n/a     n/a       n/a         126,917
+C4     ``5241584``                 CI, placement      +19.2       0         n/a     n/a       n/a         126,917
+W1     ``14583c5``, layout of F1   whole sign-off,    -0.05       -0.05     -221.8  n/a       n/a         126,917
+                                   stopped
+F2     ``14583c5``, flow of        sign-off timing    +6.3        0         -0.6    0 edges   0           126,917
        ``e818c37`` without its
        hold margin
-F3     ``14583c5``, flow of        sign-off timing    +2.8     0         +5.7  0 edges   0      126,917
+F3     ``14583c5``, flow of        sign-off timing    +2.8        0         +5.7    0 edges   0           126,917
        ``be8cd30``
-K3     ``14583c5``, layout of F3   own checks         n/a      n/a       n/a     n/a       n/a    126,917
-V2     ``14583c5``, layout of F3   views and stack    +29.8 ** n/a       n/a     n/a       n/a    126,917
-F4     ``14583c5``, flow of        final, extracted   +0.3     0         n/a     0 edges   0      126,917
+K3     ``14583c5``, layout of F3   own checks         n/a         n/a       n/a     n/a       n/a         126,917
+V2     ``14583c5``, layout of F3   views and stack    +29.8 \*\*  n/a       n/a     n/a       n/a         126,917
+F4     ``14583c5``, flow of        final, extracted   +0.3        0         n/a     0 edges   0           126,917
        ``aef39aa``
-X4     ``14583c5``, layout of F4   sign-off timing    +2.8     0         +5.7    n/a       n/a    126,917
-R1     ``14583c5``, F4 and F5      sign-off power,    n/a      n/a       n/a     n/a       n/a    126,917
+X4     ``14583c5``, layout of F4   sign-off timing    +2.8        0         +5.7    n/a       n/a         126,917
+R1     ``14583c5``, F4 and F5      sign-off power,    n/a         n/a       n/a     n/a       n/a         126,917
                                    IR drop
-F5     ``14583c5``, flow of        final, extracted   +0.2     0         n/a     0 edges   0      126,917
+F5     ``14583c5``, flow of        final, extracted   +0.2        0         n/a     0 edges   0           126,917
        ``c7694af``
-X5     ``14583c5``, layout of F5   sign-off timing    +6.0     0         +1.1    n/a       n/a    126,917
-K4     ``14583c5``, layout of F5   own checks, views  -0.8 **  n/a       n/a     n/a       n/a    126,917
-W2     ``14583c5``, layout of F5   whole sign-off,    +6.0     0         +1.1    n/a       n/a    126,917
+X5     ``14583c5``, layout of F5   sign-off timing    +6.0        0         +1.1    n/a       n/a         126,917
+K4     ``14583c5``, layout of F5   own checks, views  -0.8 \*\*   n/a       n/a     n/a       n/a         126,917
+W2     ``14583c5``, layout of F5   whole sign-off,    +6.0        0         +1.1    n/a       n/a         126,917
                                    stopped
-F6     ``14583c5``, flow of        final, extracted   +0.2     0         n/a     0 edges   0      126,917
+F6     ``14583c5``, flow of        final, extracted   +0.2        0         n/a     0 edges   0           126,917
        ``0b3a172``
-X6     ``14583c5``, layout of F6   sign-off timing    +5.8     0         +3.0    n/a       n/a    126,917
-K5     ``14583c5``, layout of F6   views and stack    +52.0 ** n/a       n/a     n/a       n/a    126,917
-T3-T8  ``14583c5``, flow of        clock tree trials  n/a      n/a       n/a     n/a       n/a    126,917
+X6     ``14583c5``, layout of F6   sign-off timing    +5.8        0         +3.0    n/a       n/a         126,917
+K5     ``14583c5``, layout of F6   views and stack    +52.0 \*\*  n/a       n/a     n/a       n/a         126,917
+T3-T8  ``14583c5``, flow of        clock tree trials  n/a         n/a       n/a     n/a       n/a         126,917
        ``aef39aa`` and own tree
-W3     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
+W3     ``14583c5``, layout of F6   whole sign-off,    n/a         n/a       n/a     n/a       n/a         126,917
                                    stopped
-W4     ``14583c5``, layout of F6   whole sign-off,    n/a      n/a       n/a     n/a       n/a    126,917
+W4     ``14583c5``, layout of F6   whole sign-off,    n/a         n/a       n/a     n/a       n/a         126,917
                                    stopped
-K6     ``14583c5``, layout of F6   own checks, views  +52.0 ** n/a       n/a     n/a       n/a    126,917
-W5     ``14583c5``, layout of F6   whole sign-off,    +5.8     0         +3.0    n/a       0      126,917
+K6     ``14583c5``, layout of F6   own checks, views  +52.0 \*\*  n/a       n/a     n/a       n/a         126,917
+W5     ``14583c5``, layout of F6   whole sign-off,    +5.8        0         +3.0    n/a       0           126,917
                                    SIGNOFF OPEN
-=====  ==========================  =================  =======  ========  ======  ========  =====  =============
+=====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
 hold figure is at FF after repair, and the overflow is the count of gcell

@@ -11,19 +11,19 @@ final layout. X2 ran ``structure``, ``crossings``, ``placement``,
 Results
 -------
 
-=============  ===========================================  =========
-check          result                                       time
-=============  ===========================================  =========
-placement      pass (4 of 4)                                176 s
-grid           pass (7 of 7)                                175 s
-macros         pass (11 of 11)                              1,520 s
-routing        pass (6 of 6)                                2,815 s
+=============  =============================================  =========
+check          result                                         time
+=============  =============================================  =========
+placement      pass (4 of 4)                                  176 s
+grid           pass (7 of 7)                                  175 s
+macros         pass (11 of 11)                                1,520 s
+routing        pass (6 of 6)                                  2,815 s
 antenna        not applicable (the kit has no antenna rules)
 structure      could not read the netlist (below)
 crossings      could not read the netlist (below)
 lvs            pass (7 of 7), no device extraction in ASAP7   499 s
-drc            fail, 2 markers of V0.M1.AUX.3 (below)       4,519 s
-=============  ===========================================  =========
+drc            fail, 2 markers of V0.M1.AUX.3 (below)         4,519 s
+=============  =============================================  =========
 
 Netlist names
 -------------
