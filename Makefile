@@ -304,7 +304,7 @@ FORCE:
 # Each -test target gives its check a damaged input, on which the check must fail.
 CHECKS := build/checks
 CHECK_STAGE ?= place
-CLOCK_STAGE ?= cts
+CLOCK_STAGE ?= final
 CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CLOCK_DEF = $(BUILD)/$(CLOCK_STAGE)/$(TOP).def
 SCAN_NETLIST := $(BUILD)/place/$(TOP).v
@@ -352,12 +352,15 @@ vt-share: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 vt-share-test: $(BUILD)/$(CHECK_STAGE)/$(TOP).odb
 	python3 tests/checks/test_cells.py vt-share $(CHECK_DEF) $(CHECKS)/cells_test -- $(CELLS) vt-share
 
-# Clock insertion and skew at the slow corner, on the layout of CLOCK_STAGE
-clock-skew: $(BUILD)/$(CLOCK_STAGE)/$(TOP).odb
-	$(CLOCK_SKEW) --def $(CLOCK_DEF)
+# Clock insertion and skew at the slow corner, on the layout of CLOCK_STAGE: the final layout with its extracted
+# parasitics, or an earlier stage with estimated wires (CLOCK_STAGE=cts)
+CLOCK_WIRES = $(if $(filter final,$(CLOCK_STAGE)),--spef $(BUILD)/final/$(TOP).spef)
+clock-skew: $(if $(filter final,$(CLOCK_STAGE)),$(FINAL_DEF),$(BUILD)/$(CLOCK_STAGE)/$(TOP).odb)
+	$(CLOCK_SKEW) --def $(CLOCK_DEF) $(CLOCK_WIRES)
 
-clock-skew-test: $(PLACE_DB)
-	python3 tests/checks/test_clock_skew.py $(BUILD)/place/$(TOP).def $(CHECKS)/clock_skew_test -- $(CLOCK_SKEW)
+clock-skew-test: $(PLACE_DB) $(FINAL_DEF)
+	python3 tests/checks/test_clock_skew.py $(BUILD)/place/$(TOP).def $(FINAL_DEF) $(BUILD)/final/$(TOP).spef \
+	  $(CHECKS)/clock_skew_test -- $(CLOCK_SKEW)
 
 # Turnaround of every PB of the workload case
 turnaround:

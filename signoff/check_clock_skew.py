@@ -64,6 +64,8 @@ def read_sinks(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="layout after the clock tree")
+    parser.add_argument("--spef", help="parasitics of a routed layout; without it a routed DEF is extracted and a "
+                        "placed one is estimated")
     parser.add_argument("--script", default="signoff/check_clock_skew.tcl")
     parser.add_argument("--work", default="build/checks/clock_skew")
     parser.add_argument("--timeout", type=int, default=1800)
@@ -72,16 +74,23 @@ def main():
     try:
         need_file(args.def_path, "DEF")
         need_file(args.script, "script")
-        wires = "extract" if routed(args.def_path) else "estimate"
-        print(f"{name}: {args.def_path}, wires {'extracted' if wires == 'extract' else 'estimated from the placement'}",
-              flush=True)
+        if args.spef:
+            need_file(args.spef, "SPEF")
+            if not routed(args.def_path):
+                raise CheckError(f"{args.def_path} is not routed, so {args.spef} can't be its parasitics")
+            wires = "spef"
+        else:
+            wires = "extract" if routed(args.def_path) else "estimate"
+        said = {"spef": f"read from {args.spef}", "extract": "extracted", "estimate": "estimated from the placement"}
+        print(f"{name}: {args.def_path}, wires {said[wires]}", flush=True)
 
         # Arrivals from OpenROAD with the slow corner and propagated clocks
         os.makedirs(args.work, exist_ok=True)
         sink_file = os.path.join(args.work, "sinks.tsv")
         if os.path.exists(sink_file):
             os.remove(sink_file)
-        env = dict(os.environ, CLOCK_DEF=args.def_path, CLOCK_SINKS=sink_file, CLOCK_WIRES=wires)
+        env = dict(os.environ, CLOCK_DEF=args.def_path, CLOCK_SINKS=sink_file, CLOCK_WIRES=wires,
+                   CLOCK_SPEF=args.spef or "")
         env.setdefault("PLATFORM_DIR", os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
         env.setdefault("FLOW_BUILD", "build/flow")
         env.setdefault("THREADS", "4")

@@ -17,9 +17,12 @@ foreach lib [concat $cell_libs $memory_libs] {
 read_def $def_file
 puts "clock: read $def_file"
 
-# Wires: extracted from a routed layout, else estimated from the placement with clock wires as the tree was built
+# Wires: the routed layout's own parasitics, else extracted from a routed layout, else estimated from the placement
+# with clock wires as the tree was built
 source $rc_script
-if {$wires eq "extract"} {
+if {$wires eq "spef"} {
+  read_spef $::env(CLOCK_SPEF)
+} elseif {$wires eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
 } else {

@@ -7,12 +7,18 @@ import sys
 
 
 def main():
-    if "--" not in sys.argv or len(sys.argv) < 5:
-        raise SystemExit("usage: test_clock_skew.py PLACED.def WORK_DIR -- CHECK_COMMAND... (run with --def and --work added)")
+    if "--" not in sys.argv or len(sys.argv) < 7:
+        raise SystemExit("usage: test_clock_skew.py PLACED.def ROUTED.def ROUTED.spef WORK_DIR -- CHECK_COMMAND... "
+                         "(run with --def, --spef and --work added)")
     split = sys.argv.index("--")
-    placed, work = sys.argv[1:split]
+    placed, routed, spef, work = sys.argv[1:split]
     command = sys.argv[split + 1:]
     os.makedirs(work, exist_ok=True)
+
+    # The routed layout's parasitics cut short in the middle of a net
+    spef_cut = os.path.join(work, "cut_short.spef")
+    with open(spef, "rb") as source, open(spef_cut, "wb") as handle:
+        handle.write(source.read(os.path.getsize(spef) // 2))
 
     # A layout cut short before its nets
     text = open(placed).read()
@@ -21,13 +27,15 @@ def main():
         handle.write(text[: text.index("\nNETS ")])
 
     cases = [
-        ("placed layout, before any clock tree", placed, "no clock tree"),
-        ("layout cut short", cut, "can't run"),
+        ("placed layout, before any clock tree", placed, [], "no clock tree"),
+        ("layout cut short", cut, [], "can't run"),
+        ("routed layout with its parasitics cut short", routed, ["--spef", spef_cut], "can't run"),
+        ("placed layout given the routed layout's parasitics", placed, ["--spef", spef], "can't run"),
     ]
     missed = 0
-    for label, path, expected in cases:
+    for label, path, extra, expected in cases:
         print(f"test clock-skew: {label}", flush=True)
-        result = subprocess.run(command + ["--def", path, "--work", os.path.join(work, "run")],
+        result = subprocess.run(command + ["--def", path, "--work", os.path.join(work, "run")] + extra,
                                 capture_output=True, text=True)
         verdict = [line for line in result.stdout.splitlines() if line.startswith("CHECK ")]
         if result.returncode == 1 and verdict and verdict[-1].startswith("CHECK FAIL clock-skew") \
