@@ -69,6 +69,8 @@ W4     ``14583c5``, layout of F6   whole sign-off,    n/a         n/a       n/a 
 K6     ``14583c5``, layout of F6   own checks, views  +52.0 \*\*  n/a       n/a     n/a       n/a         126,917
 W5     ``14583c5``, layout of F6   whole sign-off,    +5.8        0         +3.0    n/a       0           126,917
                                    SIGNOFF OPEN
+K7     ``14583c5``, layout of F6   clock check        n/a         n/a       n/a     n/a       n/a         126,917
+C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -105,9 +107,10 @@ Records:
 * ``signoff_2.rst``: W2, the whole sign-off on F5 stopped by the machine's
   memory limit, X5 on F5, and W3 and W4, the whole sign-off on F6, both
   stopped by machine shutdowns.
-* ``signoff_3.rst``: K6, the own checks and views of F6, and W5, the first
+* ``signoff_3.rst``: K6, the own checks and views of F6, W5, the first
   whole sign-off to give its verdict (``signoff_w5.txt`` holds its output,
-  ``signoff.csv`` the figures that it recorded).
+  ``signoff.csv`` the figures that it recorded), K7, the clock check on
+  routed wires, and C5, CI on a clean clone.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck

@@ -103,3 +103,57 @@ The ``rtl`` check passed with the second ``[[retimed]]`` listing: 2,465 of
 its 103,132 compare points rest on 20,000 random cycles rather than a proof,
 as its note says. The run's peak memory on the machine was 33.0 GB, and the
 swap file was not used; unlike W3 and W4 the machine was not shut down.
+
+K7, the clock check on routed wires
+-----------------------------------
+
+Until K6 the own clock check read the clock tree stage with estimated wires,
+because on a routed DEF its own extraction had read about 165 ps low. From
+commit ``2734313`` it reads the final layout with the parasitics that the
+flow extracted for it (``build/flow/final/tempest_rdo.spef``), the file that
+the sign-off and the hand-off views read too, under the functional
+constraints at SS with their 5 % late derate. Run K7 is ``make clock-skew``
+and ``make clock-skew-test`` on F6:
+
+==================================  ============  ============  ==========
+figure                              limit         cts stage,    final, K7
+                                                  K6
+==================================  ============  ============  ==========
+insertion from the pin, SS          350 ps        384.6 ps      410.7 ps
+skew, registers and memories        80 ps         51.4 ps       49.1 ps
+register clock pins                 --            333.2 to      361.6 to
+                                                  379.3 ps      402.9 ps
+memory clock pins                   --            360.3 to      387.2 to
+                                                  384.6 ps      410.7 ps
+==================================  ============  ============  ==========
+
+The latest sink is still ``u_nodes.u_mem/clk``. Routing adds 26 to 28 ps to
+the sinks, so the limit is missed by 60.7 ps rather than 34.6 ps; the row in
+``signoff/pending`` carries the new figure. The sign-off's ``clocks`` check
+of W5 gives a mean arrival of 339.5 ps over the ``clk`` port registers, with
+no derate; the own check reads 398.0 ps at the latest of them
+(``u_recon_port.bypass_data[12]``), where the sign-off reads 356.7 ps. The
+5 % derate accounts for 17.8 ps of the 41.3 ps between the two; the rest has
+not been traced.
+
+Its test (``make clock-skew-test``) gave the check four bad inputs, and it
+failed on each: the placed layout before any tree ("no clock tree"), a DEF
+cut short before its nets, the routed layout with its parasitics file cut
+in half (the reader stops on a syntax error), and the placed layout given
+the routed layout's parasitics. A parasitics file that is well formed but
+lacks some clock nets is not caught by the check; the reader listed 189
+drivers without parasitics in F6's file, all of them unconnected outputs of
+adder cells.
+
+C5, CI on a clean clone
+-----------------------
+
+Run C5 is ``.ci/run`` with an empty environment and no HOME, on a clean
+clone of commit ``c0cf7d4``, with nothing else on the machine but the
+checks of K7. It passed in 15 minutes: the model's 45 tests, the sign-off's
+``design``, ``bench`` (16 of 16), ``coverage`` and ``mutants`` (2 of 2), the
+flow through global placement with its checks (setup slack +14.0 ps at the
+placement stage), the equivalence proof of the placed netlist against the
+RTL, the floorplan check and its test, and the early sign-off of the placed
+layout. The lock item is not applicable there, as the clone has no lock to
+compare.
