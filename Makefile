@@ -265,7 +265,8 @@ stack-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
 	python3 tests/checks/test_stack.py $(VIEWS) $(CHECKS)/stack_test -- $(STACK_CHECK)
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and every own check on the final layout
-SIGNOFF_JOBS ?= 3
+# Six at a time took 2 h 8 min with a peak of 33 GB on 15 cores and 47 GB (run W5); run it alone
+SIGNOFF_JOBS ?= 6
 # SIGNOFF_RECORD=--record renews runs/signoff.csv, the figures that later runs are held to
 SIGNOFF_RECORD ?=
 
