@@ -71,6 +71,8 @@ W5     ``14583c5``, layout of F6   whole sign-off,    +5.8        0         +3.0
                                    SIGNOFF OPEN
 K7     ``14583c5``, layout of F6   clock check        n/a         n/a       n/a     n/a       n/a         126,917
 C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
+T9     ``14583c5``, flow of F6     wide clock trunk,  >= 0        0         >= 0    0 edges   0           126,917
+       with widths in its rule     final
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -110,7 +112,8 @@ Records:
 * ``signoff_3.rst``: K6, the own checks and views of F6, W5, the first
   whole sign-off to give its verdict (``signoff_w5.txt`` holds its output,
   ``signoff.csv`` the figures that it recorded), K7, the clock check on
-  routed wires, and C5, CI on a clean clone.
+  routed wires, C5, CI on a clean clone, and T9, a trial of a wide clock
+  trunk.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck

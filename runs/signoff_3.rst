@@ -157,3 +157,42 @@ placement stage), the equivalence proof of the placed netlist against the
 RTL, the floorplan check and its test, and the early sign-off of the placed
 layout. The lock item is not applicable there, as the clone has no lock to
 compare.
+
+T9, a wide clock trunk (trial, not taken into the flow)
+-------------------------------------------------------
+
+The clock tree stage gives the spine's trunk a non-default rule of twice
+the width and spacing (``create_ndr -width *2 -spacing *2``). On M6 and M7
+that asks for 0.064 um, which the layers' width table (0.032, 0.16, 0.288,
+0.416 and 0.544 um) does not hold, and the router draws the trunk at the
+minimum width (``runs/clock_tree_2.rst``). T9 is F6's flow with the rule
+given widths that the table holds, 0.12 um on M4 and M5 and 0.16 um on M6
+and M7, with 0.072 um of spacing, built in a separate work tree and folder.
+A first try wrote the pairs as ``M4:0.12``, which the command does not read
+(it warned "Invalid input" and made a rule of minimum widths), and its
+global routing stopped on 2 gcell edges over capacity; the pairs were then
+written as ``{M4 0.12 M5 0.12 M6 0.16 M7 0.16}``.
+
+T9 routed with no gcell edge over capacity and no router violation; the
+router wrote 212 um of the rule's wire as tapers at the pins. The ECO stage
+left no violation, and the final stage read setup and hold WNS of 0.0 ps at
+both flow corners. The clock check on its routed wires (``make clock-skew``
+in the trial's tree):
+
+==================================  ============  ============
+figure                              F6, K7        T9
+==================================  ============  ============
+insertion from the pin, SS          410.7 ps      380.6 ps
+skew, registers and memories        49.1 ps       46.9 ps
+register clock pins                 361.6 to      333.8 to
+                                    402.9 ps      379.8 ps
+memory clock pins                   387.2 to      358.7 to
+                                    410.7 ps      380.6 ps
+==================================  ============  ============
+
+The wide trunk takes 27 to 30 ps off every sink, and insertion still misses
+350 ps by 30.6 ps. T9 was not taken into the flow in this session: a new
+layout needs a new whole sign-off, and one would not have ended before the
+session's work had to land. Its change and figures are the starting point
+for the next layout, with the hand-built leaves of T7, which took a further
+20 ps at the clock tree stage.
