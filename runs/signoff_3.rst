@@ -196,3 +196,13 @@ layout needs a new whole sign-off, and one would not have ended before the
 session's work had to land. Its change and figures are the starting point
 for the next layout, with the hand-built leaves of T7, which took a further
 20 ps at the clock tree stage.
+
+The sign-off's ``slack`` and ``electrical`` checks on T9 (``--only
+slack,electrical``, own folder) passed ``electrical`` (13 of 13) and failed
+``slack`` on hold at FF in both modes: -11.7 ps from ``above_in_data[26]``
+to ``u_above.in_data_q[26]``, 31 of 69,636 endpoints, 93.2 ps in all, all
+of them inputs of the link from the instance above, where F6 had +3.0 ps.
+Setup was +3.2 ps at SS (+146.8 at TT, +200.3 at FF), and hold +26.2 ps at
+SS and +4.8 ps at TT. The flow's final stage had read no hold miss at its
+fast corner, so T9 needs its ECO stage's hold margin on the link inputs
+brought to the sign-off's reading before it can be the next layout.
