@@ -73,6 +73,7 @@ K7     ``14583c5``, layout of F6   clock check        n/a         n/a       n/a 
 C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
 T9     ``14583c5``, flow of F6     wide clock trunk,  >= 0        0         >= 0    0 edges   0           126,917
        with widths in its rule     final
+C6     ``e67de02``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -112,8 +113,8 @@ Records:
 * ``signoff_3.rst``: K6, the own checks and views of F6, W5, the first
   whole sign-off to give its verdict (``signoff_w5.txt`` holds its output,
   ``signoff.csv`` the figures that it recorded), K7, the clock check on
-  routed wires, C5, CI on a clean clone, and T9, a trial of a wide clock
-  trunk.
+  routed wires, C5, CI on a clean clone, T9, a trial of a wide clock
+  trunk, and C6, CI on the session's last commit.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck

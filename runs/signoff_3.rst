@@ -156,7 +156,9 @@ flow through global placement with its checks (setup slack +14.0 ps at the
 placement stage), the equivalence proof of the placed netlist against the
 RTL, the floorplan check and its test, and the early sign-off of the placed
 layout. The lock item is not applicable there, as the clone has no lock to
-compare.
+compare. Run C6, the same on a clean clone of commit ``e67de02`` (the clock
+check on routed wires, the sign-off's default of six checks at a time and
+the records of T9), passed alike in 15 minutes.
 
 T9, a wide clock trunk (trial, not taken into the flow)
 -------------------------------------------------------
