@@ -89,3 +89,8 @@ fakeram7_128x64 = 0.8
 [[goal]]
 figure = "bench_ctu_cycles"
 max = 4096
+
+# outline fixed at RTL freeze: die 295.056 x 198.180 um, the 3:2 core at 52 % utilization
+[[goal]]
+figure = "die_area_um2"
+max = 58474.2
