@@ -118,8 +118,9 @@ FINAL_DEF := $(BUILD)/final/$(TOP).def
 FINAL_GDS := $(BUILD)/final/$(TOP).gds
 GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
-GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: cts route_global route eco gds final
 
@@ -310,7 +311,7 @@ CHECK_DEF = $(BUILD)/$(CHECK_STAGE)/$(TOP).def
 CLOCK_DEF = $(BUILD)/$(CLOCK_STAGE)/$(TOP).def
 SCAN_NETLIST := $(BUILD)/place/$(TOP).v
 SCAN_CHAINS := $(BUILD)/place_global/scan_chains.txt
-SIM_MODELS := $(sort $(wildcard sim/ICG*_ASAP7_75t_L.v)) sim/fakeram_256x128.v sim/fakeram7_128x64.v
+SIM_MODELS := $(sort $(wildcard sim/ICG*_ASAP7_75t_*.v)) sim/fakeram_256x128.v sim/fakeram7_128x64.v
 SLVT_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 
 SCAN_SHIFT = python3 signoff/check_scan_shift.py --sim "$(SIM)" --models $(SIM_MODELS) --work $(CHECKS)/scan_shift

@@ -49,6 +49,11 @@ set_input_delay {*}$core_clock -max 330 $link_in
 set_input_delay {*}$core_clock -min 0 $link_in
 set_output_delay {*}$core_clock -max 330 $link_out
 set_output_delay {*}$core_clock -min 0 $link_out
+# The ready handshake runs through both instances of a stack, from the south one's core reset synchronizer to
+# registers on an early branch of the north one, so the two halves can meet 330 ps each and still miss the cycle.
+# Its two ports keep 100 ps more outside the macro, in every stage and at sign-off.
+set_input_delay {*}$core_clock -max 430 [get_ports above_out_ready]
+set_output_delay {*}$core_clock -max 430 [get_ports above_in_ready]
 
 # APB on pclk
 set apb_in [get_ports -filter "direction == input" {apb_*}]

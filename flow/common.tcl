@@ -3,17 +3,17 @@
 source flow/settings.tcl
 
 proc read_libraries {} {
-  global tech_lef cell_lefs memory_lefs cell_libs memory_libs
+  global tech_lef cell_lefs clock_lefs memory_lefs
   read_lef $tech_lef
-  foreach lef [concat $cell_lefs $memory_lefs] {
+  foreach lef [concat $cell_lefs $clock_lefs $memory_lefs] {
     read_lef $lef
   }
   read_cell_libraries
 }
 
 proc read_cell_libraries {} {
-  global cell_libs memory_libs
-  foreach lib [concat $cell_libs $memory_libs] {
+  global cell_libs clock_libs memory_libs
+  foreach lib [concat $cell_libs $clock_libs $memory_libs] {
     read_liberty $lib
   }
 }

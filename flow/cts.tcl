@@ -170,8 +170,8 @@ if {([llength $cells] + 5) % 2} {
   $root swapMaster [[ord::get_db] findMaster $spine_buffer]
 }
 
-# Route the spine at double width and spacing
-create_ndr -name spine_wide -width *2 -spacing *2
+# Route the spine wide
+create_ndr -name spine_wide -width $spine_wire_widths -spacing $spine_wire_spacings
 assign_ndr -ndr spine_wide -net clk
 foreach inst $trunk {
   assign_ndr -ndr spine_wide -net [[output_of $inst] getName]
@@ -192,11 +192,15 @@ set gated_names [lmap net $gated_nets { $net getName }]
 clock_tree_synthesis -buf_list $cts_buffers -max_slew $cts_max_slew -clk_nets [concat $branch_nets $gated_names pclk]
 clock_tree_synthesis -buf_list $cts_buffers -max_slew $cts_max_slew -clk_nets [lmap tap $taps { [output_of $tap] getName }]
 
-# Hang the memories on the register tree, each by a buffer strong enough for its heavy clock pin
-set memory_buffers [hang_memory_clocks $memory_pins $spine_branch_buffer]
+# Hang the memories on the branch nets, each by a buffer strong enough for its heavy clock pin
+# A memory's clock pin loads its buffer more than a leaf's registers do, so it is fed one level above the leaves.
+set memory_buffers [hang_memory_clocks $memory_pins $spine_branch_buffer $branches]
 set_dont_touch [lmap inst $memory_buffers { $inst getName }]
 global_connect
 detailed_placement
+
+# Swap the built tree to SLVT
+puts "spine: [clock_tree_to_vt $clock_net $clock_vt] clock cells swapped to $clock_vt"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -240,6 +244,34 @@ foreach pin $sinks {
 }
 close $file
 
+# Insertion by segment: pin to the taps, taps to the register leaves, and the memory clock pins
+set tap_insertion {}
+foreach tap $taps {
+  dict set tap_insertion [$tap getName] [expr {[get_property [get_pins [$tap getName]/A] arrival_max_rise] - $pin_arrival}]
+}
+set trunk_most [tcl::mathfunc::max {*}[dict values $tap_insertion]]
+set leaf_most 0.0
+set memory_most 0.0
+set tap_of [sink_taps $taps]
+foreach pin $sinks {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[is_clock_gate $inst]} continue
+  set insertion [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
+  if {[[$inst getMaster] isBlock]} {
+    set memory_most [expr {max($memory_most, $insertion)}]
+  } elseif {[dict exists $tap_of [$inst getName]]} {
+    set tap [dict get $tap_of [$inst getName]]
+    set leaf_most [expr {max($leaf_most, $insertion - [dict get $tap_insertion [$tap getName]])}]
+  }
+}
+set segments [list \
+  "pin to taps" $trunk_most $spine_trunk_budget \
+  "taps to register leaves" $leaf_most $spine_leaf_budget \
+  "pin to memory clock pins" $memory_most $spine_memory_budget]
+foreach {segment figure budget} $segments {
+  puts [format "cts: %-26s %6.1f ps, budget %6.1f ps%s" $segment $figure $budget [expr {$figure > $budget ? ", over" : ""}]]
+}
+
 # Distance from each register to its tap
 set tap_distances {}
 foreach point $points {
@@ -268,6 +300,11 @@ puts $file [format "max_arrival_ps %.1f" [expr {$most + $pin_arrival}]]
 puts $file [format "skew_ps %.1f" $skew]
 puts $file [format "insertion_budget_ps %.1f" $cts_insertion_budget]
 puts $file [format "skew_limit_ps %.1f" $cts_skew_limit]
+foreach {segment figure budget} $segments {
+  set key [string map {" " _} $segment]
+  puts $file [format "%s_ps %.1f" $key $figure]
+  puts $file [format "%s_budget_ps %.1f" $key $budget]
+}
 close $file
 puts [format "cts: insertion %.1f ps at the far corner (%.0f um from the pin), %.1f ps at most, skew %.1f ps over %d sinks" \
   $far_insertion $far_distance $most $skew $sink_count]

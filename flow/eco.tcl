@@ -36,13 +36,25 @@ without_scan_case {
   read_corner_parasitics $spef
   repair_design
 }
-# Give the ready handshake's two ports 100 ps more outside the macro while repairing. The link closes across two
-# instances, and the clocks of its launching and capturing registers arrive away from the port registers' mean.
-set link_clock [at_mean_arrival clk]
-set_input_delay {*}$link_clock -max [expr {$link_budget + $link_ready_margin}] [get_ports above_out_ready]
-set_output_delay {*}$link_clock -max [expr {$link_budget + $link_ready_margin}] [get_ports above_in_ready]
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair hold with more margin at the ports and the memory inputs
+# Sign-off's fast corner read hold at the link inputs 15 to 24 ps worse than this stage (runs W5 and T9), where the
+# port budgets count from a mean clock arrival that sign-off takes afresh and the memories' view is typical only.
+set port_clock [at_mean_arrival clk]
+set data_inputs [get_ports -filter "direction == input" {orig_* merge_* pred_* recon_* decision_* above_*}]
+set data_outputs [get_ports -filter "direction == output" {orig_* merge_* pred_* recon_* decision_* above_*}]
+set memory_clocks [get_pins *.u_mem/clk]
+if {[llength $memory_clocks] != [llength [concat {*}$memory_pairs $node_memory]]} {
+  error "found [llength $memory_clocks] memory clock pins"
+}
+set_input_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_inputs
+set_output_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_outputs
+set_clock_uncertainty -hold [expr {$eco_port_hold_margin + 8.0}] $memory_clocks
 repair_timing -hold -hold_margin $eco_hold_margin
+set_input_delay {*}$port_clock -min 0 $data_inputs
+set_output_delay {*}$port_clock -min 0 $data_outputs
+unset_clock_uncertainty -hold $memory_clocks
 
 # Legalize the new and resized cells around the others, which stay put
 set held {}

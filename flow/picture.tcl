@@ -3,7 +3,7 @@
 source flow/settings.tcl
 
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $memory_lefs] {
+foreach lef [concat $cell_lefs $clock_lefs $memory_lefs] {
   read_lef $lef
 }
 # Placement by default, or the stage that PICTURE_STAGE names

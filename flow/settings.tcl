@@ -14,6 +14,9 @@ set cell_libs {}
 foreach vt $cell_vts {
   lappend cell_libs {*}[lsort [glob $liberty_dir/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*.lib*]]
 }
+# The clock tree's cells are SLVT, read from the floorplan on and barred from every other use
+set clock_vt SLVT
+set clock_libs [lsort [glob $liberty_dir/asap7sc7p5t_{INVBUF,SEQ}_${clock_vt}_SS_nldm_*.lib*]]
 set memory_masters {fakeram_256x128 fakeram7_128x64}
 set memory_libs [lmap master $memory_masters { file join $liberty_dir $master.lib }]
 
@@ -21,6 +24,7 @@ set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $cell_vts {
   file join $platform_dir lef asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
 }]
+set clock_lefs [list [file join $platform_dir lef asap7sc7p5t_28_SL_1x_220121a.lef]]
 set memory_lefs [lmap master $memory_masters { file join $platform_dir lef $master.lef }]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
@@ -117,7 +121,7 @@ set max_routing_layer M7
 
 # Placement
 # Repair may resize the scan cells, but adds no cell without a scan twin
-set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL*}
+set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* *_ASAP7_75t_SL}
 set place_density 0.62
 set place_max_fanout 24
 set setup_margin 0.0
@@ -149,27 +153,35 @@ set picture_width 1200
 # Libraries at the fast corner, for hold from the clock tree on
 # Named after the slow libraries, because a glob would also take the kit's second fast RVT SIMPLE file
 set fast_cell_libs [lmap lib $cell_libs { string map {_SS_ _FF_} $lib }]
+set fast_clock_libs [lmap lib $clock_libs { string map {_SS_ _FF_} $lib }]
 
 # Clock tree
-# Tap and trunk buffers are LVT like the tree; the trunk and the tree above the leaves route on M6 and M7.
+# The trunk and the tree above the leaves route on M6 and M7. Every cell of the tree is swapped to SLVT once
+# the tree builder has balanced it in LVT, because the builder takes no cell that the placement bars.
 set spine_layers M6-M7
-set spine_inverter CKINVDCx20_ASAP7_75t_L
-set spine_buffer BUFx24_ASAP7_75t_L
-set spine_gate ICGx8DC_ASAP7_75t_L
-set spine_branch_buffer BUFx16f_ASAP7_75t_L
+set spine_inverter CKINVDCx20_ASAP7_75t_SL
+set spine_buffer BUFx24_ASAP7_75t_SL
+set spine_gate ICGx8DC_ASAP7_75t_SL
+set spine_branch_buffer BUFx16f_ASAP7_75t_SL
+# Trunk wires at widths that the layers' width tables hold, so that the router draws them wide
+set spine_wire_widths {M4 0.12 M5 0.12 M6 0.16 M7 0.16}
+set spine_wire_spacings {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set spine_branch_size 200
 set spine_columns 6
 set spine_rows 2
 set spine_repeat_distance 120.0
 set cts_max_slew 50.0
 set cts_insertion_budget 350.0
+# Insertion budget by segment, derived in the specification (Clocking)
+set spine_trunk_budget 170.0
+set spine_leaf_budget 160.0
+set spine_memory_budget 330.0
 # Top-level flat timing reads hold inside a block up to 6 ps worse than the block alone does
 set hold_margin 6.0
 # The routed repair keeps more, because sign-off's extraction read hold 7 ps worse than the flow's at an input port (run F2)
 set eco_hold_margin 12.0
-# The link's port budget, and what the routed repair adds to it on the ready handshake (two-instance stack check)
-set link_budget 330.0
-set link_ready_margin 100.0
+# and more again at the data ports and the memory inputs
+set eco_port_hold_margin 20.0
 
 # Routing
 # The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
@@ -183,9 +195,9 @@ set route_layer_adjustments {M1-M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10}
 set min_routing_layer M2
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
-foreach vt $cell_vts {
+foreach vt [concat $cell_vts $clock_vt] {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_[string index $vt 0]
+    lappend fill_cells ${cell}_ASAP7_75t_[string map {VT {}} $vt]
   }
 }
 set rcx_rules $platform_dir/rcx_patterns.rules

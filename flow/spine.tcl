@@ -181,61 +181,86 @@ proc split_by_count {items most} {
   return [concat [split_by_count [lrange $sorted 0 $half-1] $most] [split_by_count [lrange $sorted $half end] $most]]
 }
 
-# Whether a clock net is reached from a tap through buffers alone, with no clock gate on the way
-proc ungated {net} {
-  for {set depth 0} {$depth < 16} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return 0
-    }
-    set inst [$driver getInst]
-    if {[string match spine_tap_* [$inst getName]]} {
-      return 1
-    }
-    set input [$inst findITerm A]
-    if {[is_clock_gate $inst] || $input eq "NULL"} {
-      return 0
-    }
-    set net [$input getNet]
-  }
-  return 0
-}
-
-# Hang each memory clock pin on the register tree by a buffer beside the pin, fed from the net of the nearest leaf buffer that no clock gate drives
-proc hang_memory_clocks {pins master} {
-  set block [ord::get_db_block]
-  set leaves {}
-  foreach inst [$block getInsts] {
-    set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-    foreach load [net_loads [$output getNet]] {
-      set cell [[$load getInst] getMaster]
-      if {[$cell isSequential] && ![is_clock_gate [$load getInst]] && ![$cell isBlock] && [ungated [[$inst findITerm A] getNet]]} {
-        lappend leaves $inst
-        break
-      }
-    }
-  }
-  if {![llength $leaves]} {
-    error "no leaf buffer to hang the memory clocks on"
+# Hang each memory clock pin on the register tree by a buffer beside the pin, fed from the output of the nearest branch buffer
+proc hang_memory_clocks {pins master branches} {
+  if {![llength $branches]} {
+    error "no branch buffer to hang the memory clocks on"
   }
   set buffers {}
   foreach pin $pins {
     lassign [pin_center $pin] x y
     set best ""
-    foreach leaf $leaves {
-      lassign [inst_center $leaf] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    foreach branch $branches {
+      lassign [inst_center $branch] branch_x branch_y
+      set distance [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best $leaf
+        set best $branch
         set best_distance $distance
       }
     }
     set name "[[$pin getInst] getName]_clock"
-    set buffer [spine_buffer $name $master $x $y [[$best findITerm A] getNet]]
+    set buffer [spine_buffer $name $master $x $y [output_of $best]]
     $pin connect [output_of $buffer]
     lappend buffers $buffer
     puts [format "spine: %s hung on the net of %s, %.0f um away" [[$pin getInst] getName] [$best getName] $best_distance]
   }
   return $buffers
+}
+
+# Swap every buffer, inverter and clock gate of a clock's tree to the same cell of another threshold voltage
+proc clock_tree_to_vt {net vt} {
+  set db [ord::get_db]
+  set suffix [string map {VT {}} $vt]
+  set swapped 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [net_loads $net] {
+        set inst [$iterm getInst]
+        set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV|CKINV|ICG)} $master]} {
+          lappend next [$output getNet]
+          continue
+        }
+        set twin [$db findMaster [regsub {_ASAP7_75t_[A-Z]+$} $master _ASAP7_75t_$suffix]]
+        if {$twin eq "NULL"} {
+          error "no $vt cell for $master on the clock tree"
+        }
+        if {[$twin getName] ne $master} {
+          $inst swapMaster $twin
+          incr swapped
+        }
+        lappend next [$output getNet]
+      }
+    }
+    set nets $next
+  }
+  return $swapped
+}
+
+# The tap above each sink of the tree, by the sink's instance name
+proc sink_taps {taps} {
+  set result {}
+  foreach tap $taps {
+    set nets [list [output_of $tap]]
+    while {[llength $nets]} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [net_loads $net] {
+          set inst [$iterm getInst]
+          set output [$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "Y"}]]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          } else {
+            dict set result [$inst getName] $tap
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $result
 }

@@ -3,14 +3,14 @@
 # Open a stage with both corners; the memories' one view serves both
 # Behind the clock tree the constraints are read with propagated clocks, so port budgets count from the built tree.
 proc open_corners {stage {tree_built 1}} {
-  global build_dir design_top cell_libs fast_cell_libs memory_libs
+  global build_dir design_top cell_libs fast_cell_libs clock_libs fast_clock_libs memory_libs
   set ::clock_tree_built $tree_built
   read_db $build_dir/$stage/$design_top.odb
   define_corners slow fast
-  foreach lib [concat $cell_libs $memory_libs] {
+  foreach lib [concat $cell_libs $clock_libs $memory_libs] {
     read_liberty -corner slow $lib
   }
-  foreach lib [concat $fast_cell_libs $memory_libs] {
+  foreach lib [concat $fast_cell_libs $fast_clock_libs $memory_libs] {
     read_liberty -corner fast $lib
   }
   read_constraints

@@ -8,10 +8,10 @@ set wires $::env(CLOCK_WIRES)
 
 # Slow corner views and the layout
 read_lef $tech_lef
-foreach lef [concat $cell_lefs $memory_lefs] {
+foreach lef [concat $cell_lefs $clock_lefs $memory_lefs] {
   read_lef $lef
 }
-foreach lib [concat $cell_libs $memory_libs] {
+foreach lib [concat $cell_libs $clock_libs $memory_libs] {
   read_liberty $lib
 }
 read_def $def_file

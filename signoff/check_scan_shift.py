@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import (CheckError, cant_run, hook_command, need_file, read_settings, report,  # noqa: E402
                           run_logged, tail, words)
 
-SETTINGS = ["cell_libs", "scan_chains", "scan_tail_clock"]
+SETTINGS = ["cell_libs", "clock_libs", "scan_chains", "scan_tail_clock"]
 HEADER = ["chain", "position", "kind", "instance", "cell", "clock", "scan_in", "output"]
 KEYWORDS = {"module", "input", "output", "inout", "wire", "reg", "assign", "endmodule", "supply0", "supply1"}
 
@@ -138,7 +138,7 @@ def main():
         # Cell models
         print(f"{name}: cell models from the Liberty of the settings", flush=True)
         cells = os.path.join(args.work, "cells.v")
-        write_cell_models(words(settings["cell_libs"]), cells)
+        write_cell_models([*words(settings["cell_libs"]), *words(settings["clock_libs"])], cells)
         physical = os.path.join(args.work, "physical_cells.v")
         write_physical_models(args.netlist, modules_in([cells, *args.models]), physical)
 
