@@ -563,14 +563,49 @@ Clocking
 --------
 
 ``clk`` enters at the southwest pin, about 370 um of routing from the far
-corner. Clock buffers and clock gates are LVT. The tree is built from the pin
-with clock wires estimated on M5 and M6 and a BUFx12 root, and the memory clock
-pins are taken off the macro tree and hung on the register tree. A trial tree
-on the first placement measures insertion at the far corner. Above 300 ps at
-SS, the clock gets a spine on M6 and M7 with 8 to 12 taps, budgeted 170 ps from
-the pin to the farthest tap, 130 ps from a tap to a flip-flop and 50 ps of
-margin. Skew, over registers and memory clock pins together, stays within
-80 ps.
+corner. The tree is a spine on M6 and M7: a root beside the pin, repeaters to
+the middle of the taps, then a buffer for each half, one for each row and 12
+taps, each at the middle of an equal share of the registers. Below each tap,
+branch buffers each take up to 200 nearby registers, and the tree builder
+completes the leaves. Each clock gate is copied into every region that it
+reaches, right below the tap. The memory clock pins are taken off the tree
+while it is built, and then each one hangs on the nearest branch net through
+a BUFx16f beside the pin, one level above the leaves, because a memory clock
+pin loads its buffer more than a leaf's registers do.
+
+Every buffer, inverter and clock gate of the tree is SLVT, about 15 % faster
+than LVT at SS. The tree builder balances the tree in LVT, because it takes no
+cell that the placement bars, and the tree is swapped to SLVT afterwards. It
+holds about 1,000 of the macro's 140,000 cells, well inside the 25 % that SLVT
+may take.
+
+The trunk routes with a rule of 0.16 um wires on M6 and M7 (0.12 um on M4 and
+M5) and 0.072 um spacing, widths that the layers' width tables hold. At this
+width M6 has about 2.4 ohm/um and 0.25 fF/um, a quarter of the resistance of
+a minimum wire. For the CKINVDCx20 repeater at SS (about 250 ohm of drive,
+12 fF of input and 6 ps of its own delay) the delay of a repeated line is
+least with repeaters about 170 um apart, against about 90 um on a minimum
+wire, so the trunk's repeaters stand at most 170 um apart.
+
+Insertion is budgeted at SS, late edge, from the ``clk`` pin:
+
+==============================  ======  ===========================================
+segment                         budget  content
+==============================  ======  ===========================================
+pin to taps                     170 ps  root, repeaters, middle, half, row and tap
+                                        inverters, 6 or 7 stages
+taps to register leaves         150 ps  tap, branch buffer or clock gate copy, and
+                                        two levels of the builder's buffers
+pin to memory clock pins        320 ps  pin to a branch net, then the memory's
+                                        buffer
+whole tree                      350 ps  the specification's limit, 30 ps above
+                                        the sum of the first two
+==============================  ======  ===========================================
+
+The clock tree stage prints each segment against its budget on the placed
+layout with estimated wires. The sign-off figure is measured on the final
+layout with its extracted wires (see Verification). Skew, over registers and
+memory clock pins together, stays within 80 ps.
 
 Core registers use synchronous reset from the reset synchronizer, because no
 ASAP7 scan flip-flop has an asynchronous one. The reset synchronizers are the

@@ -245,13 +245,14 @@ foreach pin $sinks {
 close $file
 
 # Insertion by segment: pin to the taps, taps to the register leaves, and the memory clock pins
+# The taps invert, so the clock's rising edge reaches their inputs falling
 set tap_insertion {}
 foreach tap $taps {
-  dict set tap_insertion [$tap getName] [expr {[get_property [get_pins [$tap getName]/A] arrival_max_rise] - $pin_arrival}]
+  dict set tap_insertion [$tap getName] [expr {[get_property [get_pins [$tap getName]/A] arrival_max_fall] - $pin_arrival}]
 }
 set trunk_most [tcl::mathfunc::max {*}[dict values $tap_insertion]]
-set leaf_most 0.0
-set memory_most 0.0
+set leaf_most -1e30
+set memory_most -1e30
 set tap_of [sink_taps $taps]
 foreach pin $sinks {
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]

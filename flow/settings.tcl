@@ -169,13 +169,13 @@ set spine_wire_spacings {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
 set spine_branch_size 200
 set spine_columns 6
 set spine_rows 2
-set spine_repeat_distance 120.0
+set spine_repeat_distance 170.0
 set cts_max_slew 50.0
 set cts_insertion_budget 350.0
 # Insertion budget by segment, derived in the specification (Clocking)
 set spine_trunk_budget 170.0
-set spine_leaf_budget 160.0
-set spine_memory_budget 330.0
+set spine_leaf_budget 150.0
+set spine_memory_budget 320.0
 # Top-level flat timing reads hold inside a block up to 6 ps worse than the block alone does
 set hold_margin 6.0
 # The routed repair keeps more, because sign-off's extraction read hold 7 ps worse than the flow's at an input port (run F2)
