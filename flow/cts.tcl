@@ -133,9 +133,16 @@ set pin_y [micron [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set pin_x [expr {min(max($pin_x, [micron [$core xMin]] + $root_reach), [micron [$core xMax]] - $root_reach)}]
 set pin_y [expr {min(max($pin_y, [micron [$core yMin]] + $row_pitch), [micron [$core yMax]] - $row_pitch)}]
 set center [mean_point $tap_points]
-set root [spine_buffer spine_root $spine_inverter $pin_x $pin_y $clock_net]
+# Keep an even count of repeaters, so that the root is a buffer and the clk pin sees a light load
+set run_length [expr {abs([lindex $center 0] - $pin_x) + abs([lindex $center 1] - $pin_y)}]
+set run_count [expr {max(0, int(ceil($run_length / $spine_repeat_distance)) - 1)}]
+if {$run_count % 2} {
+  incr run_count
+}
+set run_distance [expr {$run_length / ($run_count + 1) + $site_pitch}]
+set root [spine_buffer spine_root $spine_buffer $pin_x $pin_y $clock_net]
 set trunk [list $root]
-lassign [spine_run spine_run $spine_inverter [list $pin_x $pin_y] $center [output_of $root] $spine_repeat_distance] net cells
+lassign [spine_run spine_run $spine_inverter [list $pin_x $pin_y] $center [output_of $root] $run_distance] net cells
 lappend trunk {*}$cells
 set middle [spine_buffer spine_middle $spine_inverter {*}$center $net]
 lappend trunk $middle
@@ -165,9 +172,9 @@ foreach half {0 1} {
 }
 global_connect
 
-# Keep the clock upright at the taps, with a buffer at the root where the way has an odd count of inverters
-if {([llength $cells] + 5) % 2} {
-  $root swapMaster [[ord::get_db] findMaster $spine_buffer]
+# Keep the clock upright at the taps
+if {[llength $cells] % 2} {
+  error "the trunk has [llength $cells] repeaters, so the taps would clock on the falling edge"
 }
 
 # Route the spine wide

@@ -53,6 +53,8 @@ set macro_core_distance 10.0
 set macro_channel 20.0
 set macro_halo 2.0
 set macro_back_blockage 6.0
+set memory_top_band 20.0
+set memory_top_density 45
 set node_memory_gap 12.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
