@@ -142,16 +142,6 @@ foreach pass {1 2} {
     }
   }
 
-  # Partial blockages along the memories' north edges
-  # Routes from the cells right above a memory can only turn east or west, and the reference builder placed there
-  # left the gcells along the edge of u_orig1 over capacity (trials L1 and L3).
-  foreach inst $memories {
-    if {[$inst getName] eq [[memory $node_memory] getName]} continue
-    lassign [box_of $inst] x0 y0 x1 y1
-    set top [expr {min($y1 + $memory_top_band, $core_y1)}]
-    create_blockage -region [list $x0 $y1 $x1 $top] -max_density $memory_top_density
-  }
-
   # Taps, cut back from the memories by their halos
   tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
