@@ -41,7 +41,7 @@ def routed(path):
 def read_sinks(path):
     need_file(path, "sink list")
     sinks = []
-    port_loads = None
+    totals = {}
     lines = open(path).read().splitlines()
     if not lines or lines[0] != "sink\tmaster\tarrival_ps":
         raise CheckError(f"{path} has no header")
@@ -49,16 +49,22 @@ def read_sinks(path):
         fields = line.split("\t")
         if len(fields) != 3:
             raise CheckError(f"unreadable line in {path}: {line}")
-        if fields[0] == "port_loads":
-            port_loads = int(fields[1])
+        if fields[0] in ("pin_arrival", "unannotated_clock_drivers", "port_loads"):
+            try:
+                totals[fields[0]] = float(fields[1])
+            except ValueError:
+                raise CheckError(f"{fields[0]} reads '{fields[1]}'")
             continue
         try:
             sinks.append((fields[0], fields[1], float(fields[2])))
         except ValueError:
             raise CheckError(f"arrival of {fields[0]} reads '{fields[2]}'")
-    if port_loads is None:
+    if "port_loads" not in totals:
         raise CheckError(f"{path} is cut short")
-    return sinks, port_loads
+    for key in ("pin_arrival", "unannotated_clock_drivers"):
+        if key not in totals:
+            raise CheckError(f"{path} has no {key}")
+    return sinks, totals
 
 
 def main():
@@ -99,11 +105,16 @@ def main():
                             args.timeout, env)
         if status != 0 or not os.path.exists(sink_file):
             raise CheckError(f"openroad exit {status}: {' | '.join(tail(log, 4))}")
-        sinks, port_loads = read_sinks(sink_file)
+        sinks, totals = read_sinks(sink_file)
         if not sinks:
             raise CheckError("no clock sinks found")
+        if totals["unannotated_clock_drivers"]:
+            raise CheckError(f"{totals['unannotated_clock_drivers']:.0f} clock nets have no parasitics in {args.spef}")
+        port_loads = int(totals["port_loads"])
+        pin_arrival = totals["pin_arrival"]
 
-        # Insertion and skew over registers and memory clock pins together
+        # Insertion from the clk pin and skew, over registers and memory clock pins together
+        sinks = [(pin, master, arrival - pin_arrival) for pin, master, arrival in sinks]
         memories = [sink for sink in sinks if sink[1].startswith("fakeram")]
         registers = [sink for sink in sinks if not sink[1].startswith("fakeram")]
         latest = max(sinks, key=lambda sink: sink[2])
@@ -111,10 +122,11 @@ def main():
         insertion = latest[2]
         skew = latest[2] - earliest[2]
         print(f"  {len(registers)} register and {len(memories)} memory clock pins; the clk port drives {port_loads} pins")
+        print(f"  the port's driving cell brings the edge to the pin at {pin_arrival:.1f} ps; figures below count from the pin")
         print(f"  registers: {min(s[2] for s in registers):.1f} to {max(s[2] for s in registers):.1f} ps")
         if memories:
             print(f"  memories:  {min(s[2] for s in memories):.1f} to {max(s[2] for s in memories):.1f} ps")
-        print(f"  latest   {latest[2]:.1f} ps at {latest[0]}")
+        print(f"  latest   {latest[2]:.1f} ps at {latest[0]} ({latest[2] + pin_arrival:.1f} ps with the driving cell)")
         print(f"  earliest {earliest[2]:.1f} ps at {earliest[0]}")
         print(f"  insertion {insertion:.1f} ps (limit {INSERTION_LIMIT_PS:.0f}), skew {skew:.1f} ps (limit {SKEW_LIMIT_PS:.0f})")
 

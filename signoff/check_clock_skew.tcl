@@ -69,6 +69,52 @@ foreach pin $sinks {
   set master [get_property [get_cells -of_objects $pin] ref_name]
   puts $file [format "%s\t%s\t%.2f" [get_full_name $pin] $master [get_property $pin arrival_max_rise]]
 }
+
+# Arrival at the clk pin
+# The constraints' driving cell on clk delays the edge before it reaches the pin. Its delay lies on the arc
+# to the first cell inputs of the port's net, so the earliest of them gives the arrival at the pin.
+set pin_arrival {}
+foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+  lappend pin_arrival [get_property $pin arrival_max_rise]
+}
+if {![llength $pin_arrival]} {
+  error "the clk port's net reaches no cell input"
+}
+puts $file [format "pin_arrival\t%.2f\t0" [tcl::mathfunc::min {*}$pin_arrival]]
+
+# Clock drivers that the parasitics file leaves out, which would time their nets as bare pins
+set unannotated 0
+if {$wires eq "spef"} {
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set sources [get_full_name $source] 1
+    }
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {[regexp -all {Found \d+ } $text] != 2} {
+    error "unreadable parasitics annotation report"
+  }
+  foreach line [split $text \n] {
+    if {![regexp {^ (\S.*)$} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    set port [get_ports -quiet $name]
+    if {[llength $pin] == 1} {
+      set clocked [expr {[llength [get_property $pin clocks]] > 0}]
+    } elseif {[llength $port] == 1} {
+      set clocked [dict exists $sources [get_full_name $port]]
+    } else {
+      error "unannotated driver $name is neither a pin nor a port"
+    }
+    if {$clocked} {
+      incr unannotated
+      puts "clock: no parasitics for the net of $name"
+    }
+  }
+}
+puts $file "unannotated_clock_drivers\t$unannotated\t0"
 puts $file "port_loads\t$port_loads\t0"
 close $file
 puts "clock: [llength $sinks] sinks written to $sink_file"
