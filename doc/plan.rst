@@ -577,6 +577,44 @@ ASAP7 scan flip-flop has an asynchronous one. The reset synchronizers are the
 only registers outside the scan chains. Each clock gate is an ``ICGx*`` cell
 with its test enable on ``scan_en``.
 
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+You measure insertion and skew with the clock check (``make clock-skew``) on
+the final layout. The check times the layout with propagated clocks under the
+functional constraints and takes, at every sink, the late arrival of the
+rising ``clk`` edge:
+
+===========  =============================================================
+item         what the check takes
+===========  =============================================================
+from         the ``clk`` pin
+to           every flip-flop clock pin and memory clock pin on ``clk``,
+             with clock gates left out
+corner       SS, with the slow Liberty of the flow settings and the
+             memories' own Liberty
+parasitics   the flow's extraction of the final layout, the SPEF written
+             beside its DEF, not the sign-off's extraction
+derate       the constraints' 5 % late derate on cells and nets
+port driver  the constraints' BUFx4 on ``clk`` from an ideal edge, whose
+             transition at the pin is kept and whose delay is not counted
+latency      no source latency and no reconvergence credit
+===========  =============================================================
+
+Insertion is the latest of these arrivals less the arrival at the pin, and
+it must not exceed 350 ps. Skew is the latest less the earliest. The driving
+cell stands for the chip's tree, so its transition is kept, but its delay
+lies ahead of the pin, which is where the insertion limit starts. The check
+fails, rather than read low, when the parasitics leave out a net of the
+clock tree.
+
+Note that the sign-off's ``clocks`` figures are not this quantity. The
+sign-off takes the mean of the early and late arrival at each register on
+its own extraction, and its early arrival loads each cell input with the
+low end of the input's capacitance range in the Liberty. It therefore reads
+lower than the clock check at the same register (record of runs A1 to A4),
+so hold only the clock check against the 350 ps limit.
+
 Unit interfaces
 ---------------
 
