@@ -74,6 +74,10 @@ C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a 
 T9     ``14583c5``, flow of F6     wide clock trunk,  >= 0        0         >= 0    0 edges   0           126,917
        with widths in its rule     final
 C6     ``e67de02``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
+A1-A4  ``14583c5``, layout of F6   clock arrival at   n/a         n/a       n/a     n/a       n/a         126,917
+                                   one register
+K8     ``14583c5``, layout of F6   clock check from   n/a         n/a       n/a     n/a       n/a         126,917
+                                   the pin
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -115,6 +119,9 @@ Records:
   ``signoff.csv`` the figures that it recorded), K7, the clock check on
   routed wires, C5, CI on a clean clone, T9, a trial of a wide clock
   trunk, and C6, CI on the session's last commit.
+* ``clock_insertion_definition.rst``: A1 to A4, the clock check's figure and
+  the sign-off's at one register taken apart, and K8, the clock check
+  counted from the pin, with the missing-clock-net input in its test.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck
