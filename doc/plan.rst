@@ -603,8 +603,8 @@ whole tree                      350 ps  the specification's limit, 30 ps above
 ==============================  ======  ===========================================
 
 The clock tree stage prints each segment against its budget on the placed
-layout with estimated wires. The sign-off figure is measured on the final
-layout with its extracted wires (see Verification). Skew, over registers and
+layout with estimated wires. The figure held against the limit is measured
+on the final layout with its extracted wires (see Insertion and skew). Skew, over registers and
 memory clock pins together, stays within 80 ps.
 
 Core registers use synchronous reset from the reset synchronizer, because no
