@@ -216,40 +216,82 @@ check-floorplan-test: $(PLACE_DB)
 clean-flow:
 	rm -rf $(BUILD)
 
-# Hand-off views of the signed-off layout: models at SS, TT and FF, abstract, pins, netlist, parasitics,
-# constraints and GDS. VIEWS_FROM names the flow folder whose ECO and final stages are handed off.
+# Hand-off views of the final layout, into $(VIEWS). VIEWS_FROM names the flow folder whose ECO and final stages
+# are handed off. The abstract, the three models and the pin table are also committed under views/, which
+# make views renews; the sign-off's rebuilt check compares those with the ones just built.
 VIEWS_FROM ?= $(BUILD)
 VIEWS := $(BUILD)/views
+VIEWS_WORK := $(BUILD)/views_work
 VIEWS_DB = $(VIEWS_FROM)/eco/$(TOP).odb
+VIEWS_DEF = $(VIEWS_FROM)/final/$(TOP).def
+VIEWS_GDS = $(VIEWS_FROM)/final/$(TOP).gds
 VIEW_CORNERS := ss tt ff
+VIEW_MODES := func shift
 VIEW_THREADS := 3
 STACK_THREADS := 4
 VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
-VIEW_LAYOUT := $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pins.tcl $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP).spef $(VIEWS)/$(TOP).sdc
-VIEW_INPUTS = $(VIEWS_DB) flow/corners.tcl constraints/views.sdc $(FLOW_COMMON)
+VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(TOP)_$(mode)_$(corner).sdc))
+VIEW_LAYOUT := $(VIEWS_WORK)/$(TOP).lef $(VIEWS)/$(TOP).v $(VIEWS)/$(TOP)_physical.v $(VIEWS)/$(TOP).spef
+VIEW_FILES := $(VIEW_MODELS) $(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP)_pins.tsv $(VIEW_LAYOUT) $(VIEW_SDC) $(VIEWS)/$(TOP).gds
+VIEW_INPUTS = $(VIEWS_DB) $(VIEWS_DEF) flow/corners.tcl constraints/views.sdc $(FLOW_COMMON)
+VIEW_MEMORY_LEFS := $(filter $(PLATFORM_DIR)/lef/fakeram%,$(GDS_LEFS))
+COMMITTED_VIEWS := views
+COMMITTED_VIEW_FILES := $(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(TOP)_$(corner).lib) $(TOP)_pins.tsv
+
+# The layout that the views come from, named by the start of its final DEF's hash
+LAYOUT_ID = def-sha256:$$(sha256sum $(VIEWS_DEF) | cut -c1-16)
 
 LIBERTY_CHECK = python3 signoff/check_liberty.py --views $(VIEWS) --router "$(ROUTER)" --threads $(VIEW_THREADS) \
 	--work $(CHECKS)/liberty
 STACK_CHECK = python3 signoff/check_stack.py --views $(VIEWS) --router "$(ROUTER)" --threads $(VIEW_THREADS) \
 	--flat-threads $(STACK_THREADS) --work $(CHECKS)/stack
 
-.PHONY: views liberty liberty-test stack stack-test
+.PHONY: views view-files liberty liberty-test stack stack-test
 
-views: $(VIEW_MODELS) $(VIEW_LAYOUT) $(VIEWS)/$(TOP).gds
+# Build every view, then renew the committed ones that changed
+views: $(VIEW_FILES)
+	@mkdir -p $(COMMITTED_VIEWS)
+	@for file in $(COMMITTED_VIEW_FILES); do \
+	  if cmp -s $(VIEWS)/$$file $(COMMITTED_VIEWS)/$$file; then echo "views: $(COMMITTED_VIEWS)/$$file unchanged"; \
+	  else cp $(VIEWS)/$$file $(COMMITTED_VIEWS)/$$file; echo "views: $(COMMITTED_VIEWS)/$$file renewed, commit it"; fi; \
+	done
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS) from layout $(LAYOUT_ID)"
+
+view-files: $(VIEW_FILES)
 
 # One timing model a session, each from the view constraints
 $(VIEWS)/$(TOP)_%.lib: $(VIEW_INPUTS) flow/views.tcl
-	$(call timed,view_$*,VIEW_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) THREADS=$(VIEW_THREADS) \
-	  $(ROUTER) $(BUILD)/logs/view_$*.log flow/views.tcl)
+	$(call timed,view_$*,VIEW_CORNER=$* VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_LAYOUT=$(LAYOUT_ID) \
+	  THREADS=$(VIEW_THREADS) $(ROUTER) $(BUILD)/logs/view_$*.log flow/views.tcl)
 	test -s $@
 
+# Raw abstract, netlists with and without the physical cells, and the parasitics
 $(VIEW_LAYOUT) &: $(VIEW_INPUTS) flow/abstract.tcl
-	$(call timed,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) THREADS=$(VIEW_THREADS) \
+	$(call timed,abstract,VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK) THREADS=$(VIEW_THREADS) \
 	  $(ROUTER) $(BUILD)/logs/abstract.log flow/abstract.tcl)
 
-$(VIEWS)/$(TOP).gds: $(VIEWS_FROM)/final/$(TOP).gds
+# Abstract with the pins open, checked against the final GDS
+$(VIEWS)/$(TOP).lef: $(VIEWS_WORK)/$(TOP).lef $(VIEWS_GDS) $(VIEWS_DEF) flow/abstract_lef.py
+	$(call timed,abstract_lef,python3 flow/abstract_lef.py --lef $< --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --gds $(VIEWS_GDS) --top $(TOP) --layout $(LAYOUT_ID) --out $@ 2>&1 | tee $(BUILD)/logs/abstract_lef.log)
+	test -s $@
+
+$(VIEWS)/$(TOP)_pins.tsv: $(VIEWS_DEF) flow/pin_table.py
 	@mkdir -p $(@D)
-	cp $< $@
+	python3 flow/pin_table.py --def $(VIEWS_DEF) --top $(TOP) --layout $(LAYOUT_ID) --out $@
+
+# Each mode's constraints as read at each corner, from the hand-off parasitics
+$(VIEWS)/$(TOP)_%.sdc: $(VIEW_INPUTS) $(VIEWS)/$(TOP).spef constraints/func.sdc constraints/shift.sdc flow/view_sdc.tcl
+	$(call timed,sdc_$*,VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) VIEWS_DB=$(VIEWS_DB) \
+	  VIEWS_DIR=$(VIEWS) THREADS=$(VIEW_THREADS) $(ROUTER) $(BUILD)/logs/sdc_$*.log flow/view_sdc.tcl)
+	test -s $@
+
+# The final GDS with the memories' outlines and pins from the kit's abstracts
+$(VIEWS)/$(TOP).gds: $(VIEWS_GDS) flow/view_gds.py
+	$(call timed,view_gds,python3 flow/view_gds.py --gds $(VIEWS_GDS) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --memory-lef $(VIEW_MEMORY_LEFS) --top $(TOP) --out $@ \
+	  2>&1 | tee $(BUILD)/logs/view_gds.log)
+	test -s $@
 
 # Models against the extracted netlist at each corner, and the two-instance stack at SS and FF
 liberty: $(VIEW_MODELS) $(VIEW_LAYOUT)
@@ -258,10 +300,10 @@ liberty: $(VIEW_MODELS) $(VIEW_LAYOUT)
 liberty-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
 	python3 tests/checks/test_liberty.py $(VIEWS) $(CHECKS)/liberty_test -- $(LIBERTY_CHECK)
 
-stack: $(VIEW_MODELS) $(VIEW_LAYOUT)
+stack: $(VIEW_MODELS) $(VIEWS)/$(TOP).lef $(VIEW_LAYOUT)
 	$(call timed,check_stack,$(STACK_CHECK))
 
-stack-test: $(VIEW_MODELS) $(VIEW_LAYOUT)
+stack-test: $(VIEW_MODELS) $(VIEWS)/$(TOP).lef $(VIEW_LAYOUT)
 	python3 tests/checks/test_stack.py $(VIEWS) $(CHECKS)/stack_test -- $(STACK_CHECK)
 
 # Whole sign-off: the layout to GDS, the views, the sign-off command and every own check on the final layout
@@ -271,7 +313,7 @@ SIGNOFF_JOBS ?= 6
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff
-signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_MODELS) $(VIEW_LAYOUT)
+signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP) || status=$$?; \
 	$(MAKE) -k checks liberty stack SCAN_NETLIST=$(BUILD)/final/$(TOP).v || status=$$?; \

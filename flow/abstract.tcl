@@ -1,28 +1,24 @@
-# Tempest-RDO abstract, pins, netlist, parasitics and constraints
+# Tempest-RDO abstract, netlists and parasitics
 
 source flow/common.tcl
 
 set views_dir $::env(VIEWS_DIR)
-file mkdir $views_dir
+set work_dir $::env(VIEWS_WORK)
+file mkdir $views_dir $work_dir
 
 # Load the routed layout at the slow corner
 read_db $::env(VIEWS_DB)
 read_cell_libraries
 
 # Write the layout views ahead of extraction, which drops the router's patches
-write_abstract_lef $views_dir/$design_top.lef
-write_pin_placement $views_dir/${design_top}_pins.tcl
-write_verilog $views_dir/$design_top.v
-
-# Write the functional constraints as read on the built tree
-set ::clock_tree_built 1
-read_sdc $func_sdc
-set_propagated_clock [all_clocks]
-write_sdc $views_dir/$design_top.sdc
+# The abstract closes every occupied layer here, over the pins too; flow/abstract_lef.py opens the pins.
+write_abstract_lef -bloat_occupied_layers $work_dir/$design_top.lef
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views_dir/$design_top.v
+write_verilog -include_pwr_gnd $views_dir/${design_top}_physical.v
 
 # Extract the routed wires and write them
 # The kit has one set of extraction rules, so one file serves every corner.
 source $rc_script
 extract_parasitics -ext_model_file $rcx_rules -for_timing
 write_spef $views_dir/$design_top.spef
-puts "views: abstract, pins, netlist, constraints and parasitics in $views_dir"
+puts "views: raw abstract in $work_dir, netlists and parasitics in $views_dir"
