@@ -44,6 +44,19 @@ reason = "run W1 found the next states of the cost pass's best, winner_c and lan
 registers = ["g_lane*.u_lane.u_satd.pred_1*"]
 reason = "run W3 found the next states of the SATD pipelines' prediction input registers (448 bits over the lanes) different from the RTL's; the final netlist equals the synthesis netlist (sign-off equiv, W3), the project's equivalence check (make equivalence, run C4) proves the placed netlist of the same synthesis equal to the RTL, and the gate-level runs of W3 pass, while the cause between the comparisons has not been found, so these registers rest on the random runs"
 
+# Hand-off views that are committed: make views renews them from the final layout
+[[rebuilt]]
+committed = "views/tempest_rdo.lef"
+built = "build/flow/views/tempest_rdo.lef"
+
+[[rebuilt]]
+committed = "views/tempest_rdo_*.lib"
+built = "build/flow/views/tempest_rdo_*.lib"
+
+[[rebuilt]]
+committed = "views/tempest_rdo_pins.tsv"
+built = "build/flow/views/tempest_rdo_pins.tsv"
+
 # Inputs that the APB slave never needs
 [[allow]]
 what = "unread_input"
