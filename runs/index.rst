@@ -74,13 +74,14 @@ C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a 
 T9     ``14583c5``, flow of F6     wide clock trunk,  >= 0        0         >= 0    0 edges   0           126,917
        with widths in its rule     final
 C6     ``e67de02``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
+V3     ``14583c5``, layout of F6   hand-off views     +52.0 \*\*  n/a       n/a     n/a       n/a         126,917
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
 hold figure is at FF after repair, and the overflow is the count of gcell
 edges left over capacity, which stopped the run before detailed routing.
-``**`` 13 opens, 8 nets without wire; for V1, the link's setup at SS in the
-two-instance stack. ``***`` the sign-off routing check on the router's
+``**`` 13 opens, 8 nets without wire; for V1 to V3, K4 to K6, the link's setup at
+SS in the two-instance stack. ``***`` the sign-off routing check on the router's
 rules. ``****`` markers of the kit's deck in a rule that stock blocks do not
 break. D3's timing is on extracted wires
 after detailed routing (setup at SS, hold at FF), with no repair on the
@@ -115,6 +116,8 @@ Records:
   ``signoff.csv`` the figures that it recorded), K7, the clock check on
   routed wires, C5, CI on a clean clone, T9, a trial of a wide clock
   trunk, and C6, CI on the session's last commit.
+* ``views.rst``: V3, the hand-off views of F6 built by ``make views``, the
+  abstract opened at its pins, and the model checks on them.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck
