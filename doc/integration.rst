@@ -2,17 +2,171 @@ Integration notes
 =================
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
-times in a column of the SoC, one instance per wavefront CTU row. This page
-says how to connect the column, the clock and resets, and the streams around
-it.
+times in a column of the SoC, one instance per wavefront CTU row. The die is
+295.056 x 198.180 um. The figures on this page come from layout F6 and its
+hand-off views, run V3 (run record *Hand-off views of layout F6*), unless
+another run is named.
+
+Views
+-----
+
+``make views`` writes every view of the final layout into
+``build/flow/views/`` in about six minutes on three threads. It then copies
+the abstract, the three timing models and the pin table into ``views/`` at
+the top of the repository, where they are committed, and says which of them
+changed. The sign-off's ``rebuilt`` check holds the committed copies to the
+ones just built. Each committed file names its generator and the layout that
+it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
+(``def-sha256:4df2f71219982830`` for F6). Two builds of the same layout give
+the same bytes in every view.
+
+=================  ================================  ==============================================
+view               file in ``build/flow/views/``     how it is made
+=================  ================================  ==============================================
+GDS                ``tempest_rdo.gds``               the final GDS, with the cells' layouts merged,
+                                                     and each memory given the outline and pins of
+                                                     the kit's abstract (see Memories)
+LEF abstract       ``tempest_rdo.lef``               the router's abstract, opened at every signal
+                                                     pin (see Abstract); committed
+timing models      ``tempest_rdo_ss.lib``,           one session a corner with only that corner's
+                   ``tempest_rdo_tt.lib``,           libraries loaded, on parasitics extracted from
+                   ``tempest_rdo_ff.lib``            the routed wires, with the functional
+                                                     constraints less their input drivers;
+                                                     committed
+pin table          ``tempest_rdo_pins.tsv``          every pin shape of the final DEF with its
+                                                     direction, side, layer and offset; committed
+netlists           ``tempest_rdo.v``,                without the taps, fill and decap cells, and with
+                   ``tempest_rdo_physical.v``        them and the supply connections
+parasitics         ``tempest_rdo.spef``              the flow's extraction of the routed wires, with
+                                                     coupling counted to ground
+constraints        ``tempest_rdo_func_ss.sdc`` to    each mode's constraints read on the built tree
+                   ``tempest_rdo_shift_ff.sdc``      in a session of each corner, as the sign-off
+                                                     reads them, and written with every name resolved
+=================  ================================  ==============================================
+
+The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
+The constraints are in ps and fF. The sign-off picks each port budget's
+reference register afresh on its own extraction, which can be a neighbor of
+the one in these files. In run V3 every other line and value of the six
+files equals the constraints that the sign-off run W5 timed.
+
+Each model holds, for every timed port, setup and hold (setup alone for the
+two resets, whose hold is a false path), clock-to-output, and the input
+capacitance. Of the 547 inputs, 532 are timed. ``clk`` and ``pclk`` carry
+the clock tree paths instead, ``scan_en`` is held at 0 in functional mode,
+and 12 APB inputs are never read (``apb_paddr[1:0]``, ``apb_pprot``,
+``apb_penable`` and ``apb_pwdata[31:26]``). All 460 outputs have
+clock-to-output arcs. ``make liberty`` times every port from each model and
+from the extracted netlist, and in V3 the two agreed within 6.01 ps (setup of
+``recon_valid`` at SS), against a limit of 10 ps.
+
+Abstract
+~~~~~~~~
+
+The abstract gives the size, ``CLASS BLOCK``, every pin with its layer and
+rectangle, and obstructions. VDD and VSS are pins on M9, the top supply
+layer, 29 straps each. M1 to M8 are obstructed over the whole die except for
+a notch at each of the 1,007 signal pins, which is the pin grown on its inner
+sides by the layer's minimum spacing (0.024 um on M4 and M5, 0.032 um on M6
+and M7). Each obstruction has ``DESIGNRULEWIDTH`` set to the layer's minimum
+width, so a wire that reaches a pin from outside the die needs only the
+minimum spacing to it. M9 is open apart from the supply pins. Reach each
+signal pin on its own layer from outside the die edge, because the layer
+above it is closed.
+
+The abstract is checked against the final GDS as it is written. No notch
+holds metal of another net, and no metal wider than the minimum lies near
+the die edge, which is what ``DESIGNRULEWIDTH`` states. The router's own
+abstract, which this replaces, covered 1,000 of the 1,007 signal pins and all
+58 supply straps with obstructions of their own layers, and listed the
+implant layers as obstructions.
+
+Memories
+~~~~~~~~
+
+The kit gives the two memories, ``fakeram_256x128`` (six instances) and
+``fakeram7_128x64`` (one), as abstracts only: a LEF with the outline, the pins
+on M4 and obstructions on M1 to M4, and a typical Liberty view. In the GDS
+each memory cell therefore holds its outline on the boundary layer (100/0)
+and its pin shapes and names on the pin and label datatypes of M4. The bit
+cells, periphery, the memory's own metal and vias on M1 to M4, and its
+devices are left out, so a DRC, LVS or density run on this GDS sees the
+memories as empty boxes. Merge the memory vendor's layouts before tape-out.
+
+Pins
+----
+
+The pin table lists every pin shape, sorted by side and offset. Offsets are
+in um from the southwest corner of the die to the shape's center, along y on
+the west and east sides and along x on the north and south sides and for the
+supply straps.
+
+=================  =====  =====  ==================  ======
+group              side   layer  offset (um)         shapes
+=================  =====  =====  ==================  ======
+``clk``            west   M6     4.112               1
+``apb_*``          west   M4/M6  4.284 to 21.008     88
+``pclk``           west   M4     21.180              1
+``presetn``        west   M6     21.392              1
+``rst_n``          west   M4     21.564              1
+``scan_*``         west   M4/M6  21.776 to 24.848    17
+``merge_*``        west   M4     27.228 to 104.604   133
+``orig_*``         west   M4     105.180 to 193.740  152
+``decision_*``     east   M4/M6  4.380 to 30.032     66
+``recon_*``        east   M4/M6  30.396 to 81.360    130
+``pred_*``         east   M4/M6  81.708 to 193.836   285
+``above_in_*``     north  M5/M7  126.252 to 165.648  66
+``above_out_*``    south  M5/M7  126.252 to 165.648  66
+VSS                top    M9     4.660 to 284.660    29
+VDD                top    M9     9.660 to 289.660    29
+=================  =====  =====  ==================  ======
+
+Every signal pin lies on the kit's track grid counted from the macro's own
+origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at
+0.016 um plus multiples of 0.064 um).
 
 The column
 ----------
 
 The instances abut north to south. Each ``above_in_*`` pin of an instance sits
-at exactly the x offset of its ``above_out_*`` twin, so that the south link of
-one instance meets the north link of the instance below without routing. The
-link is registered on both sides and budgeted at 330 ps each way.
+at exactly the x offset of its ``above_out_*`` twin on the same layer, so that
+the south link of one instance meets the north link of the instance below
+without routing. ``make stack`` places two copies of the abstract one die
+height apart and finds all 66 pairs meeting with no offset.
+
+Place the column's origin at x and y multiples of 0.192 um from the origin
+of the chip's track grid, so that the pins of the lowest instance fall on
+its tracks. The die height of 198.180 um is not a multiple of 0.192 um, so
+in the three instances above it the west and east pins stand off the grid
+of the horizontal layers, by 36, 24 and 12 nm on M4 and by 36, 8 and 44 nm
+on M6. In a trial with OpenROAD's router, two instances abutted at
+198.180 um stopped pin access on the upper one (no access point for
+``clk``), while two placed 198.336 um apart routed 34 nets, the link across
+the 0.156 um gap among them, with no violation. Either give the column that
+pitch and join the link pins with straight M5 and M7 wires across the gap,
+or use a router that reaches pins off its grid.
+
+The link is registered on both sides and budgeted at 330 ps each way outside
+the macro, counted from the mean clock arrival at the port registers. The
+stack check times two instances whose ``clk`` pins are driven from one ideal
+pin, from the models and flat from both netlists. In V3 the worst paths of
+each direction read:
+
+=================================================  =====  ========  =========  =========
+path                                               runs   check     models     flat
+=================================================  =====  ========  =========  =========
+``above_in_ready`` to ``above_out_ready``          north  SS setup  +52.0 ps   +52.4 ps
+``above_out_valid`` to ``above_in_valid``          south  SS setup  +127.7 ps  +128.7 ps
+``above_out_data[46]`` to ``above_in_data[46]``    south  FF hold   +84.0 ps   +84.3 ps
+``above_in_ready`` to ``above_out_ready``          north  FF hold   +141.6 ps  +141.9 ps
+=================================================  =====  ========  =========  =========
+
+Ready runs north and data south, so these slacks bound the skew between the
+``clk`` pins of two adjacent instances: the lower instance's clock may arrive
+at most 52.0 ps after and 127.7 ps before the upper one's (at SS, from the
+models). The ready path closes only because the layout repairs it against
+100 ps more than its budget, so a new layout must pass the stack check
+again.
 
 The macro holds only three CTU lines of the row above. The bottom instance's
 south link must therefore feed a line store in the SoC that holds a whole CTU
@@ -35,10 +189,33 @@ Clock, resets and APB
 on the west edge at its south end, from y 4.1 to 24.8 um, with ``clk``
 southernmost. That is the southwest corner, where the chip's clock tree drops
 for all four instances, and the west edge stays reachable when the instances
-abut, whereas the south edge of an upper instance touches the one below. ``clk`` runs at
-1.0625 GHz and ``pclk`` at 200 MHz, asynchronous to each other. Both resets are
-asserted asynchronously and released inside the macro through two-stage
-synchronizers.
+abut. ``clk`` runs at 1.0625 GHz and ``pclk`` at 200 MHz, asynchronous to
+each other. Both resets are asserted asynchronously and released inside the
+macro through two-stage synchronizers.
+
+The models give the macro's clock insertion from the pin, at an ideal
+transition there, and the views' sessions report the mean arrival at the
+port registers, from which every port budget counts:
+
+======  ======================  ================  =====================  =================
+corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
+        shortest to longest     port registers                           port registers
+======  ======================  ================  =====================  =================
+SS      282.2 to 380.5 ps       324.6 ps          48.3 to 53.4 ps        50.6 ps
+TT      230.3 to 308.7 ps       264.8 ps          36.0 to 39.9 ps        37.7 ps
+FF      202.3 to 273.2 ps       233.9 ps          29.1 to 32.2 ps        30.4 ps
+======  ======================  ================  =====================  =================
+
+Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
+latency of its corner, arrives with the chip's registers that exchange data
+with it. The stream budgets then hold as specified, and the skew between
+adjacent instances stays within the link's window above. The insertion rises
+by 1.2 to 1.5 ps for each 40 ps of transition at the pin, along the models'
+tables. The sign-off's own clock check read a mean of 339.5 ps at SS over
+the same registers (run W5), with the input driver of the functional
+constraints and on its own extraction. The project's own check
+reads 410.7 ps to the latest memory clock pin with the 5 % late derate,
+which misses the specification's limit of 350 ps (run K7, an open item).
 
 After a core reset, restart the instance at the start of a CTU row, send the
 above lines of that row again, write the configuration, and set
@@ -48,6 +225,19 @@ core. An APB reset alone leaves the core running with its configuration.
 In scan shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]``.
 
+Timing the column from the models
+---------------------------------
+
+Setup and hold arcs already contain the macro's 5 % derate, and the
+clock-to-output arcs contain none. Derate the model cells at the top like any
+other cell, and do not exempt them, or clock-to-output reads about 5 %
+optimistic.
+
+The reset pins carry setup arcs against ``clk`` and ``pclk`` that include the
+clock latency inside the macro. The macro's own constraints bound the resets
+with a maximum delay that ignores clock latency, so a top that does the same
+reads the models looser than the macro is, by that latency.
+
 Power
 -----
 
@@ -55,11 +245,16 @@ The macro's supply pins are its M9 straps, 1.6 um wide, running the height of
 the core: VSS at x = 4.66 um plus multiples of 10 um and VDD at x = 9.66 um
 plus multiples of 10 um. M8 carries straps of the same width and pitch across
 the core, and the macro routes no signal above M7. Connect the straps to the
-chip's bumps or to the top-level mesh from above. The macro's IR drop was
-analyzed with each rail fed at bump sites on a 50 um pitch, the rails offset
-by 25 um (VDD on the strap at x = 39.66 um plus multiples of 50 um, VSS at
-x = 14.66 um plus multiples of 50 um, each at y = 25, 75, 125 and 175 um),
-and the drop inside the macro adds to that of the chip's own grid.
+chip's bumps or to the top-level mesh from above.
+
+The macro's static IR drop, 1.77 % on VDD (12.4 mV) and 1.53 % on VSS at TT
+on the workload's 100.6 mW (run W5), assumes that each rail is fed at bump
+sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
+x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
+50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
+five points 4 um apart along its strap. A sparser bump pitch raises the drop.
+The drop in the chip's own grid, from the supply to these bump sites, adds
+to the macro's share, which the specification limits to 3 %.
 
 Streams
 -------
@@ -93,26 +288,21 @@ the instance below are not the picture that a decoder rebuilds. The SoC's
 encoding loop must code the decided tree again downstream, and only that pass
 produces the reference picture.
 
-Hand-off views
---------------
+Figures that rest on the memories' models
+-----------------------------------------
 
-``make views`` writes the hand-off views of the routed database into
-``build/flow/views/``: the GDS, the LEF abstract, the pin placement, timing
-models at SS, TT and FF, the netlist, its SPEF and the SDC. Each timing model
-is written in a session that loads only its own corner, from the functional
-constraints without their input drivers, because a model written with several
-corners loaded or with the drivers in place misstates clock-to-output and
-hold. ``make liberty`` checks each model against the extracted netlist, and
-``make stack`` times two abutted instances from the models and flat from
-both netlists. Their figures are in the README.
+The kit's memories have a typical Liberty view only, which the constraints
+derate by 10 % early and late at every corner, and no layout. The following
+figures are therefore estimates as far as the memories go:
 
-Two points matter when you time the column from the models:
+* every timing figure of a path to, from or through a memory, at SS and FF
+  above all, and the internal slack behind the models' minimum period;
+* the clock insertion to the memory clock pins and the skew over them, whose
+  load comes from the typical view;
+* the power of 100.6 mW, which includes 12.8 mW that the specification gives
+  the memories (2.0 mW for each 256x128 and 0.8 mW for the 128x64), and the
+  IR drop, which feeds the memories as black boxes with that power;
+* DRC, LVS and density on the GDS, where the memories are empty boxes.
 
-* Setup and hold arcs already contain the macro's 5 % derate, and the
-  clock-to-output arcs contain none. Derate the model cells at the top like
-  any other cell, and do not exempt them, or clock-to-output reads about 5 %
-  optimistic.
-* The reset pins carry recovery arcs that include the clock latency inside
-  the macro. The macro's own constraints bound the resets with a maximum
-  delay that ignores clock latency, so a top that does the same reads the
-  models up to about 260 ps looser than the macro is.
+No port arc of the models runs through a memory, because every port is
+registered inside the macro.
