@@ -255,7 +255,7 @@ views: $(VIEW_FILES)
 	  if cmp -s $(VIEWS)/$$file $(COMMITTED_VIEWS)/$$file; then echo "views: $(COMMITTED_VIEWS)/$$file unchanged"; \
 	  else cp $(VIEWS)/$$file $(COMMITTED_VIEWS)/$$file; echo "views: $(COMMITTED_VIEWS)/$$file renewed, commit it"; fi; \
 	done
-	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS) from layout $(LAYOUT_ID)"
+	@echo "views: $(words $(filter $(VIEWS)/%,$(VIEW_FILES))) files in $(VIEWS) from layout $(LAYOUT_ID)"
 
 view-files: $(VIEW_FILES)
 

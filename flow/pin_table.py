@@ -7,6 +7,7 @@ import sys
 SIDES = ("west", "south", "east", "north", "top")
 PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);\s*$", re.S)
 DIRECTION = re.compile(r"\+\s+DIRECTION\s+(\S+)")
+USE = re.compile(r"\+\s+USE\s+(\S+)")
 PORT = re.compile(r"\+\s+PORT\b")
 SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 PLACE = re.compile(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -64,6 +65,8 @@ def rows(units, die, statements):
         if not match or not direction or not place:
             fail(f"unreadable pin: {' '.join(statement.split())[:120]}")
         name = match.group(1)
+        use = USE.search(statement)
+        supply = bool(use) and use.group(1) in ("POWER", "GROUND")
         x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
         if orient != "N":
             fail(f"pin {name} has orientation {orient}")
@@ -80,6 +83,8 @@ def rows(units, die, statements):
             side = side_of(box, die)
             if side is None:
                 fail(f"pin {name} on {layer} touches two edges")
+            if (side == "top") != supply:
+                fail(f"pin {name} on {layer} is {'off the die edge' if side == 'top' else 'a supply pin on an edge'}")
             along = (box[1] + box[3]) / 2 - die[1] if side in ("west", "east") else (box[0] + box[2]) / 2 - die[0]
             table.append((name, direction.group(1).lower(), side, layer, along / units))
     return table

@@ -77,7 +77,9 @@ the abstract.
 
 The pin table (``flow/pin_table.py``) has 1,065 shapes of 1,009 pins, and
 agrees with the abstract on every name, side, layer and offset. Every signal
-pin lies on the kit's track grid.
+pin lies on the kit's track grid. The script stopped on a DEF cut short
+("lacks its units, die area or pins") and on one with ``above_in_data[0]``
+moved 8.1 um into the die ("is off the die edge").
 
 The other views
 ---------------
