@@ -1,0 +1,121 @@
+"""Tempest-RDO pin table from the final DEF"""
+
+import argparse
+import re
+import sys
+
+SIDES = ("west", "south", "east", "north", "top")
+PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*?);\s*$", re.S)
+DIRECTION = re.compile(r"\+\s+DIRECTION\s+(\S+)")
+USE = re.compile(r"\+\s+USE\s+(\S+)")
+PORT = re.compile(r"\+\s+PORT\b")
+SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACE = re.compile(r"\+\s+(?:FIXED|PLACED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def arguments():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--layout", default="", help="name of the layout for the header, such as a hash of the DEF")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def fail(message):
+    sys.exit(f"pin table: {message}")
+
+
+def read_def(path, top):
+    """Units, die box and the text of each pin statement."""
+    with open(path) as stream:
+        text = stream.read()
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not design or design.group(1) != top:
+        fail(f"{path} is not a DEF of {top}")
+    units = re.search(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;", text, re.M)
+    die = re.search(r"^DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*;", text, re.M)
+    section = re.search(r"^PINS\s+(\d+)\s*;\n(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not section:
+        fail(f"{path} lacks its units, die area or pins")
+    statements = [part for part in re.split(r"(?<=;)\s*\n", section.group(2)) if part.strip()]
+    if len(statements) != int(section.group(1)):
+        fail(f"{path} announces {section.group(1)} pins and holds {len(statements)}")
+    return int(units.group(1)), [int(value) for value in die.groups()], statements
+
+
+def side_of(box, die):
+    """The die edge that a shape touches, or top for a shape inside the die."""
+    x0, y0, x1, y1 = box
+    dx0, dy0, dx1, dy1 = die
+    touching = [side for side, hit in (("west", x0 == dx0), ("east", x1 == dx1), ("south", y0 == dy0),
+                                        ("north", y1 == dy1)) if hit]
+    if len(touching) > 1:
+        return None
+    return touching[0] if touching else "top"
+
+
+def rows(units, die, statements):
+    """One row for each pin shape: name, direction, side, layer and offset along the side in um."""
+    table = []
+    for statement in statements:
+        match = PIN.match(statement)
+        direction = DIRECTION.search(statement)
+        place = PLACE.search(statement)
+        if not match or not direction or not place:
+            fail(f"unreadable pin: {' '.join(statement.split())[:120]}")
+        name = match.group(1)
+        use = USE.search(statement)
+        supply = bool(use) and use.group(1) in ("POWER", "GROUND")
+        x, y, orient = int(place.group(1)), int(place.group(2)), place.group(3)
+        if orient != "N":
+            fail(f"pin {name} has orientation {orient}")
+        if len(PORT.findall(statement)) > 1:
+            fail(f"pin {name} has several ports")
+        shapes = SHAPE.findall(statement)
+        if not shapes:
+            fail(f"pin {name} has no shape")
+        for layer, *corners in shapes:
+            lx0, ly0, lx1, ly1 = (int(value) for value in corners)
+            box = (x + min(lx0, lx1), y + min(ly0, ly1), x + max(lx0, lx1), y + max(ly0, ly1))
+            if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+                fail(f"pin {name} on {layer} reaches outside the die")
+            side = side_of(box, die)
+            if side is None:
+                fail(f"pin {name} on {layer} touches two edges")
+            if (side == "top") != supply:
+                fail(f"pin {name} on {layer} is {'off the die edge' if side == 'top' else 'a supply pin on an edge'}")
+            along = (box[1] + box[3]) / 2 - die[1] if side in ("west", "east") else (box[0] + box[2]) / 2 - die[0]
+            table.append((name, direction.group(1).lower(), side, layer, along / units))
+    return table
+
+
+def main():
+    args = arguments()
+    units, die, statements = read_def(args.def_file, args.top)
+    table = rows(units, die, statements)
+    table.sort(key=lambda row: (SIDES.index(row[2]), row[4], row[0]))
+
+    # Report the pins of each side and layer
+    counts = {}
+    for _, _, side, layer, _ in table:
+        counts[(side, layer)] = counts.get((side, layer), 0) + 1
+    for (side, layer), count in sorted(counts.items(), key=lambda item: (SIDES.index(item[0][0]), item[0][1])):
+        print(f"pin table: {side:5} {layer:3} {count:4} shapes", flush=True)
+
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    with open(args.out, "w") as stream:
+        stream.write(f"# Pins of {args.top}, generated by make views (flow/pin_table.py) from the final DEF"
+                     f"{' of layout ' + args.layout if args.layout else ''}; do not edit\n")
+        stream.write(f"# Die {width:.3f} x {height:.3f} um. Offsets in um from the southwest corner to the shape's "
+                     "center, along y on the west and east sides and along x on the south and north sides and "
+                     "for the supply straps on top\n")
+        stream.write("name\tdirection\tside\tlayer\toffset_um\n")
+        for name, direction, side, layer, along in table:
+            stream.write(f"{name}\t{direction}\t{side}\t{layer}\t{along:.3f}\n")
+    print(f"pin table: {len(statements)} pins, {len(table)} shapes in {args.out}", flush=True)
+
+
+if __name__ == "__main__":
+    main()
