@@ -161,6 +161,7 @@ module tempest_rdo_tb;
   int unsigned seed;
   real clk_period;
   int unsigned cycle_limit;
+  int partner_latency;
 
   // Case contents
   logic [281:0] case_words [0:CASE_WORDS-1];
@@ -684,7 +685,7 @@ module tempest_rdo_tb;
     ring_tail++;
     if (pred_last) begin
       for (int i = ring_open; i < ring_tail; i++)
-        ring_release[i % RING] = cycle + PARTNER_LATENCY;
+        ring_release[i % RING] = cycle + partner_latency;
       ring_open = ring_tail;
     end
   endtask
@@ -1637,6 +1638,10 @@ module tempest_rdo_tb;
       case_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("partner_latency=%d", partner_latency))
+      partner_latency = PARTNER_LATENCY;
+    if (partner_latency < 1)
+      fail($sformatf("partner latency %0d: the partner can start a return no earlier than the cycle after the PB's last word", partner_latency));
     random_state = 32'h9E37_79B9 ^ seed;
     apb_random_state = 32'h7F4A_7C15 ^ (seed << 8);
     set_stalls(32, 1'b0, 0);
@@ -1646,7 +1651,8 @@ module tempest_rdo_tb;
       "normal", "apb", "rst_core", "rst_apb", "rst_short": set_stalls(32, 1'b0, 256);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    note($sformatf("test %s, case %s, seed %0d, clk period %0.5f ns", test_name, case_name, seed, clk_period));
+    note($sformatf("test %s, case %s, seed %0d, clk period %0.5f ns, partner latency %0d cycles", test_name, case_name, seed,
+                   clk_period, partner_latency));
     shadow_reset();
     load_case();
     cycle_limit = 50000 + 30000 * ctu_count;
