@@ -20,11 +20,12 @@ puts [join [concat $cell_libs $memory_libs] " "]
 TCL
 )
 
-# Reference from the RTL, without the scan outputs that only the netlist drives
+# Reference from the RTL, without the scan outputs that only the netlist drives,
+# its array bits named as synthesis names them
 echo "equivalence: writing the reference"
 lib_args=()
 for lib in $libs; do lib_args+=(--lib "$lib"); done
-gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+gatesyn ref --top "$top" "${lib_args[@]}" --names slang --remove-port scan_out \
   -o "$work/in/reference.v" --findings "$work/in/findings.txt" "$@"
 
 # Netlist copy with the scan outputs turned into plain wires

@@ -19,7 +19,10 @@ read_lef {*}$cell_lefs {*}$memory_lefs
 set_dont_use $synth_dont_use
 
 # Sources
-read_rtl -top $top {*}$sources
+# Name the bits of unpacked arrays as slang flattens them (element 0 at the top),
+# because the sign-off's RTL comparison pairs registers by those names. The
+# default names by element, so lane_valid_b[0] would be the RTL's lane_valid_b[3].
+read_rtl -top $top -arrays bits {*}$sources
 
 # Keep register names, values and polarity for the equivalence and sign-off checks
 set_design_rules -same_polarity
