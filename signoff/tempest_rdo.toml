@@ -34,16 +34,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched by location after the first global placement"
 
-# Registers that the RTL comparison could not pair or prove one by one in run W1
-[[retimed]]
-registers = ["u_cost.u_pass.best*", "u_cost.u_pass.winner_c*", "u_cost.u_pass.lane_valid_b*", "u_cost.u_tree.area_depth*"]
-reason = "run W1 found the next states of the cost pass's best, winner_c and lane_valid_b different from the RTL's and the tree's area_depth without a partner (synthesis removes those as unread); the project's equivalence check (make equivalence, run C4) proves the placed netlist of the same synthesis equal to the RTL, and the cause between the two comparisons has not been found, so these registers rest on the random runs"
-
-# Registers that the RTL comparison could not pair in run W3
-[[retimed]]
-registers = ["g_lane*.u_lane.u_satd.pred_1*"]
-reason = "run W3 found the next states of the SATD pipelines' prediction input registers (448 bits over the lanes) different from the RTL's; the final netlist equals the synthesis netlist (sign-off equiv, W3), the project's equivalence check (make equivalence, run C4) proves the placed netlist of the same synthesis equal to the RTL, and the gate-level runs of W3 pass, while the cause between the comparisons has not been found, so these registers rest on the random runs"
-
 # Inputs that the APB slave never needs
 [[allow]]
 what = "unread_input"
