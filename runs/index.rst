@@ -74,6 +74,12 @@ C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a 
 T9     ``14583c5``, flow of F6     wide clock trunk,  >= 0        0         >= 0    0 edges   0           126,917
        with widths in its rule     final
 C6     ``e67de02``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
+E1     ``14583c5``, layout of F6   sign-off ``rtl``,  n/a         n/a       n/a     n/a       n/a         126,917
+                                   FAIL
+S2     ``14583c5``, synthesis of   synthesis          -187 \*     -61,833   n/a     n/a       n/a         128,225 /
+       ``1205ae8``                                                                                        28,989 um2
+E2     ``14583c5``, netlist of S2  sign-off ``rtl``,  n/a         n/a       n/a     n/a       n/a         128,225
+                                   PASS
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -121,6 +127,9 @@ Records:
   checks on D3.
 * ``final_layout.rst``: F1, the layout of the frozen RTL, with the own
   checks K2 and the views V1.
+* ``rtl_comparison.rst``: E1, E2 and S2, the names of array registers that
+  failed the sign-off's RTL comparison, and the synthesis that passes it
+  with no register listed as retimed.
 * ``signoff.rst``: W1, the whole sign-off run on F1, stopped before its
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
