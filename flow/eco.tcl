@@ -39,8 +39,9 @@ without_scan_case {
 repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold with more margin at the ports and the memory inputs
-# Sign-off's fast corner read hold at the link inputs 15 to 24 ps worse than this stage (runs W5 and T9), where the
-# port budgets count from a mean clock arrival that sign-off takes afresh and the memories' view is typical only.
+# Sign-off's fast corner read hold at the data inputs 13 to 24 ps worse than this stage (runs W5, T9 and L5), where
+# the port budgets count from a mean clock arrival that sign-off takes afresh at each corner alone, and the memories'
+# view is typical only.
 set port_clock [at_mean_arrival clk]
 set data_inputs [get_ports -filter "direction == input" {orig_* merge_* pred_* recon_* decision_* above_*}]
 set data_outputs [get_ports -filter "direction == output" {orig_* merge_* pred_* recon_* decision_* above_*}]

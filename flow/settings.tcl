@@ -182,8 +182,9 @@ set spine_memory_budget 320.0
 set hold_margin 6.0
 # The routed repair keeps more, because sign-off's extraction read hold 7 ps worse than the flow's at an input port (run F2)
 set eco_hold_margin 12.0
-# and more again at the data ports and the memory inputs
-set eco_port_hold_margin 20.0
+# and more again at the data ports and the memory inputs: sign-off's fast corner read a merge input's hold 17 ps
+# worse than this stage's final timing, which itself came out 18 ps under the repair's figure (trial L5)
+set eco_port_hold_margin 40.0
 
 # Routing
 # The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
