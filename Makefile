@@ -4,7 +4,8 @@ include tools/tools.mk
 
 TOP := tempest_rdo
 BUILD := build/flow
-THREADS ?= 4
+# Placement and routing repeat exactly only at a fixed thread count, and the committed views come from 8
+THREADS ?= 8
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 export PLATFORM_DIR THREADS
 export FLOW_BUILD := $(BUILD)
