@@ -201,21 +201,23 @@ port registers, from which every port budget counts:
 corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
         shortest to longest     port registers                           port registers
 ======  ======================  ================  =====================  =================
-SS      282.2 to 380.5 ps       324.6 ps          48.3 to 53.4 ps        50.6 ps
-TT      230.3 to 308.7 ps       264.8 ps          36.0 to 39.9 ps        37.7 ps
-FF      202.3 to 273.2 ps       233.9 ps          29.1 to 32.2 ps        30.4 ps
+SS      230.6 to 300.8 ps       261.9 ps          48.1 to 52.4 ps        50.3 ps
+TT      185.2 to 241.6 ps       211.2 ps          35.9 to 38.9 ps        37.4 ps
+FF      161.5 to 215.3 ps       185.6 ps          29.0 to 31.2 ps        30.1 ps
 ======  ======================  ================  =====================  =================
 
 Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
 latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
-by 1.2 to 1.5 ps for each 40 ps of transition at the pin, along the models'
-tables. The sign-off's own clock check read a mean of 339.5 ps at SS over
-the same registers (run W5), with the input driver of the functional
-constraints and on its own extraction. The project's own check
-reads 410.7 ps to the latest memory clock pin with the 5 % late derate,
-which misses the specification's limit of 350 ps (run K7, an open item).
+along the models' tables as the transition at the pin grows. These figures
+come from the views of layout L7, which the whole sign-off W6 rebuilt. The
+project's own clock check reads 320.7 ps from the pin to the latest memory
+clock pin at SS with the 5 % late derate on the flow's extraction, against the
+specification's limit of 350 ps, and 42.4 ps of skew (specification,
+Insertion and skew). The sign-off's ``clocks`` figures read lower, because
+they take the mean of the early and late arrival on the sign-off's own
+extraction.
 
 After a core reset, restart the instance at the start of a CTU row, send the
 above lines of that row again, write the configuration, and set

@@ -85,6 +85,19 @@ S2     ``14583c5``, synthesis of   synthesis          -187 \*     -61,833   n/a 
        ``1205ae8``                                                                                        28,989 um2
 E2     ``14583c5``, netlist of S2  sign-off ``rtl``,  n/a         n/a       n/a     n/a       n/a         128,225
                                    PASS
+U1     ``450e798``                 mutants            n/a         n/a       n/a     n/a       n/a         n/a
+Y1     ``ec711cd``                 cycle model        n/a         n/a       n/a     n/a       n/a         n/a
+L1     ``14583c5``, flow of        global route,      >= 0        0         >= 0    12 edges  n/a         127,212 /
+       ``48d1bcf``                 stopped                                                                28,933 um2
+L3     ``14583c5``, flow of        global route,      >= 0        0         >= 0    26 edges  n/a         127,212
+       ``2ec3362``, routability    stopped
+L5     ``14583c5``, flow of        final              >= 0        0         >= 0    0 edges   0           127,212
+       ``0a3f44f``
+X7     ``14583c5``, layout of L5   sign-off timing,   met         n/a       -3.0    n/a       n/a         127,212
+                                   stopped
+L7     ``14583c5``, flow of        final              >= 0        0         >= 0    0 edges   0           128,384 /
+       ``7b4fbcc``                                                                                        29,064 um2
+K9     ``14583c5``, layout of L7   clock check        n/a         n/a       n/a     n/a       n/a         128,384
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -137,6 +150,13 @@ Records:
   checks on D3.
 * ``final_layout.rst``: F1, the layout of the frozen RTL, with the own
   checks K2 and the views V1.
+* ``clock_tree_3.rst``: L1 to L5, the clock tree in SLVT with a wide trunk,
+  the memories hung one level up and the density limit along the memories'
+  north edges, and X7, the sign-off timing of L5 with its hold miss at FF.
+* U1, the mutant check with the two surviving control mutants, is recorded in
+  the testbench notes (``tb/README.rst``, Survivors).
+* ``cycles.rst``: Y1, the cycle model brought to the RTL, where the cycles of
+  a CTU go, and the attempts on the cycle goal.
 * ``rtl_comparison.rst``: E1, E2 and S2, the names of array registers that
   failed the sign-off's RTL comparison, and the synthesis that passes it
   with no register listed as retimed.
