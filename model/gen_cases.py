@@ -498,6 +498,39 @@ def smoothing_case():
     return case
 
 
+def sustained_case():
+    config = model.Config(pic_width=6, pic_height=3, num_modes=8,
+                          modes=[1, 0, 10, 26, 2, 34, 4, 30],
+                          rates=[12, 20, 28, 28, 36, 36, 44, 44],
+                          merge_rate=20, split_rate=40, skip_scale=0,
+                          lambdas=lambda_table(), early_skip=False, strong_smoothing=False)
+    case = Case("sustained", config)
+    rng = Random(7)
+    picture = gradient(*coordinates(0, 0, 384, 192), 70, 40, 25)
+
+    # give each CTU of row 2 its own content: flat, fine texture, blocks, stripes, a ramp and noise
+    fill(picture, 0, 128, 64, lambda xs, ys: 128 + 0 * xs)
+    fill(picture, 64, 128, 64, lambda xs, ys: 110 + rng.integers(-70, 71, (64, 64)))
+    for block in range(16):
+        bx, by = model.morton_position(block)
+        level = 40 + 12 * block
+        fill(picture, 128 + 16 * bx, 128 + 16 * by, 16, lambda xs, ys, level=level: level + 0 * xs)
+    fill(picture, 192, 128, 64, lambda xs, ys: stripes(xs, ys, 1, 2, 9, 35, 215))
+    fill(picture, 256, 128, 64, lambda xs, ys: gradient(xs, ys, -90, 80, 20))
+    fill(picture, 320, 128, 64, lambda xs, ys: np.where(
+        ys - 128 < 32, 90 + rng.integers(-40, 41, (64, 64)), bowl(xs, ys, 350, 180, 60, 30)))
+    picture = clip(picture + rng.integers(-3, 4, picture.shape))
+
+    for column in range(6):
+        case.lines[(1, column)] = picture_line(picture, 1, column, rng)
+    for column in range(6):
+        original = picture[128:192, 64 * column:64 * column + 64].copy()
+        good = lambda depth, index, column=column: (2 * index + column) % 5 == 0
+        merges = motion_merges(picture, 64 * column, 128, rng, good)
+        case.ctus.append(model.CtuInput(column, 2, [24, 36, 29, 41, 33, 27][column], original, merges))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "skip": skip_case,
@@ -506,6 +539,7 @@ CASES = {
     "bright": bright_case,
     "border": border_case,
     "smoothing": smoothing_case,
+    "sustained": sustained_case,
 }
 
 
