@@ -319,7 +319,7 @@ CELLS = python3 signoff/check_cells.py --lef $(SLVT_LEF)
 CLOCK_SKEW = python3 signoff/check_clock_skew.py --work $(CHECKS)/clock_skew
 TURNAROUND = python3 signoff/check_turnaround.py --sim "$(SIM)" --models $(SIM_MODELS) --work $(CHECKS)/turnaround
 
-.PHONY: bench-sim checks checks-test scan-shift scan-shift-test xcheck xcheck-test utilization utilization-test \
+.PHONY: bench-sim bench-trace checks checks-test scan-shift scan-shift-test xcheck xcheck-test utilization utilization-test \
 	vt-share vt-share-test clock-skew clock-skew-test turnaround turnaround-test
 
 checks: xcheck turnaround scan-shift utilization vt-share clock-skew
@@ -376,3 +376,12 @@ bench-sim:
 	$(SIM) rtl build/bench_sim/run.log tempest_rdo_tb $(RTL) $(SIM_MODELS) tb/tempest_rdo_tb.sv $(BENCH_RUN) +period_ns=0.94117
 	tail -n 3 build/bench_sim/run.log
 	grep -q "^BENCH PASS" build/bench_sim/run.log
+
+# The workload run of one case with the sequencer traced, split into the cycle tables of the schedule model
+TRACE_CASE ?= workload
+bench-trace:
+	$(SIM) rtl build/bench_trace/$(TRACE_CASE).log tempest_rdo_tb $(RTL) $(SIM_MODELS) tb/tempest_rdo_tb.sv \
+	  sim/sequencer_trace.sv +test=workload +case=$(TRACE_CASE) +trace=build/bench_trace/$(TRACE_CASE).txt \
+	  +period_ns=0.94117
+	grep "^FIGURE" build/bench_trace/$(TRACE_CASE).log
+	python3 model/bench_trace.py build/bench_trace/$(TRACE_CASE).txt
