@@ -94,8 +94,8 @@ too. Nodes come in pre-order: the depth-0 node, then the subtrees of its four
 children in Z-order, each node before its children. The words of a node are its
 blocks in raster order within the node. ``merge_index`` is held for all words of
 a node. The merge words of a CTU follow its original samples' order of CTUs,
-and the macro takes them only once the previous CTU's lines are out, because
-they are parked in its reconstruction memories.
+and the macro takes them only once the previous CTU's line reads have started,
+because they are parked in its reconstruction memories.
 
 Prediction and residual
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,6 +266,10 @@ read of the same memory                    bypass capture, and results are those
                                            specification whatever the timing
 reconstruction write against a merge       the write wins; the merge word waits
 stream write
+merge read against a merge stream write    the read wins; a read for a candidate block of
+of the same memory                         depths 0 to 2 is not issued while a merge word
+                                           waits for that memory
+line read against a merge stream write     the line read wins; the merge word waits
 lane read against a neighbor read of an    the neighbor read wins; the lanes take a block
 original memory                            of another depth or wait a cycle
 decision records against node writes of    records of a CTU are all sent before the next

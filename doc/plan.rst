@@ -282,63 +282,121 @@ eight modes on four lanes that is three passes, 3,072 cycles a CTU, against
 the target of 4,096.
 
 The binding limit is the chain of the 64 depth-3 nodes, each of which needs
-its Z-order predecessor's reconstruction. Per node the chain holds:
+its Z-order predecessor's reconstruction. Counted from the cycle in which a
+node's first block is picked, its step holds:
 
-=====================================  ======
-step                                   cycles
-=====================================  ======
-two candidate passes                   8
-lane and decision latency              about 12
-final pass                             4
-east port register                     1
-partner                                16
-return                                 4
-turnaround to the next node's lanes    5
-=====================================  ======
+===============================================  ======
+step of a depth-3 node                           cycles
+===============================================  ======
+two candidate passes                             8
+lanes, SATD and cost unit until the final pass   10
+final pass                                       4
+lanes, tap and east output register              8
+partner                                          16
+return                                           4
+===============================================  ======
 
-which is about 50 cycles, or 3,200 for the chain if every node waited for its
-Z-order predecessor. A node waits only for the PBs that hold its neighbors,
-though, so a right sibling overlaps its predecessor's return. Depth 3 starts
-once its first merge words have arrived, after those of depth 0 (256 words),
-of depth-1 node 0 (64) and of depth-2 node 0 (16), because the merge stream
-comes in pre-order. The 2,300 cycles of depth 0 to 2 lane work fill the gaps of
-the chain, because the sequencer may switch the lanes to another depth at any
-block (see Sequencing).
+The successor's first block is picked in the cycle in which the last returned
+word is captured, 50 cycles after the node's own, and it enters the lanes 5
+cycles after that word was at the pins. A node waits only for the PBs that
+hold its neighbors, though. Nodes 8, 16, 24 and so on (every index that is a
+multiple of 8) do not need their Z-order predecessor and follow it after 22
+cycles. The chain therefore takes 56 steps of 50 and 7 of 22 cycles, 2,954 in
+all. Depth 3 starts once its first merge word is parked, after those of depth
+0 (256 words), of depth-1 node 0 (64) and of depth-2 node 0 (16), because the
+merge stream comes in pre-order. That is 357 cycles after the stream is
+armed. The 2,300 cycles of depth 0 to 2 lane work fill the gaps of the chain,
+because the sequencer may switch the lanes to another depth at any block (see
+Sequencing).
 
 The partner returns PBs in order, one word a cycle, so the return port is
-busy 64 cycles for each 32x32 PB (four of depth 0 and four of depth 1), 16
-for each of depth 2 and 4 for each of depth 3, 1,024 cycles a CTU. Between
-two depth-3 returns of the chain the port is free for only about 45 cycles,
-so a 64-word return always delays the chain. Its 64 cycles of final pass, the
-partner's 16 cycles and its 64-word return must fit between two depth-3 PBs,
-which costs at least about 75 cycles against a chain step of about 50, eight
-times a CTU. The four depth-0 transform blocks form a chain of their own,
-because each one's final pass must wait for its predecessor's
-reconstruction.
+busy 64 cycles for each 32x32 PB (four transform blocks of depth 0 and four
+PBs of depth 1), 16 for each of depth 2 and 4 for each of depth 3, 1,024
+cycles a CTU. Between two depth-3 returns of the chain the port is free for
+only 46 cycles, so a 64-word return always delays the chain. Its final pass
+can go out only between two depth-3 final passes, and the next depth-3 return
+then waits behind its 64 returned words. Started in the cycle after a depth-3
+final pass, it costs the chain 79 cycles, and more when it starts later in
+the step, so the eight of a CTU cost the chain about 630 cycles at best.
 
-The cycle-level model of the sequencer (``model/schedule.py``) gives, for
-eight modes on four lanes with no node skipped:
+The testbench measures ``ctu_cycles`` as the longest interval between the
+last decision records of two consecutive CTUs. That interval is the period of
+the search, from one CTU's decision to the next, plus the difference between
+the two CTUs' record tails. The decision port sends one record every 3 cycles
+in the RTL, so a CTU of 57 records after one of 1 record adds 168 cycles to
+the period.
 
-============================  ===========  ===========  ================  ===============
-policy                        early skip   ctu_cycles   lane utilization  cycles a
-                                                                          depth-3 node
-============================  ===========  ===========  ================  ===============
-release first (Sequencing)    off          4,111        56.0 %            58.7
-release first                 on           4,229        54.5 %            59.1
-depth 3 first (earlier RTL)   off          4,351        53.0 %            62.5
-depth 3 first                 on           4,206        54.8 %            58.7
-============================  ===========  ===========  ================  ===============
+The cycle-level model of the sequencer (``model/schedule.py``) follows the
+RTL cycle by cycle: the pick, the reference builder's walk over neighbor
+units, the memory ports with merge parking, the east port and the partner,
+the cost unit's latencies and the CTU's end with its line reads and records.
+On both no-skip cases with eight modes it gives the figure of the
+testbench's workload run of the RTL to the cycle, and every interval between
+last records within 10 cycles. The RTL column below is that run with the
+sequencer traced (``make bench-trace``), which prints the 4,425 cycles of
+run W5:
 
-None fits 4,096 cycles. The RTL's workload run measures 4,425 cycles with
-the release-first policy (4,587 with depth 3 first). The RTL is slower than
-the model because the model leaves out the memory-port conflicts and the
-guards of Sequencing. Both windows of that policy (14 and 48 cycles) were
-chosen on the workload case, which is also the case that measures the
-figure. The miss is listed as open. Only a change of the interface would go
-further, for example letting a depth-3 PB's words pass a paused 64-word final
-pass, with the partner returning blocks in the order of their last words.
-Five lanes with the merge candidate on a lane give the same figures, because
-the chain, not the lane work, binds.
+==========================================  =======  ==========  =====  ==========
+interval that sets ``ctu_cycles``,          earlier  RTL, bench  RTL,   attempt 2,
+workload case                               model    run         model  model
+==========================================  =======  ==========  =====  ==========
+previous decision to the next merge stream  53       57          57     17
+merge stream to the first depth-3 block     339      357         357    372
+depth-3 chain, steps of 50 and 22 cycles    2,954    2,954       2,954  2,954
+64-word final passes and returns            693      694         696    669
+depth-3 merge reads held by parking         0        128         129    0
+other stalls of the chain                   48       33          30     16
+last depth-3 block to the decision          24       34          34     34
+period, decision to decision                4,111    4,257       4,257  4,062
+record tails (57 records after 1)           0        168         168    56
+``ctu_cycles``                              4,111    4,425       4,425  4,118
+==========================================  =======  ==========  =====  ==========
+
+The earlier model left out the records, the merge parking and its port
+conflicts, and counted the final pass from 2 cycles earlier. The 314 cycles
+between it and the RTL are the record tails (168), the merge reads of depth 3
+that gave way to parking (129), the parking pipeline and the arm of the merge
+stream at the end of the CTU (22), and the cost unit's decision latency (10),
+less 15 cycles of other stalls.
+
+===========================  ============  ===========  ===========  ===========  ============
+case                         RTL, bench    RTL, model   attempt 2    attempt 3    attempts 2
+                             run                                     alone        and 3
+===========================  ============  ===========  ===========  ===========  ============
+``workload``                 4,425         4,425        4,118        4,115        3,909
+``sustained``                4,377         4,377        4,090        4,203        3,981
+===========================  ============  ===========  ===========  ===========  ============
+
+The RTL of the first attempt (release-first sequencing, run W5) misses the
+target, and so does attempt 2, which Sequencing and Memory ports describe. Its
+figures are the model's, for the RTL still to be changed. Attempt 2 keeps the
+interface, the turnaround and the results. It removes the parking holds of
+depth 3, spreads the transform blocks' final passes over the chain, arms the
+merge stream when the line reads start and sends one record a cycle.
+
+The remaining gap is the merge stream at the CTU boundary. A third attempt
+arms the next CTU's merge stream once depth 0 has sent its last final pass
+and the last readers of the regions that the stream's first 448 words
+overwrite have started (node 3 of depth 1, node 12 of depth 2 and node 48 of
+depth 3). The stream is held at word 448 until the line reads are done, and
+the line samples of depth 0 are kept from the east port in a buffer of 1,024
+bits, because the next CTU's words overwrite ``u_recon0`` before the lines
+are read. Both attempts together give 3,909 cycles on the workload and 3,981
+on the sustained case in the model. A change of the interface, letting a
+depth-3 PB's words pass a paused 64-word final pass with the partner
+returning blocks in the order of their last words, would cut into the 630
+cycles of 64-word returns, but it needs buffering in the partner and is not
+pursued. Five lanes with the merge candidate on a lane would not help,
+because the chain binds, not the lane work.
+
+The windows of 14 and 48 cycles were chosen on the workload case, which is
+also the case that measures the figure, while the window of 64-word final
+passes follows from the cost of their returns. With early skip off the search
+does not depend on the samples, so a second case differs only in its record
+counts and its position in the picture. The ``sustained`` case, on which no
+setting was chosen, gives the figures of the second row. For every policy the
+model also checks that no access of a CTU to a reconstruction memory comes
+after its successor's merge word has been parked at that address.
 
 The 5-cycle turnaround runs from the last reconstructed word of a PB at the
 east port to the first block of its Z-order successor at the lane inputs:
@@ -370,19 +428,53 @@ turnaround. Returns come one word a cycle on one port, so two such releases
 are at least 4 cycles apart. The first merge word and the first original
 block of each depth's next PB are read ahead into registers, so that no
 memory-port conflict delays that first block. After it, the usual order
-resumes: a final pass already running goes first, then depth-3 candidate
-blocks, then the candidate blocks of depths 2, 1 and 0, in that order. The
-order of depths 2, 1 and 0 also bounds the cost unit's queue of four
-depth-3 leaves.
+resumes: a final pass already running goes first, then the final pass of
+depth 3, then depth-3 candidate blocks, then the final passes of depths 2, 1
+and 0 in their windows, then the candidate blocks of depths 2, 1 and 0, in
+that order. The order of depths 2, 1 and 0 also bounds the cost unit's queue
+of four depth-3 leaves.
 
 Only one final pass is in progress at a time, because the partner takes PBs
-one after another. A depth-1 or depth-2 final pass starts only within 14
-cycles after a depth-3 final pass, so that its return follows a depth-3
-return, or once depth 3 has started no final pass for 48 cycles, so that an
-early skip that holds depth 3 cannot stall it. A final pass may be issued
-before its leaf winner is known. The winner reaches the lanes with the pass's
-first block, because the leaf latency of the cost unit and the lane latency
-are fixed.
+one after another. The final passes of depths 0 to 2 start only while depth 3
+waits between two PBs. The sequencer counts the cycles since the last block
+of a depth-3 final pass, from 0 in the cycle after it, and a final pass may
+start when:
+
+===============================  ========================================
+final pass                       condition
+===============================  ========================================
+depth 2 (16 words)               the count is at most 14
+depth 1, and each transform      the count is at most 1
+block of depth 0 (64 words)
+any depth                        the count is at least 48 and no PB is in
+                                 flight east
+any depth                        depth 3 has no PB left
+===============================  ========================================
+
+A 16-word return started in its window comes back before the next depth-3
+return is due. A 64-word final pass started at once delays the next depth-3
+node by 79 cycles, the least that its return allows, and every cycle that it
+starts later adds to that. The transform blocks of depth 0 take the same
+window as depth 1, so their own chain of four is spread over the depth-3
+chain and never holds it for four steps in a row. Their final passes do not
+take the lanes ahead of other work, and no lanes are held back for them. The
+third row serves an early skip that holds depth 3. It waits for the east
+port to be idle, because a depth-3 node that waits behind a 64-word return is
+not held, and a 64-word final pass started then would chain the transform
+blocks again.
+
+A final pass may be issued before its leaf winner is known. The winner reaches
+the lanes with the pass's first block, because the leaf latency of the cost
+unit and the lane latency are fixed.
+
+A CTU ends once every depth has sent its last final pass, the CTU is decided
+and every PB sent east has come back. The line reads then start, and the next
+CTU's merge stream is armed in the same cycle if the CTU's own 1,024 merge
+words are all parked (with early skip on they may still be arriving, and the
+stream is then armed when the last one is parked). The decision port sends
+one record a cycle. The record walk follows the decided depth of each 8x8
+area rather than the split bit of the record just read, so it reads the node
+memory every cycle.
 
 Memory ports
 ~~~~~~~~~~~~
@@ -397,8 +489,9 @@ u_orig0/1        west stream writes (the loading half only); reads for
                  lanes, merge SATD and depth-0 neighbors (the searched
                  half)
 u_recon0 to 3    reconstruction writes from the east port; neighbor
-                 reads; merge stream writes (parking); merge reads for
-                 pass 0 and final passes; line reads at the end of a CTU
+                 reads; merge reads for pass 0 and final passes; line
+                 reads at the end of a CTU; merge stream writes
+                 (parking)
 u_nodes          node record writes; record reads for the decision port
 ===============  ====================================================
 
@@ -406,10 +499,24 @@ The reconstruction write from the east port always wins. The reference builder
 takes the newest neighbors from its bypass capture, never from a memory written
 in the same cycle.
 
+A merge read wins the port over a merge word waiting to be parked. The
+sequencer still holds back a merge read for a candidate block of depths 0 to
+2 while a word waits to be parked in the same memory, because those depths
+read merge words in long runs, and without the hold the merge stream would
+stall and delay depth 3's first words. The merge reads of depth-3 blocks and
+of final passes are never held, because they lie on the depth-3 chain.
+
 The merge stream's words are parked in the node's own region of its depth's
 reconstruction memory, which is free until the node's reconstruction returns.
-So the merge stream for a CTU can start only after the previous CTU's lines
-have been read out of those memories.
+So the next CTU's words may be parked only where the previous CTU no longer
+reads. Its stream is armed when the previous CTU's line reads start, and the
+line reads win the port over parking. The line reads come one a cycle from 3
+cycles after the arm, the right column top down and then the bottom row. The
+word with stream position ``a`` is parked no earlier than ``a + 4`` cycles
+after the arm, the stream's first line word is at position 15 (the block at
+column 15, row 0 of ``u_recon0``), and the words of depths 1 to 3 start at
+position 256. So every line word is read before the next CTU's word
+overwrites it.
 
 Sizes
 -----
