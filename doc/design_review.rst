@@ -209,3 +209,282 @@ stood. The outcome column says whether the design was changed.
        from 4,587 to 4,425 cycles, still over 4,096 (open item in
        ``signoff/pending``).
      - testbench run ``workload`` (``ctu_cycles``); schedule model
+
+Review of the sequencing change for the cycle target
+----------------------------------------------------
+
+This review covers attempt 2 of the specification (Cycle budget, Sequencing
+and Memory ports), the interface document's rule for when the next CTU's
+merge words are taken and its two new rows in Where requests meet, and
+attempt 3, which the Cycle budget gives as modelled only. It was read
+against the requirements before any RTL for it exists, so no testbench run
+covers it yet. What was run is ``make test-model`` (60 tests, 45 of the
+reference model and 15 of the schedule model, all passing), the schedule
+model on every case that it accepts (every case but ``skip`` and ``border``,
+which have early skip on), and the schedule model with single policy fields
+changed. One variant, the attempt 3 arm that waits for depth 0's last
+reconstruction, needed a changed rule in a copy of the model that is not in
+the repository. No synthesis was run.
+
+Attempt 2 must not be built as written. It breaks the 5-cycle turnaround of
+the depth-0 transform blocks, it lets the next CTU's merge words overwrite
+line words that have not been read while the south link is held, and it
+misses the target in the model (4,118 cycles on the workload, 4,146 on the
+worst order of record counts). Its other parts are sound. Attempt 3 is the
+route to the target, built together with those parts and with the changes
+listed below. With them the model gives at most 3,954 cycles on every no-skip
+case and record order tried. That margin of 142 cycles is smaller than the
+314 cycles by which the earlier model missed the RTL, so the target is met
+only when the testbench measures it on the new RTL.
+
+The schedule model's ``ctu_cycles`` for each policy is given below. The
+column of alternating records is a case made up in the model (six CTUs of
+row 1 of a picture 6 CTUs wide, 8 modes, 1 and 85 records in turn, in both
+orders, line words from depth 0 in the 1-record CTUs and from depth 3 in the
+others), and the table gives the worse of the two orders. No policy below
+shows a hazard in the model's check.
+
+=====================================================  ========  =========  ===========
+policy                                                 workload  sustained  1 and 85
+                                                                            records
+=====================================================  ========  =========  ===========
+present sequencing (as in the RTL of run W5)           4,425     4,377      4,509
+attempt 2 as written                                   4,118     4,090      4,146
+attempt 2, transform blocks keep their turnaround      4,230     4,202      4,258
+attempts 2 and 3 as written                            3,909     3,981      4,130
+attempts 2 and 3, transform blocks keep their          3,882     3,927      3,983
+turnaround
+the same, armed after depth 0's last reconstruction    3,926     3,898      3,954
+is written
+=====================================================  ========  =========  ===========
+
+The turnaround rows are the committed model with ``root_windowed`` off. The
+last row also needs the changed arm rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 34 26 16
+
+   * - id
+     - case
+     - finding
+     - outcome or required change
+     - covered by
+   * - C1
+     - Attempt 2 on the workload, transform block 1 after the return of
+       block 0.
+     - The final passes of transform blocks take the window of depth 1 and
+       lose the first-block priority of a PB whose neighbors have just
+       become final. In the model each of the 15 transform-block
+       successors of the workload is picked 26 to 48 cycles after its
+       predecessor's last word is captured, against 0 with the present
+       sequencing. It reaches the lanes 31 to 53 cycles after that word,
+       where the requirements allow 5, and the turnaround check counts
+       depth 0. The claim that attempt 2 keeps the turnaround is wrong.
+     - Blocking. Transform blocks 1 to 3 keep the first-block priority.
+       Only depth-1 final passes take the window of at most 1 cycle.
+       Attempt 2 then gives 4,230 cycles.
+     - turnaround check on the new RTL (15 of 420 successors would fail);
+       missing a schedule-model test of every successor for every policy
+   * - C2
+     - Attempt 2, a CTU whose root is unsplit (CTU 3 of the workload), with
+       the instance below holding ``above_out_ready`` low so that the
+       previous CTU's line is still in the south buffer at this CTU's end.
+     - The line reads wait until the south buffer has sent the previous
+       line, but the next CTU's merge stream is armed when the CTU enters
+       its line phase. In the model the next CTU's word 15 is parked at
+       address 15 of ``u_recon0`` 46 cycles after the line read of that
+       address, and later right-column words follow. A longer wait reads
+       the next CTU's merge words as the right column and bottom row, so
+       the next CTU's left column and the south line are wrong. A lagging row below holds the link in normal
+       operation, and so does the SoC's line store. The proof in Memory
+       ports and the model both leave the wait out.
+     - Blocking. Arm the stream in the cycle of the first line read, after
+       the wait, and state that line reads never pause once started. The
+       interface sentence then reads "once the previous CTU's first line
+       read has been issued". The wait at the CTU end for 1,024 parked
+       words must count the CTU's own words, which the arm clears.
+     - missing a testbench run that holds the south link across the end of
+       a root-unsplit CTU for 300 cycles (the ``stall`` run never leaves a
+       line in the south buffer that long), and the wait in the model's
+       hazard check
+   * - C3
+     - No early skip, a CTU of 1 record followed by one of 85, alternating.
+     - With early skip off the search does not depend on the samples, and
+       ``ctu_cycles`` is the period plus the difference of the record
+       tails. The workload has 57 records after 1, the worst is 85 after 1.
+       That order gives 4,146 cycles for attempt 2 and 4,130 for attempts
+       2 and 3 as written, whose period alternates between 3,746 and 4,046.
+       The ``sustained`` case differs from the workload only in its record
+       counts, so it does not check the windows independently.
+     - Must change. The Cycle budget gives the figure for the worst order
+       of records. A case with a 1-record CTU followed by an 85-record one
+       is added, and its testbench run counts beside ``workload`` for the
+       target.
+     - missing (the case and its model test)
+   * - C4
+     - Attempt 3, the partner returning transform block 3 more than about
+       180 cycles after taking its last word, or holding ``pred_ready`` low
+       as long.
+     - The arm waits only for depth 0's last final pass to be sent. The
+       return of block 3 then writes its region of ``u_recon0`` after the
+       next CTU's merge words were parked there, and the
+       reconstruction write always wins. In the model the margin is 178
+       cycles. The interface lets the partner start a return at any time.
+     - Blocking for attempt 3. Arm only once depth 0's last reconstruction
+       has been written. This costs at most 44 cycles in the model and
+       brings the worst order of records from 3,983 to 3,954.
+     - ``stall`` run on the new RTL, at random; missing a directed run that
+       delays block 3's return by 300 cycles, and a slow partner in the
+       model's hazard check
+   * - C5
+     - Attempt 3 with early skip on, depth-1 node 3 or depth-2 node 12
+       pruned, or the root skipped.
+     - The arm waits for node 3 of depth 1, node 12 of depth 2 and node 48
+       of depth 3 to start, and a pruned node never starts. The plan does
+       not say what then happens. The model arms at the CTU end instead,
+       but it never runs early skip.
+     - Must change. A pruned node counts as started, and without an early
+       arm the stream is armed as in attempt 2.
+     - testbench case ``skip`` on the new RTL; the model refuses the case
+       (missing)
+   * - C6
+     - Early skip on, a depth-3 node waiting for the reconstruction of a
+       skipped depth-1 node.
+     - Holds. The window counter saturates at 63 and is 63 at CTU start in
+       the RTL and the model, so the third row of the window table opens
+       once the east port is idle, the skipped node's final pass starts and
+       depth 3 resumes. The specification gives neither the saturation nor
+       the start value. Neither no-skip case reaches that row: the model's
+       figures do not move when 48 is changed to 40 or 56.
+     - Specify the counter (6 bits, saturating at 63, 63 at CTU start) and
+       say that the row is checked only by the testbench.
+     - testbench case ``skip`` and the ``stall`` run on the new RTL
+   * - C7
+     - A depth-1 final pass reading ``u_recon1`` for 64 cycles while the
+       head of the parking queue waits for ``u_recon1``.
+     - Holds. The merge stream stalls for at most the length of the pass,
+       a read that wins is always of a word already parked, and the hold on
+       candidate reads of depths 0 to 2 keeps their long runs from starving
+       the stream. No depth can wait on itself. In the model the rule saves
+       78 cycles on the workload.
+     - No change.
+     - model hazard check (``test_policy_figures``); ``workload`` and
+       ``stall`` runs on the new RTL
+   * - C8
+     - End-of-CTU line reads against parking of the next CTU's words,
+       attempt 2, south link ready.
+     - Holds. Line reads win the port, and in the model no line word is
+       parked over sooner than 46 cycles after it is read.
+     - No change beyond C2.
+     - ``test_hazard_check_sees_overwritten_lines`` (the check fails the
+       opposite order)
+   * - C9
+     - One record a cycle, with ``decision_ready`` low for a cycle in a
+       burst, or a node write in the cycle of a record read.
+     - The walk reads ``u_nodes`` every cycle and its data arrives a cycle
+       later, so two records can be in flight when ``decision_ready``
+       falls. The plan says neither where they wait nor what the walk does
+       when a node write takes the port. Gating the memory enable with
+       ``decision_ready`` would put a pin with 425 ps of input delay in
+       front of the node memory.
+     - Must change. Specify a two-entry buffer ahead of the decision output
+       register, so that ``decision_ready`` only enables registers, a walk
+       that holds while a node write has the port, and an assertion that
+       each record's split bit matches the walk's choice from the decided
+       depths.
+     - ``normal`` and ``stall`` runs (records compared bit for bit, held
+       words checked); the assertion is missing
+   * - C10
+     - Order at the east port and bit-exact results.
+     - Holds. PBs stay whole and in Z-order within a depth, one final pass
+       is open at a time, and every PB of a CTU is sent before the next CTU
+       starts. No rule changes a value, so results stay bit-exact once C2
+       and C4 are fixed.
+     - No change.
+     - testbench assertion on every run (S4) and the bit-exact checks of
+       every case
+   * - C11
+     - Turnaround of depths 1 to 3.
+     - Holds. Under every policy the model picks each successor of depths 1
+       to 3 in the cycle in which its predecessor's last word is captured,
+       as the present sequencing does.
+     - No change.
+     - turnaround check on the new RTL; model test missing (as C1)
+   * - C12
+     - Core reset in the line phase with the next CTU's stream armed, or in
+       a burst of records.
+     - Holds. The new state (the arm, the record buffer, the window counter,
+       attempt 3's hold at word 448) is cleared by ``rst``, the line buffer
+       holds data only, and the streams restart at a CTU row as the
+       interface says.
+     - No change.
+     - ``rst_core`` and ``rst_short`` runs on the new RTL
+   * - C13
+     - Pictures that are not a whole number of CTUs, and the last CTU of a
+       row or picture.
+     - Holds. With early skip off the search is the same at an edge, edge
+       CTUs send fewer records, and the record walk must pass over outside
+       nodes as it does now. The arm does not depend on the CTU's position.
+       The model refuses ``border``, which has early skip on.
+     - No change.
+     - case ``border`` on the new RTL (records and lines at the edges)
+   * - C14
+     - A merge stream with gaps, a slower partner, or an entropy coder that
+       takes fewer than one record a cycle.
+     - The figures assume a merge word every cycle from the arm, returns 16
+       cycles after a PB's last word with ``pred_ready`` high, one record a
+       cycle taken and the south link ready. Depth 3 cannot start before
+       336 merge words are parked, so a gap in that stretch adds to the
+       period. Attempt 3 also takes up to 448 words of the next CTU while a
+       CTU is searched.
+     - Must change. The integration notes give these conditions with the
+       figure, and the interface document says when attempt 3 takes and
+       holds the next CTU's words.
+     - missing (the ``workload`` run has no stalls, the ``stall`` run
+       measures no figure)
+   * - C15
+     - Area and timing at the frozen outline.
+     - Attempt 2 adds a few hundred cells. Attempt 3's line buffer is about
+       1,024 scan flip-flops (3 % of the registers) and about 450 um2
+       (estimate), which takes the placed utilization from 58.3 % to about
+       59 % against the limit of 70 %. It adds about 1,024 clock sinks to a
+       tree whose insertion is already open (410.7 ps). The walk's next
+       node feeds the node memory's address.
+     - Acceptable. Place the buffer beside the reconstruction port behind
+       one clock gate that only depth-0 returns enable, and compute the walk
+       one node ahead so that the address comes from a register.
+     - synthesis and placement after the change, and CI's flow through
+       global placement
+   * - C16
+     - The model as the basis of the figure.
+     - The model gives the RTL of attempt 1 to the cycle after it was
+       brought to that RTL, but the earlier model was 314 cycles short, and
+       the margin left with C1 and C4 fixed is 142 cycles.
+     - The target counts as met only on the testbench run of the new RTL,
+       and the model's bench test is brought to that run.
+     - ``workload`` run (``ctu_cycles``) and ``test_model_matches_bench``
+       after the RTL change
+
+Before RTL is written, the plan must change as follows:
+
+#. Attempts 2 and 3 are built as one change. Transform blocks 1 to 3 keep
+   the first-block priority of a released PB, and only depth-1 final passes
+   take the window of at most 1 cycle (C1).
+#. The next CTU's merge stream is armed in the cycle of the first line read,
+   after the south buffer is free, and line reads never pause once started.
+   The interface's merge prediction section says so (C2).
+#. Attempt 3 arms only once depth 0's last reconstruction has been written
+   and its three nodes have started or been pruned, and otherwise arms as
+   in item 2. Its line buffer, the hold at word 448 and the words that it
+   takes during a search are specified, in the interface too (C4, C5, C14).
+#. The window counter is specified as 6 bits, saturating at 63 and set to
+   63 at CTU start (C6).
+#. The decision port gets a two-entry buffer, a walk that holds for node
+   writes and a split-bit assertion (C9).
+#. The Cycle budget states the figure for the worst order of records, a
+   case with 1 record followed by 85 is added, and the integration notes
+   give the conditions of the figure (C3, C14).
+#. The schedule model gains tests of the turnaround for every policy, the
+   south link's wait and a slow partner in its hazard check, and the
+   alternating case. The testbench gains the directed runs of C2 and C4.
