@@ -670,19 +670,92 @@ Clocking
 --------
 
 ``clk`` enters at the southwest pin, about 370 um of routing from the far
-corner. Clock buffers and clock gates are LVT. The tree is built from the pin
-with clock wires estimated on M5 and M6 and a BUFx12 root, and the memory clock
-pins are taken off the macro tree and hung on the register tree. A trial tree
-on the first placement measures insertion at the far corner. Above 300 ps at
-SS, the clock gets a spine on M6 and M7 with 8 to 12 taps, budgeted 170 ps from
-the pin to the farthest tap, 130 ps from a tap to a flip-flop and 50 ps of
-margin. Skew, over registers and memory clock pins together, stays within
-80 ps.
+corner. The tree is a spine on M6 and M7: a root beside the pin, repeaters to
+the middle of the taps, then a buffer for each half, one for each row and 12
+taps, each at the middle of an equal share of the registers. Below each tap,
+branch buffers each take up to 200 nearby registers, and the tree builder
+completes the leaves. Each clock gate is copied into every region that it
+reaches, right below the tap. The memory clock pins are taken off the tree
+while it is built, and then each one hangs on the nearest branch net through
+a BUFx16f beside the pin, one level above the leaves, because a memory clock
+pin loads its buffer more than a leaf's registers do.
+
+Every buffer, inverter and clock gate of the tree is SLVT, about 15 % faster
+than LVT at SS. The tree builder balances the tree in LVT, because it takes no
+cell that the placement bars, and the tree is swapped to SLVT afterwards. It
+holds about 1,000 of the macro's 140,000 cells, well inside the 25 % that SLVT
+may take.
+
+The trunk routes with a rule of 0.16 um wires on M6 and M7 (0.12 um on M4 and
+M5) and 0.072 um spacing, widths that the layers' width tables hold. At this
+width M6 has about 2.4 ohm/um and 0.25 fF/um, a quarter of the resistance of
+a minimum wire. For the CKINVDCx20 repeater at SS (about 250 ohm of drive,
+12 fF of input and 6 ps of its own delay) the delay of a repeated line is
+least with repeaters about 170 um apart, against about 90 um on a minimum
+wire, so the trunk's repeaters stand at most 170 um apart.
+
+Insertion is budgeted at SS, late edge, from the ``clk`` pin:
+
+==============================  ======  ===========================================
+segment                         budget  content
+==============================  ======  ===========================================
+pin to taps                     170 ps  root, repeaters, middle, half, row and tap
+                                        inverters, 6 or 7 stages
+taps to register leaves         150 ps  tap, branch buffer or clock gate copy, and
+                                        two levels of the builder's buffers
+pin to memory clock pins        320 ps  pin to a branch net, then the memory's
+                                        buffer
+whole tree                      350 ps  the specification's limit, 30 ps above
+                                        the sum of the first two
+==============================  ======  ===========================================
+
+The clock tree stage prints each segment against its budget on the placed
+layout with estimated wires. The figure held against the limit is measured
+on the final layout with its extracted wires (see Insertion and skew). Skew, over registers and
+memory clock pins together, stays within 80 ps.
 
 Core registers use synchronous reset from the reset synchronizer, because no
 ASAP7 scan flip-flop has an asynchronous one. The reset synchronizers are the
 only registers outside the scan chains. Each clock gate is an ``ICGx*`` cell
 with its test enable on ``scan_en``.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+You measure insertion and skew with the clock check (``make clock-skew``) on
+the final layout. The check times the layout with propagated clocks under the
+functional constraints and takes, at every sink, the late arrival of the
+rising ``clk`` edge:
+
+===========  =============================================================
+item         what the check takes
+===========  =============================================================
+from         the ``clk`` pin
+to           every flip-flop clock pin and memory clock pin on ``clk``,
+             with clock gates left out
+corner       SS, with the slow Liberty of the flow settings and the
+             memories' own Liberty
+parasitics   the flow's extraction of the final layout, the SPEF written
+             beside its DEF, not the sign-off's extraction
+derate       the constraints' 5 % late derate on cells and nets
+port driver  the constraints' BUFx4 on ``clk`` from an ideal edge, whose
+             transition at the pin is kept and whose delay is not counted
+latency      no source latency and no reconvergence credit
+===========  =============================================================
+
+Insertion is the latest of these arrivals less the arrival at the pin, and
+it must not exceed 350 ps. Skew is the latest less the earliest. The driving
+cell stands for the chip's tree, so its transition is kept, but its delay
+lies ahead of the pin, which is where the insertion limit starts. The check
+fails, rather than read low, when the parasitics leave out a net of the
+clock tree.
+
+Note that the sign-off's ``clocks`` figures are not this quantity. The
+sign-off takes the mean of the early and late arrival at each register on
+its own extraction, and its early arrival loads each cell input with the
+low end of the input's capacitance range in the Liberty. It therefore reads
+lower than the clock check at the same register (record of runs A1 to A4),
+so hold only the clock check against the 350 ps limit.
 
 Unit interfaces
 ---------------

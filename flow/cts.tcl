@@ -133,9 +133,16 @@ set pin_y [micron [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set pin_x [expr {min(max($pin_x, [micron [$core xMin]] + $root_reach), [micron [$core xMax]] - $root_reach)}]
 set pin_y [expr {min(max($pin_y, [micron [$core yMin]] + $row_pitch), [micron [$core yMax]] - $row_pitch)}]
 set center [mean_point $tap_points]
-set root [spine_buffer spine_root $spine_inverter $pin_x $pin_y $clock_net]
+# Keep an even count of repeaters, so that the root is a buffer and the clk pin sees a light load
+set run_length [expr {abs([lindex $center 0] - $pin_x) + abs([lindex $center 1] - $pin_y)}]
+set run_count [expr {max(0, int(ceil($run_length / $spine_repeat_distance)) - 1)}]
+if {$run_count % 2} {
+  incr run_count
+}
+set run_distance [expr {$run_length / ($run_count + 1) + $site_pitch}]
+set root [spine_buffer spine_root $spine_buffer $pin_x $pin_y $clock_net]
 set trunk [list $root]
-lassign [spine_run spine_run $spine_inverter [list $pin_x $pin_y] $center [output_of $root] $spine_repeat_distance] net cells
+lassign [spine_run spine_run $spine_inverter [list $pin_x $pin_y] $center [output_of $root] $run_distance] net cells
 lappend trunk {*}$cells
 set middle [spine_buffer spine_middle $spine_inverter {*}$center $net]
 lappend trunk $middle
@@ -165,13 +172,13 @@ foreach half {0 1} {
 }
 global_connect
 
-# Keep the clock upright at the taps, with a buffer at the root where the way has an odd count of inverters
-if {([llength $cells] + 5) % 2} {
-  $root swapMaster [[ord::get_db] findMaster $spine_buffer]
+# Keep the clock upright at the taps
+if {[llength $cells] % 2} {
+  error "the trunk has [llength $cells] repeaters, so the taps would clock on the falling edge"
 }
 
-# Route the spine at double width and spacing
-create_ndr -name spine_wide -width *2 -spacing *2
+# Route the spine wide
+create_ndr -name spine_wide -width $spine_wire_widths -spacing $spine_wire_spacings
 assign_ndr -ndr spine_wide -net clk
 foreach inst $trunk {
   assign_ndr -ndr spine_wide -net [[output_of $inst] getName]
@@ -192,11 +199,15 @@ set gated_names [lmap net $gated_nets { $net getName }]
 clock_tree_synthesis -buf_list $cts_buffers -max_slew $cts_max_slew -clk_nets [concat $branch_nets $gated_names pclk]
 clock_tree_synthesis -buf_list $cts_buffers -max_slew $cts_max_slew -clk_nets [lmap tap $taps { [output_of $tap] getName }]
 
-# Hang the memories on the register tree, each by a buffer strong enough for its heavy clock pin
-set memory_buffers [hang_memory_clocks $memory_pins $spine_branch_buffer]
+# Hang the memories on the branch nets, each by a buffer strong enough for its heavy clock pin
+# A memory's clock pin loads its buffer more than a leaf's registers do, so it is fed one level above the leaves.
+set memory_buffers [hang_memory_clocks $memory_pins $spine_branch_buffer $branches]
 set_dont_touch [lmap inst $memory_buffers { $inst getName }]
 global_connect
 detailed_placement
+
+# Swap the built tree to SLVT
+puts "spine: [clock_tree_to_vt $clock_net $clock_vt] clock cells swapped to $clock_vt"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -240,6 +251,35 @@ foreach pin $sinks {
 }
 close $file
 
+# Insertion by segment: pin to the taps, taps to the register leaves, and the memory clock pins
+# The taps invert, so the clock's rising edge reaches their inputs falling
+set tap_insertion {}
+foreach tap $taps {
+  dict set tap_insertion [$tap getName] [expr {[get_property [get_pins [$tap getName]/A] arrival_max_fall] - $pin_arrival}]
+}
+set trunk_most [tcl::mathfunc::max {*}[dict values $tap_insertion]]
+set leaf_most -1e30
+set memory_most -1e30
+set tap_of [sink_taps $taps]
+foreach pin $sinks {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[is_clock_gate $inst]} continue
+  set insertion [expr {[get_property $pin arrival_max_rise] - $pin_arrival}]
+  if {[[$inst getMaster] isBlock]} {
+    set memory_most [expr {max($memory_most, $insertion)}]
+  } elseif {[dict exists $tap_of [$inst getName]]} {
+    set tap [dict get $tap_of [$inst getName]]
+    set leaf_most [expr {max($leaf_most, $insertion - [dict get $tap_insertion [$tap getName]])}]
+  }
+}
+set segments [list \
+  "pin to taps" $trunk_most $spine_trunk_budget \
+  "taps to register leaves" $leaf_most $spine_leaf_budget \
+  "pin to memory clock pins" $memory_most $spine_memory_budget]
+foreach {segment figure budget} $segments {
+  puts [format "cts: %-26s %6.1f ps, budget %6.1f ps%s" $segment $figure $budget [expr {$figure > $budget ? ", over" : ""}]]
+}
+
 # Distance from each register to its tap
 set tap_distances {}
 foreach point $points {
@@ -268,6 +308,11 @@ puts $file [format "max_arrival_ps %.1f" [expr {$most + $pin_arrival}]]
 puts $file [format "skew_ps %.1f" $skew]
 puts $file [format "insertion_budget_ps %.1f" $cts_insertion_budget]
 puts $file [format "skew_limit_ps %.1f" $cts_skew_limit]
+foreach {segment figure budget} $segments {
+  set key [string map {" " _} $segment]
+  puts $file [format "%s_ps %.1f" $key $figure]
+  puts $file [format "%s_budget_ps %.1f" $key $budget]
+}
 close $file
 puts [format "cts: insertion %.1f ps at the far corner (%.0f um from the pin), %.1f ps at most, skew %.1f ps over %d sinks" \
   $far_insertion $far_distance $most $skew $sink_count]

@@ -74,13 +74,24 @@ C5     ``c0cf7d4``                 CI, placement      +14.0       0         n/a 
 T9     ``14583c5``, flow of F6     wide clock trunk,  >= 0        0         >= 0    0 edges   0           126,917
        with widths in its rule     final
 C6     ``e67de02``                 CI, placement      +14.0       0         n/a     n/a       n/a         126,917
+A1-A4  ``14583c5``, layout of F6   clock arrival at   n/a         n/a       n/a     n/a       n/a         126,917
+                                   one register
+K8     ``14583c5``, layout of F6   clock check from   n/a         n/a       n/a     n/a       n/a         126,917
+                                   the pin
+V3     ``14583c5``, layout of F6   hand-off views     +52.0 \*\*  n/a       n/a     n/a       n/a         126,917
+E1     ``14583c5``, layout of F6   sign-off ``rtl``,  n/a         n/a       n/a     n/a       n/a         126,917
+                                   FAIL
+S2     ``14583c5``, synthesis of   synthesis          -187 \*     -61,833   n/a     n/a       n/a         128,225 /
+       ``1205ae8``                                                                                        28,989 um2
+E2     ``14583c5``, netlist of S2  sign-off ``rtl``,  n/a         n/a       n/a     n/a       n/a         128,225
+                                   PASS
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
 hold figure is at FF after repair, and the overflow is the count of gcell
 edges left over capacity, which stopped the run before detailed routing.
-``**`` 13 opens, 8 nets without wire; for V1, the link's setup at SS in the
-two-instance stack. ``***`` the sign-off routing check on the router's
+``**`` 13 opens, 8 nets without wire; for V1 to V3, K4 to K6, the link's setup at
+SS in the two-instance stack. ``***`` the sign-off routing check on the router's
 rules. ``****`` markers of the kit's deck in a rule that stock blocks do not
 break. D3's timing is on extracted wires
 after detailed routing (setup at SS, hold at FF), with no repair on the
@@ -115,12 +126,20 @@ Records:
   ``signoff.csv`` the figures that it recorded), K7, the clock check on
   routed wires, C5, CI on a clean clone, T9, a trial of a wide clock
   trunk, and C6, CI on the session's last commit.
+* ``clock_insertion_definition.rst``: A1 to A4, the clock check's figure and
+  the sign-off's at one register taken apart, and K8, the clock check
+  counted from the pin, with the missing-clock-net input in its test.
+* ``views.rst``: V3, the hand-off views of F6 built by ``make views``, the
+  abstract opened at its pins, and the model checks on them.
 * ``signoff_timing_1.rst``: X1, the sign-off timing checks on D3, stopped
   before their verdict (setup and hold in X1 are at SS only).
 * ``signoff_layout_1.rst``: X2 and X3, the sign-off logic, layout and deck
   checks on D3.
 * ``final_layout.rst``: F1, the layout of the frozen RTL, with the own
   checks K2 and the views V1.
+* ``rtl_comparison.rst``: E1, E2 and S2, the names of array registers that
+  failed the sign-off's RTL comparison, and the synthesis that passes it
+  with no register listed as retimed.
 * ``signoff.rst``: W1, the whole sign-off run on F1, stopped before its
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
