@@ -100,23 +100,32 @@ module cost_tree
     end
   end
 
-  // Decisions wait while the previous CTU's records are read, and depth-3 leaves
-  // queue meanwhile. The first one comes some 350 cycles into a CTU and the next
-  // ones a node's turnaround apart, so four entries cover a read-out of about
-  // 500 cycles.
+  // Depth-3 leaves queue only while decisions wait for the previous CTU's records
+  // to be read. Every upper node keeps its own children's sum, so a parent whose
+  // leaf comes late never holds the depth below it, and a fast partner can run
+  // depth 3 ahead of depths 1 and 2 by any number of nodes.
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert (!(queue_push && queue_count == 3'(QUEUE) && !queue_pop));
     end
   end
 
-  // children sums, started at the split cost unless the parent crosses the picture edge
-  logic [26:0] child_sum [3];
-  logic [2:0]  child_count [3];
-  logic [2:0]  count_next [3];
-  logic        full [3];
-  logic        fetching [4];
-  logic        deciding [4];
+  // children sums of every upper node, started at the split cost unless the node
+  // crosses the picture edge
+  logic [26:0]      child_sum [UPPER];
+  logic [2:0]       child_count [UPPER];
+  logic [UPPER-1:0] complete;
+  logic             fetching [4];
+  logic             deciding [4];
+
+  // read through views of 32 entries, as for the leaves
+  logic [26:0] sum_view [32];
+  logic [2:0]  count_view [32];
+
+  for (genvar n = 0; n < 32; n++) begin : g_sum_view
+    assign sum_view[n] = child_sum[n < UPPER ? n : n - 16];
+    assign count_view[n] = child_count[n < UPPER ? n : n - 16];
+  end
 
   // the decision in its last cycle
   logic        decision_valid;
@@ -126,9 +135,12 @@ module cost_tree
   logic        decision_split;
   logic [23:0] decision_cost;
   logic        decision_parent_inside;
+  logic [4:0]  decision_parent;
+  logic [26:0] decision_parent_sum;
+  logic [2:0]  decision_parent_count;
 
-  // Decide the nodes of each depth in Z-order, and hold a child while its
-  // parent's sum is full or a sibling's decision is still on its way to the sum.
+  // Decide the nodes of each depth in Z-order, and hold a node while the
+  // decision of another node of its depth is still on its way to a sum.
   logic [5:0] next_node [3];
   logic [4:0] next_address [3];
   logic       next_found [3];
@@ -156,13 +168,13 @@ module cost_tree
     if (d == 0) begin : g_root
       assign blocked = 1'b0;
     end else begin : g_child
-      assign blocked = full[d-1] || fetching[d] || deciding[d];
+      assign blocked = fetching[d] || deciding[d];
     end
     if (d == 3) begin : g_bottom
       assign waiting = queue_count != 3'd0;
     end else begin : g_upper
       assign waiting = next_found[d] && known[next_address[d]]
-                       && (upper_skip[next_address[d]] || full[d]);
+                       && (upper_skip[next_address[d]] || complete[next_address[d]]);
     end
     assign ready[d] = waiting && !blocked && !hold;
   end
@@ -227,25 +239,20 @@ module cost_tree
 
   assign fetch_leaf = fetch_depth == 2'd3 ? fetch_queued : upper_view[fetch_address];
 
-  always_comb begin
-    case (fetch_depth)
-      2'd0: fetch_sum = child_sum[0];
-      2'd1: fetch_sum = child_sum[1];
-      2'd2: fetch_sum = child_sum[2];
-      default: fetch_sum = '1;
-    endcase
-  end
+  assign fetch_sum = fetch_depth == 2'd3 ? '1 : sum_view[fetch_address];
 
   // place the fetched node and its parent against the picture edges
   logic fetch_inside;
   logic fetch_outside;
   logic fetch_crossing;
   logic fetch_parent_inside;
+  logic [4:0] fetch_parent;
 
   assign fetch_inside = node_inside(fetch_depth, fetch_node, ctu_width, ctu_height);
   assign fetch_outside = node_outside(fetch_depth, fetch_node, ctu_width, ctu_height);
   assign fetch_crossing = !fetch_inside && !fetch_outside;
   assign fetch_parent_inside = node_inside(fetch_depth - 2'd1, fetch_node >> 2, ctu_width, ctu_height);
+  assign fetch_parent = 5'(node_address(fetch_depth - 2'd1, fetch_node >> 2));
 
   // Split an inside node when the children and the split cost beat the leaf, a
   // tie being no split. A crossing node always splits, and an outside node is a
@@ -272,6 +279,14 @@ module cost_tree
     decision_split <= fetch_split;
     decision_cost <= fetch_split ? fetch_sum[23:0] : fetch_leaf_cost;
     decision_parent_inside <= fetch_parent_inside;
+    decision_parent <= fetch_parent;
+  end
+
+  // Read the parent's sum a stage early. A depth is held while its last decision
+  // is on its way, so the previous write to the same sum has always landed.
+  always_ff @(posedge clk) begin
+    decision_parent_sum <= sum_view[fetch_parent];
+    decision_parent_count <= count_view[fetch_parent];
   end
 
   // mark leaves, pruned subtrees and decided nodes
@@ -303,55 +318,25 @@ module cost_tree
     end
   end
 
-  // add each decided node to its parent's sum, and keep the blocking terms in registers
-  logic [2:0]  parent_count;
-  logic [26:0] parent_sum;
+  // add each decided node to its parent's sum
+  logic [26:0] parent_next;
 
-  always_comb begin
-    case (decision_depth)
-      2'd1: begin
-        parent_count = child_count[0];
-        parent_sum = child_sum[0];
-      end
-      2'd2: begin
-        parent_count = child_count[1];
-        parent_sum = child_sum[1];
-      end
-      2'd3: begin
-        parent_count = child_count[2];
-        parent_sum = child_sum[2];
-      end
-      default: begin
-        parent_count = '0;
-        parent_sum = '0;
-      end
-    endcase
-  end
-
-  always_comb begin
-    count_next = child_count;
-    if (decision_valid) begin
-      for (int d = 0; d < 3; d++) begin
-        if (decision_depth == 2'(d + 1)) begin
-          count_next[d] = (parent_count == 3'd4 ? 3'd0 : parent_count) + 3'd1;
-        end
-        if (decision_depth == 2'(d)) begin
-          count_next[d] = 3'd0;
-        end
-      end
-    end
-  end
+  assign parent_next = decision_parent_count == 3'd0
+                       ? 27'(decision_parent_inside ? split_cost : 16'd0) + 27'(decision_cost)
+                       : decision_parent_sum + 27'(decision_cost);
 
   always_ff @(posedge clk) begin
     if (rst || ctu_start) begin
       child_count <= '{default: 3'd0};
-      full <= '{default: 1'b0};
+      complete <= '0;
       fetching <= '{default: 1'b0};
       deciding <= '{default: 1'b0};
     end else begin
-      child_count <= count_next;
-      for (int d = 0; d < 3; d++) begin
-        full[d] <= count_next[d] == 3'd4;
+      for (int n = 0; n < UPPER; n++) begin
+        if (decision_valid && decision_depth != 2'd0 && decision_parent == 5'(n)) begin
+          child_count[n] <= decision_parent_count + 3'd1;
+          complete[n] <= decision_parent_count == 3'd3;
+        end
       end
       for (int d = 0; d < 4; d++) begin
         fetching[d] <= pick && pick_depth == 2'(d);
@@ -360,16 +345,10 @@ module cost_tree
     end
   end
 
-  logic [26:0] parent_next;
-
-  assign parent_next = (parent_count == 3'd0 || parent_count == 3'd4)
-                       ? 27'(decision_parent_inside ? split_cost : 16'd0) + 27'(decision_cost)
-                       : parent_sum + 27'(decision_cost);
-
   always_ff @(posedge clk) begin
-    for (int d = 0; d < 3; d++) begin
-      if (decision_valid && decision_depth == 2'(d + 1)) begin
-        child_sum[d] <= parent_next;
+    for (int n = 0; n < UPPER; n++) begin
+      if (decision_valid && decision_depth != 2'd0 && decision_parent == 5'(n)) begin
+        child_sum[n] <= parent_next;
       end
     end
   end
