@@ -531,6 +531,38 @@ def sustained_case():
     return case
 
 
+def alternating_case():
+    config = model.Config(pic_width=6, pic_height=2, num_modes=8,
+                          modes=[0, 1, 26, 10, 2, 34, 6, 30],
+                          rates=[16, 24, 24, 24, 40, 40, 40, 40],
+                          merge_rate=12, split_rate=24, skip_scale=0,
+                          lambdas=lambda_table(), early_skip=False, strong_smoothing=True)
+    case = Case("alternating", config)
+    rng = Random(11)
+    picture = gradient(*coordinates(0, 0, 384, 128), 60, 50, 30)
+
+    # noise in the even columns of row 1, flat CTUs in the odd ones
+    for column in range(6):
+        if column % 2 == 0:
+            fill(picture, 64 * column, 64, 64, lambda xs, ys: 128 + rng.integers(-90, 91, (64, 64)))
+        else:
+            fill(picture, 64 * column, 64, 64, lambda xs, ys: 100 + 0 * xs)
+    picture = clip(picture)
+
+    # Exact merges at depth 3 alone split a noisy CTU down to every 8x8 node (85 records), and exact
+    # merges everywhere leave a flat one whole (1 record).
+    for column in range(6):
+        case.lines[(0, column)] = picture_line(picture, 0, column, rng)
+    for column in range(6):
+        original = picture[64:128, 64 * column:64 * column + 64].copy()
+        if column % 2 == 0:
+            merges = exact_merges(original, rng, lambda depth, index: depth == 3)
+        else:
+            merges = exact_merges(original, rng, lambda depth, index: True)
+        case.ctus.append(model.CtuInput(column, 1, 32, original, merges))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "skip": skip_case,
@@ -540,6 +572,7 @@ CASES = {
     "border": border_case,
     "smoothing": smoothing_case,
     "sustained": sustained_case,
+    "alternating": alternating_case,
 }
 
 

@@ -37,6 +37,8 @@ class Latency:
     record_first: int = 4
     queue: int = 4
     credits: int = 10
+    south_hold: int = 0
+    root_return_delay: int = 0
 
 
 @dataclass
@@ -51,6 +53,8 @@ class Policy:
     wide_window: int = 0
     record_cycles: int = 3
     arm: str = "end"
+    arm_at_first_read: bool = False
+    root_arm_written: bool = False
     hold_at: int = 448
     lines_over_parking: bool = True
 
@@ -62,13 +66,17 @@ POLICIES = {
     "attempt3": Policy(arm="root"),
     "attempt2+3": Policy(urgent_merge=True, stall_needs_idle_port=True, root_windowed=True, wide_window=1,
                          record_cycles=1, arm="root"),
+    "combined": Policy(urgent_merge=True, stall_needs_idle_port=True, wide_window=1, record_cycles=1, arm="root",
+                       arm_at_first_read=True, root_arm_written=True),
 }
 
 POLICY_HELP = {
     "rtl": "release-first sequencing as in the RTL (attempt 1)",
     "attempt2": "attempt 2: port and guard fixes, records one a cycle, merge stream armed at line start",
     "attempt3": "attempt 3 alone: next CTU's merge stream armed once depth 0 is done",
-    "attempt2+3": "attempt 3 on top of attempt 2",
+    "attempt2+3": "attempt 3 on top of attempt 2, both as first written",
+    "combined": "attempts 2 and 3 as one change: transform blocks keep their first-block priority, the early arm "
+                "waits for depth 0's last reconstruction, else the stream is armed at the first line read",
 }
 
 
@@ -218,6 +226,37 @@ def load_case(name, folder=CASES):
             count = 0
             depth_map = {}
     return Case(name, records, positions, pic_width, modes, line_depths)
+
+
+def alternating_case(first):
+    """Six CTUs of row 1 of a picture 6 CTUs wide, 8 modes, with 1 and 85 records in turn from `first`.
+
+    The line words come from depth 0 in the 1-record CTUs and from depth 3 in the others."""
+    records = [first if n % 2 == 0 else 86 - first for n in range(6)]
+    line_depths = [[0 if count == 1 else 3] * 31 for count in records]
+    return Case(f"alternating_{first}", records, [(x, 1) for x in range(6)], 6, 8, line_depths)
+
+
+def get_case(name):
+    if name in ("alternating_1", "alternating_85"):
+        return alternating_case(int(name.split("_")[1]))
+    return load_case(name)
+
+
+def pruned(skipped, depth, node):
+    """A node lies below a node that early skip pruned; `skipped` holds (depth, node) pairs."""
+    return any((above, node >> (2 * (depth - above))) in skipped for above in range(depth))
+
+
+# last readers of the regions that the next CTU's first 448 merge words overwrite
+ARM_READERS = ((1, 3), (2, 12), (3, 48))
+
+
+def regions_released(started, skipped=()):
+    """Node 3 of depth 1, node 12 of depth 2 and node 48 of depth 3 have each started or been pruned.
+
+    `started` holds the PB indices of each depth released so far."""
+    return all(node in started[depth] or pruned(skipped, depth, node) for depth, node in ARM_READERS)
 
 
 # Neighbor line of one PB in the reference builder
@@ -382,10 +421,12 @@ class Engine:
         self.last_leaf = None
         self.decided_at = None
         self.decided_seen = False
+        self.root_written_at = None
         self.walk = None
         self.act = None
         self.chosen = None
-        self.log = {"releases": defaultdict(list), "finals": [], "returns": {}, "start": None}
+        self.log = {"releases": defaultdict(list), "released": defaultdict(set), "finals": [], "returns": {},
+                    "start": None}
 
     def run(self):
         lat = self.latency
@@ -407,6 +448,8 @@ class Engine:
         self.lines_done_of = -1
         self.line_queue = []
         self.line_from = 0
+        self.line_reads_started = False
+        self.line_reads = []
 
         # west streams; the first CTU's merge words are armed from reset
         self.merge_ctu = 0
@@ -500,6 +543,10 @@ class Engine:
                 self.merge_taken = 0
                 self.parked = 0
                 self.parked_of = self.merge_ctu
+
+        # the last word of transform block 3 is written in the next cycle
+        if bypass is not None and bypass[0] == 0 and bypass[1] == 3 and bypass[3]:
+            self.root_written_at = c + 1
 
         ctu_start = self.ctu_state == SEARCH and self.start_at == c
         if ctu_start:
@@ -722,6 +769,7 @@ class Engine:
             if d == 0:
                 self.current_window = self.gather_window
             self.log["releases"][d].append(c)
+            self.log["released"][d].add(self.gather_pb[d])
         block = view["block"]
         self.current_block[d] = block + 1
         self.current_pass[d] = view["passno"]
@@ -759,7 +807,7 @@ class Engine:
         # the partner returns a PB in order, 16 cycles after taking its last word, one word a cycle
         lat = self.latency
         last_out = c + lat.lane + lat.tap + lat.east
-        first = max(last_out + lat.partner, self.pin_free)
+        first = max(last_out + lat.partner + (lat.root_return_delay if (depth, pb) == (0, 3) else 0), self.pin_free)
         size = WORDS[depth]
         for word in range(size):
             self.events[first + word + 1].append(("bypass", depth, pb, word, word == size - 1))
@@ -783,6 +831,8 @@ class Engine:
                 line = depth
             if line is not None:
                 self.line_queue.pop(0)
+                self.line_reads_started = True
+                self.line_reads.append((self.ctu, k, c))
                 if line >= 0:
                     column, row = (15, k) if k < 16 else (k - 16, 15)
                     self.accesses.append((self.ctu, depth, 16 * row + column, c, "line read"))
@@ -950,23 +1000,30 @@ class Engine:
         elif self.ctu_state == SEARCH and c > self.start_at:
             # the last readers of the regions that the successor's first 448 merge words overwrite have started
             root_done = self.scan_end(0) and not self.gather_valid[0] and self.state[0] == EMPTY
-            started = [len(self.log["releases"][d]) for d in range(4)]
-            regions_done = started[1] > 3 and started[2] > 12 and started[3] > 48
+            if pol.root_arm_written:
+                root_done = root_done and self.root_written_at is not None and c >= self.root_written_at
+            regions_done = regions_released(self.log["released"])
             if (pol.arm == "root" and root_done and regions_done and self.parked_of == self.ctu
                     and self.parked == 1024 and self.ctu + 1 < count):
                 self.arm(c + 1)
             done = all(self.scan_end(d) and not self.gather_valid[d] and self.state[d] == EMPTY for d in range(4))
             if done and self.decided_seen and self.queue_count == 0:
                 self.ctu_state = LINES
-                self.lines_end = c + lat.lines
+                self.lines_end = c + lat.lines + lat.south_hold
                 self.line_starts.append(c + 1)
-                if pol.arm == "lines" and self.parked_of == self.ctu and self.parked == 1024 and self.ctu + 1 < count:
+                if (pol.arm == "lines" and not pol.arm_at_first_read and self.parked_of == self.ctu
+                        and self.parked == 1024 and self.ctu + 1 < count):
                     self.arm(c + 1)
                 depths = self.case.line_depths[self.ctu] if self.case.line_depths else [0] * 31
                 self.line_queue = [(k, depth) for k, depth in enumerate(depths)]
-                self.line_from = c + 4
+                self.line_reads_started = False
+                # the line reads wait while the south buffer still holds the previous CTU's line
+                self.line_from = c + 4 + lat.south_hold
         elif self.ctu_state == LINES:
-            if pol.arm == "lines" and self.parked_of == self.ctu and self.parked == 1024 and self.ctu + 1 < count:
+            line_arm = pol.arm == "lines" or (pol.arm == "root" and pol.arm_at_first_read)
+            if pol.arm_at_first_read:
+                line_arm = line_arm and self.line_reads_started
+            if line_arm and self.parked_of == self.ctu and self.parked == 1024 and self.ctu + 1 < count:
                 self.arm(c + 1)
             if not self.line_queue and c >= self.lines_end:
                 self.ctu_state = MERGE
@@ -994,6 +1051,24 @@ def hazards(engine):
         parked = engine.parks.get((ctu + 1, depth, address))
         if parked is not None and parked <= cycle:
             found.append((ctu, depth, address, cycle, kind, parked))
+    return found
+
+
+def turnaround(engine):
+    """Cycles from the capture of each PB's last returned word to the pick of its Z-order successor.
+
+    One entry (CTU, depth, PB, cycles) for each successor, the four transform blocks' final passes at depth 0.
+    The successor reaches the lane inputs 5 cycles after the word was at the pins when it is picked in the
+    cycle of the capture, so every value above 0 misses the turnaround."""
+    found = []
+    for ctu, log in enumerate(engine.logs):
+        for depth in range(4):
+            releases = log["releases"][depth]
+            if depth == 0:
+                releases = releases[4 * engine.passes:]
+            for pb in range(1, len(releases)):
+                captured = log["returns"][(depth, pb - 1)][1]
+                found.append((ctu, depth, pb, releases[pb] - captured))
     return found
 
 
@@ -1075,7 +1150,9 @@ def main():
         "merge parking, run over a test case with early skip off. It prints ctu_cycles as the workload run of "
         "the testbench measures it: the longest interval between the last decision records of two consecutive "
         "CTUs, from the third CTU on.")
-    parser.add_argument("--case", default="workload", help="folder under tests/cases (default workload)")
+    parser.add_argument("--case", default="workload",
+                        help="folder under tests/cases (default workload), or alternating_1 or alternating_85, six "
+                        "CTUs with 1 and 85 records in turn from the one named")
     parser.add_argument("--policy", choices=sorted(POLICIES), action="append",
                         help="; ".join(f"{name}: {text}" for name, text in POLICY_HELP.items())
                         + " (default rtl; may be repeated)")
@@ -1085,12 +1162,17 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        case = load_case(arguments.case)
+        case = get_case(arguments.case)
     except (OSError, ValueError) as error:
         parser.error(str(error))
     for policy in arguments.policy or ["rtl"]:
         engine, result = run(case, policy)
         report(case, policy, engine, result, arguments.tables)
+        late = [entry for entry in turnaround(engine) if entry[3] > 0]
+        print(f"  successors picked after their predecessor's last word was captured: {len(late)}"
+              + (f", at most {max(entry[3] for entry in late)} cycles" if late else ""))
+        found = hazards(engine)
+        print(f"  accesses after the successor's parking of the same word: {len(found)}")
         if arguments.trace:
             name = arguments.trace if len(arguments.policy or ["rtl"]) == 1 else f"{arguments.trace}.{policy}"
             with open(name, "w") as trace:

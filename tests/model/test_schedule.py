@@ -15,6 +15,7 @@ import schedule  # noqa: E402
 BENCH_INTERVALS = {
     "workload": [4233, 4125, 4425],
     "sustained": [4377, 4057, 4341, 4341],
+    "alternating": [4509, 4056, 4509, 4056],
 }
 
 # ctu_cycles of the model, for the table in the specification's Cycle budget
@@ -27,16 +28,33 @@ MODEL_FIGURES = {
     ("sustained", "attempt2"): 4090,
     ("sustained", "attempt3"): 4203,
     ("sustained", "attempt2+3"): 3981,
+    ("workload", "combined"): 3925,
+    ("sustained", "combined"): 3909,
+    ("alternating", "rtl"): 4509,
+    ("alternating", "attempt2"): 4146,
+    ("alternating", "attempt2+3"): 3869,
+    ("alternating", "combined"): 3953,
+    ("alternating_1", "rtl"): 4509,
+    ("alternating_85", "rtl"): 4509,
+    ("alternating_1", "attempt2"): 4146,
+    ("alternating_85", "attempt2"): 4146,
+    ("alternating_1", "attempt2+3"): 4130,
+    ("alternating_85", "attempt2+3"): 3869,
+    ("alternating_1", "combined"): 3900,
+    ("alternating_85", "combined"): 3953,
 }
+
+# policies whose transform blocks take the window of depth 1 and lose their first-block priority
+WINDOWED_ROOT = ("attempt2", "attempt2+3")
 
 runs = {}
 
 
-def run(case, policy):
-    key = (case, policy if isinstance(policy, str) else repr(policy))
+def run(case, policy, latency=None):
+    key = (case, policy if isinstance(policy, str) else repr(policy), repr(latency))
     if key not in runs:
-        print(f"running the schedule of case {case}, policy {key[1]}")
-        runs[key] = schedule.run(schedule.load_case(case), policy)
+        print(f"running the schedule of case {case}, policy {key[1]}, latency {key[2]}")
+        runs[key] = schedule.run(schedule.get_case(case), policy, latency)
     return runs[key]
 
 
@@ -65,7 +83,7 @@ def test_policy_figures(case, policy):
     assert schedule.hazards(engine) == []
 
 
-@pytest.mark.parametrize("policy", ["rtl", "attempt2"])
+@pytest.mark.parametrize("policy", ["rtl", "attempt2", "combined"])
 def test_tables_add_up(policy):
     engine, result = run("workload", policy)
     chain = schedule.engine_summary(engine, result)
@@ -96,3 +114,94 @@ def test_hazard_check_sees_overwritten_lines():
 def test_early_skip_case_refused():
     with pytest.raises(ValueError):
         schedule.load_case("skip")
+
+
+@pytest.mark.parametrize("policy", sorted(schedule.POLICIES))
+def test_turnaround(policy):
+    # every successor is picked in the cycle in which its predecessor's last word is captured, or earlier
+    engine, result = run("workload", policy)
+    entries = schedule.turnaround(engine)
+    late = [entry for entry in entries if entry[3] > 0]
+    print(f"{policy}: {len(entries)} successors, {len(late)} late, at most {max(e[3] for e in entries)} cycles")
+    assert len(entries) == 5 * (3 + 3 + 15 + 63)
+    if policy in WINDOWED_ROOT:
+        # the check sees the transform blocks that wait for the window, 26 to 48 cycles late
+        assert len(late) == 15 and all(depth == 0 and 26 <= cycles <= 48 for ctu, depth, pb, cycles in late)
+    elif policy == "attempt3":
+        # attempt 3 alone, which is not to be built, picks one depth-2 PB a cycle late
+        assert late == [(2, 2, 3, 1)]
+    else:
+        assert late == []
+
+
+def line_reads_paused(engine):
+    cycles = {}
+    for ctu, index, cycle in engine.line_reads:
+        cycles.setdefault(ctu, []).append(cycle)
+    return [ctu for ctu, values in cycles.items() if values != list(range(values[0], values[0] + len(values)))]
+
+
+@pytest.mark.parametrize("hold", [100, 300])
+def test_south_wait(hold):
+    # line reads that wait for the south buffer, with the stream armed at line start, meet parked words
+    latency = schedule.Latency(south_hold=hold)
+    engine, result = run("workload", "attempt2", latency)
+    found = schedule.hazards(engine)
+    print(f"attempt 2 as written, south held {hold} cycles: {len(found)} line words overwritten")
+    assert found and all(kind == "line read" and depth == 0 for ctu, depth, address, cycle, kind, parked in found)
+
+    # armed at the first line read, or early with depth 0's lines kept, nothing is overwritten
+    engine, result = run("workload", "combined", latency)
+    print(f"combined, south held {hold} cycles: ctu_cycles {result['ctu_cycles']}")
+    assert schedule.hazards(engine) == []
+    assert line_reads_paused(engine) == []
+
+
+@pytest.mark.parametrize("policy", sorted(schedule.POLICIES))
+def test_line_reads_never_pause(policy):
+    engine, result = run("workload", policy)
+    assert len(engine.line_reads) == 31 * 5
+    assert line_reads_paused(engine) == []
+
+
+@pytest.mark.parametrize("delay", [200, 300])
+def test_slow_partner(delay):
+    # an arm after depth 0's last final pass is sent lets block 3's late return overwrite parked words
+    latency = schedule.Latency(root_return_delay=delay)
+    engine, result = run("workload", "attempt2+3", latency)
+    found = schedule.hazards(engine)
+    print(f"attempts 2 and 3 as written, block 3 returned {delay} cycles late: {len(found)} words overwritten")
+    assert found and all(kind == "write" and depth == 0 for ctu, depth, address, cycle, kind, parked in found)
+
+    # the arm waits for that return to be written
+    engine, result = run("workload", "combined", latency)
+    print(f"combined, block 3 returned {delay} cycles late: ctu_cycles {result['ctu_cycles']}")
+    assert schedule.hazards(engine) == []
+
+
+def test_alternating_worst_order():
+    # the model's own cases of both orders; the testbench case is the one from 85 records
+    assert schedule.get_case("alternating").records == schedule.get_case("alternating_85").records
+    figures = {order: run(f"alternating_{order}", "combined")[1] for order in (1, 85)}
+    for order, result in figures.items():
+        print(f"records from {order}: intervals {result['intervals']}")
+        # every interval that sets the figure has an 85-record CTU after a 1-record one
+        records = schedule.get_case(f"alternating_{order}").records
+        assert records[result["figure_ctu"]] == 85 and records[result["figure_ctu"] - 1] == 1
+    worst = max(result["ctu_cycles"] for result in figures.values())
+    assert worst == figures[85]["ctu_cycles"] == 3953
+    assert worst <= 4096
+
+
+def test_pruned_nodes_count_as_started():
+    # the model runs no early skip, so the arm's rule for pruned nodes is tested on its own
+    none = {1: set(), 2: set(), 3: set()}
+    all_started = {1: set(range(4)), 2: set(range(16)), 3: set(range(64))}
+    assert not schedule.regions_released(none)
+    assert schedule.regions_released(all_started)
+    assert schedule.regions_released(none, {(0, 0)})
+    before_quadrant_3 = {1: set(range(4)), 2: set(range(12)), 3: set(range(48))}
+    assert schedule.regions_released(before_quadrant_3, {(1, 3)})
+    assert not schedule.regions_released(before_quadrant_3, {(1, 2)})
+    assert not schedule.regions_released(before_quadrant_3, {(2, 12)})
+    assert schedule.regions_released({1: {3}, 2: {12}, 3: set()}, {(2, 12)})
