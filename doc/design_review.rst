@@ -488,3 +488,132 @@ Before RTL is written, the plan must change as follows:
 #. The schedule model gains tests of the turnaround for every policy, the
    south link's wait and a slow partner in its hazard check, and the
    alternating case. The testbench gains the directed runs of C2 and C4.
+
+Follow-up of the sequencing review
+----------------------------------
+
+The specification's Cycle budget, Sequencing and Memory ports now describe
+attempts 2 and 3 as one change, the combined change, with the seven changes
+above. The interface document's Merge prediction and Where requests meet say
+when the macro takes and holds the next CTU's merge words, and the
+integration notes give the conditions of the cycle figure. The schedule model
+runs the combined change as policy ``combined``. It gives 3,925 cycles on
+``workload``, 3,909 on ``sustained`` and 3,953 on the new ``alternating``
+case, whose order of records (from 85) is the worse of the two. These differ
+by 1 to 11 cycles from the last row of the table above, which came from a copy
+of the model that is not in the repository. No RTL of the combined change
+exists yet, so every item below that names the new RTL is still open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 32 30
+
+   * - id
+     - revised plan
+     - covered now by
+     - still missing
+   * - C1
+     - The four transform blocks keep the first-block priority of a
+       released PB, and only depth-1 final passes take the window of 1
+       cycle (Sequencing).
+     - ``test_turnaround`` for every policy, which finds the 15 late
+       transform blocks of the two plans as first written and none for
+       ``combined``
+     - turnaround check on the new RTL
+   * - C2
+     - The line reads wait for the south buffer, never pause once started,
+       and the stream is armed at the first line read when it was not
+       armed early. The CTU's end counts its own parked words.
+     - ``test_south_wait`` (south held 100 and 300 cycles, the check finds
+       overwritten line words with attempt 2 as written and none with
+       ``combined``), ``test_line_reads_never_pause``
+     - a testbench run that holds the south link for 300 cycles across the
+       end of a root-unsplit CTU
+   * - C3
+     - The Cycle budget gives the figure for the worst order of records,
+       and the target counts on ``workload`` and ``alternating``.
+     - case ``alternating`` (testbench, 4,509 cycles on the present RTL,
+       the model's figure); ``test_model_matches_bench`` and
+       ``test_policy_figures`` on it; ``test_alternating_worst_order`` on
+       both orders
+     - its workload run on the new RTL; the case is not among the twelve
+       runs of ``design.json``, so it runs by hand
+   * - C4
+     - The early arm waits until the last word of transform block 3 has
+       been written. The interface says that no merge word of a CTU is
+       taken before the partner has returned the previous CTU's last
+       depth-0 word.
+     - ``test_slow_partner`` (block 3 returned 200 and 300 cycles late, the
+       check finds overwritten words with attempts 2 and 3 as written and
+       none with ``combined``)
+     - a directed testbench run that delays block 3's return by 300 cycles
+   * - C5
+     - A pruned node counts as started, and without an early arm the
+       stream is armed at the first line read, or when the CTU's last own
+       word is parked.
+     - ``test_pruned_nodes_count_as_started``, on the arm's rule alone,
+       because the model still refuses early skip
+     - case ``skip`` on the new RTL
+   * - C6
+     - The window counter is specified (6 bits, stops at 63, 63 at CTU
+       start), and the Sequencing section says that only the testbench's
+       early-skip runs reach the third row.
+     - the model's figures for ``combined`` do not move with 40 or 56
+       cycles in place of 48 (run by hand, not a test)
+     - case ``skip`` and the ``stall`` runs on the new RTL
+   * - C7
+     - No change.
+     - ``test_policy_figures`` with its hazard check, for ``combined`` too
+     - ``workload`` and ``stall`` runs on the new RTL
+   * - C8
+     - No change beyond C2.
+     - ``test_hazard_check_sees_overwritten_lines``
+     - none
+   * - C9
+     - A two-entry buffer ahead of the decision output register, a walk
+       one node ahead that holds for node writes, and a split-bit
+       assertion (Sequencing).
+     - ``normal`` and ``stall`` runs on the present RTL, which sends a
+       record every 3 cycles
+     - the buffer, the walk and the assertion in the new RTL, and their
+       runs
+   * - C10
+     - No change.
+     - the testbench's order assertion and bit-exact checks on every run
+     - the same runs on the new RTL
+   * - C11
+     - No change.
+     - ``test_turnaround`` (every successor of depths 1 to 3 picked in the
+       capture cycle under every policy but attempt 3 alone, which picks
+       one depth-2 PB of the workload a cycle late and is not to be built)
+     - turnaround check on the new RTL
+   * - C12
+     - Sequencing lists what a core reset clears.
+     - ``rst_core`` and ``rst_short`` runs on the present RTL
+     - the same runs on the new RTL
+   * - C13
+     - No change.
+     - case ``border`` on the present RTL
+     - the same case on the new RTL
+   * - C14
+     - The Cycle budget and the integration notes give the conditions of
+       the figure, and the interface says when the macro takes and holds
+       the next CTU's words.
+     - the model's figures with the south link held (4,147 cycles on the
+       workload at 300 cycles) and with a late return (4,225 at 300 cycles)
+     - a testbench run that measures the figure under stalls
+   * - C15
+     - The line buffer is placed beside the reconstruction port behind one
+       clock gate that only depth-0 returns enable, and the walk gives the
+       node memory's address from a register.
+     - nothing yet
+     - synthesis and placement of the new RTL
+   * - C16
+     - The target counts as met only on the testbench runs of the new RTL.
+     - ``test_model_matches_bench`` on ``workload``, ``sustained`` and
+       ``alternating`` for the present RTL
+     - the same test brought to the new RTL's runs
+
+Of the seven changes, items 1 to 6 are made in the documents and item 7 in
+the schedule model's tests. The directed testbench runs of item 7 (C2 and C4)
+are not written yet.

@@ -268,6 +268,16 @@ and should start it 16 cycles after the PB's last prediction word. With that
 partner a CTU takes 4,425 cycles on the workload, above the specification's
 4,096 (see the README).
 
+That figure, and every cycle figure of the specification, holds only while
+the streams keep up with the macro. The merge stream must offer a word in
+every cycle in which the macro can take one, the partner must keep
+``pred_ready`` high, the entropy coder must take a record in every cycle in
+which one is offered, and the instance below (or the SoC's line store) must
+take each line on ``above_out`` at once. Every stall of these adds to a CTU's
+time. A partner that starts its returns sooner shortens it. The interface
+allows a return to start in the cycle after the PB's last word, and with such
+a partner the testbench's workload run takes 4,032 cycles.
+
 Pictures that are not a whole number of CTUs
 --------------------------------------------
 

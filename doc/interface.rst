@@ -93,9 +93,18 @@ Each CTU has 1,024 merge words, the merge prediction of every node, pruned ones
 too. Nodes come in pre-order: the depth-0 node, then the subtrees of its four
 children in Z-order, each node before its children. The words of a node are its
 blocks in raster order within the node. ``merge_index`` is held for all words of
-a node. The merge words of a CTU follow its original samples' order of CTUs,
-and the macro takes them only once the previous CTU's line reads have started,
-because they are parked in its reconstruction memories.
+a node. The merge words of a CTU follow its original samples' order of CTUs.
+
+The macro parks merge words in its reconstruction memories, so it takes a CTU's
+words only where the previous CTU no longer reads them. It may take the first
+448 words of a CTU (depth 0 and the subtree of node 0 of depth 1) while the
+previous CTU is still searched, but never before the partner has returned the
+previous CTU's last word of depth 0. It then holds the stream at word 448 until
+it has read the previous CTU's line. When it has not taken them early, it takes
+the first word once the previous CTU's first line read has been issued, which
+waits until the line before it has been passed to the south output. A sender
+must be able to hold a CTU's stream at any word, and every cycle that the
+stream holds back a word that the macro would take adds to the CTU's time.
 
 Prediction and residual
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +278,13 @@ stream write
 merge read against a merge stream write    the read wins; a read for a candidate block of
 of the same memory                         depths 0 to 2 is not issued while a merge word
                                            waits for that memory
-line read against a merge stream write     the line read wins; the merge word waits
+line read against a merge stream write     the line read wins; the merge word waits,
+                                           line reads never pause once started, and
+                                           areas of depth 0 come from the line buffer
+next CTU's merge words against the         words 0 to 447 are parked only after depth 0's
+previous CTU's reads                       last reconstruction is written and the last
+                                           readers of their regions have started; the
+                                           rest wait for the line reads
 lane read against a neighbor read of an    the neighbor read wins; the lanes take a block
 original memory                            of another depth or wait a cycle
 decision records against node writes of    records of a CTU are all sent before the next

@@ -322,9 +322,15 @@ the step, so the eight of a CTU cost the chain about 630 cycles at best.
 The testbench measures ``ctu_cycles`` as the longest interval between the
 last decision records of two consecutive CTUs. That interval is the period of
 the search, from one CTU's decision to the next, plus the difference between
-the two CTUs' record tails. The decision port sends one record every 3 cycles
-in the RTL, so a CTU of 57 records after one of 1 record adds 168 cycles to
-the period.
+the two CTUs' record tails. With early skip off the search does not depend on
+the samples, so a no-skip case sets the figure only through its record
+counts, its place in the picture and the depths that its lines are read from.
+The worst order of records is a CTU of 85 records after one of 1. The decision
+port sends one record a cycle (see Sequencing), so that order adds 84 cycles
+to the period. The RTL of run W5 sends one every 3 cycles, and there the
+workload's 57 records after 1 add 168. The figure that counts against the
+target is the worst order's, taken on the ``workload`` case and on the
+``alternating`` case, whose CTUs alternate between 85 records and 1.
 
 The cycle-level model of the sequencer (``model/schedule.py``) follows the
 RTL cycle by cycle: the pick, the reference builder's walk over neighbor
@@ -332,25 +338,28 @@ units, the memory ports with merge parking, the east port and the partner,
 the cost unit's latencies and the CTU's end with its line reads and records.
 On both no-skip cases with eight modes it gives the figure of the
 testbench's workload run of the RTL to the cycle, and every interval between
-last records within 10 cycles. The RTL column below is that run with the
-sequencer traced (``make bench-trace``), which prints the 4,425 cycles of
-run W5:
+last records within 10 cycles. The RTL columns below are that run with the
+sequencer traced (``make bench-trace``), which prints the 4,425 cycles of run
+W5, and the model of it. The last column is the model of the combined change
+that this section and the next two describe. It arms the next CTU's merge
+stream 186 cycles before the decision, so its first row is negative.
 
-==========================================  =======  ==========  =====  ==========
-interval that sets ``ctu_cycles``,          earlier  RTL, bench  RTL,   attempt 2,
-workload case                               model    run         model  model
-==========================================  =======  ==========  =====  ==========
-previous decision to the next merge stream  53       57          57     17
-merge stream to the first depth-3 block     339      357         357    372
+==========================================  =======  ==========  =====  ========
+interval that sets ``ctu_cycles``,          earlier  RTL, bench  RTL,   combined
+workload case                               model    run         model  change,
+                                                                        model
+==========================================  =======  ==========  =====  ========
+previous decision to the next merge stream  53       57          57     -186
+merge stream to the first depth-3 block     339      357         357    342
 depth-3 chain, steps of 50 and 22 cycles    2,954    2,954       2,954  2,954
-64-word final passes and returns            693      694         696    669
+64-word final passes and returns            693      694         696    708
 depth-3 merge reads held by parking         0        128         129    0
-other stalls of the chain                   48       33          30     16
+other stalls of the chain                   48       33          30     17
 last depth-3 block to the decision          24       34          34     34
-period, decision to decision                4,111    4,257       4,257  4,062
+period, decision to decision                4,111    4,257       4,257  3,869
 record tails (57 records after 1)           0        168         168    56
-``ctu_cycles``                              4,111    4,425       4,425  4,118
-==========================================  =======  ==========  =====  ==========
+``ctu_cycles``                              4,111    4,425       4,425  3,925
+==========================================  =======  ==========  =====  ========
 
 The earlier model left out the records, the merge parking and its port
 conflicts, and counted the final pass from 2 cycles earlier. The 314 cycles
@@ -359,44 +368,69 @@ that gave way to parking (129), the parking pipeline and the arm of the merge
 stream at the end of the CTU (22), and the cost unit's decision latency (10),
 less 15 cycles of other stalls.
 
-===========================  ============  ===========  ===========  ===========  ============
-case                         RTL, bench    RTL, model   attempt 2    attempt 3    attempts 2
-                             run                                     alone        and 3
-===========================  ============  ===========  ===========  ===========  ============
-``workload``                 4,425         4,425        4,118        4,115        3,909
-``sustained``                4,377         4,377        4,090        4,203        3,981
-===========================  ============  ===========  ===========  ===========  ============
-
 The RTL of the first attempt (release-first sequencing, run W5) misses the
-target, and so does attempt 2, which Sequencing and Memory ports describe. Its
-figures are the model's, for the RTL still to be changed. Attempt 2 keeps the
-interface, the turnaround and the results. It removes the parking holds of
-depth 3, spreads the transform blocks' final passes over the chain, arms the
-merge stream when the line reads start and sends one record a cycle.
+target. Two further attempts were planned and then reviewed (Design review,
+Review of the sequencing change for the cycle target). They are now one
+change, the combined change, which keeps the interface's rules for the east
+port and the results. Against run W5 it never holds a merge read of depth 3 or
+of a final pass for parking, starts a depth-1 final pass only in the cycle
+after a depth-3 final pass, and sends one record a cycle. It also takes the
+next CTU's first 448 merge words while the CTU is still searched, with depth
+0's line samples kept in a line buffer. The transform blocks of depth 0 keep
+the first-block priority of a released PB, as in run W5. The model gives, for
+each sequencing:
 
-The remaining gap is the merge stream at the CTU boundary. A third attempt
-arms the next CTU's merge stream once depth 0 has sent its last final pass
-and the last readers of the regions that the stream's first 448 words
-overwrite have started (node 3 of depth 1, node 12 of depth 2 and node 48 of
-depth 3). The stream is held at word 448 until the line reads are done, and
-the line samples of depth 0 are kept from the east port in a buffer of 1,024
-bits, because the next CTU's words overwrite ``u_recon0`` before the lines
-are read. Both attempts together give 3,909 cycles on the workload and 3,981
-on the sustained case in the model. A change of the interface, letting a
-depth-3 PB's words pass a paused 64-word final pass with the partner
-returning blocks in the order of their last words, would cut into the 630
-cycles of 64-word returns, but it needs buffering in the partner and is not
-pursued. Five lanes with the merge candidate on a lane would not help,
-because the chain binds, not the lane work.
+==========================================  ========  =========  ===========
+sequencing                                  workload  sustained  alternating
+==========================================  ========  =========  ===========
+RTL of run W5, testbench                    4,425     4,377      4,509
+RTL of run W5, model                        4,425     4,377      4,509
+attempt 2 as first planned                  4,118     4,090      4,146
+attempts 2 and 3 as first planned           3,909     3,981      4,130
+attempts 2 and 3, transform blocks keeping  3,882     3,927      3,983
+their first-block priority
+combined change                             3,925     3,909      3,953
+==========================================  ========  =========  ===========
+
+The ``alternating`` case holds six CTUs of row 1 of a picture 6 CTUs wide,
+with 8 modes and 85 and 1 records in turn from 85, whose lines come from depth
+3 in the 85-record CTUs and from depth 0 in the others. The model also runs
+the same CTUs in the other order, from 1 record, which gives 3,900 cycles
+against 3,953, so the case holds the worse order. In both orders the figure is
+set by an 85-record CTU after a 1-record one. The testbench figure of the
+alternating case was measured on the RTL of run W5 with the cost unit's sums
+of the next section, which leave the figures of the other two cases as they
+were.
+
+The plans as first written miss the depth-0 turnaround by 26 to 48 cycles,
+and their merge words can overwrite words that the previous CTU still reads
+(see Memory ports), so their rows are for comparison only.
+
+The combined change meets the target in the model with 143 cycles to spare,
+less than the 314 cycles by which the earlier model missed the RTL. The
+target therefore counts as met only when the testbench measures it on the new
+RTL, in the workload runs of ``workload`` and ``alternating``, and the
+model's bench test is then brought to those runs.
+
+The figures assume a merge stream that offers a word in every cycle from the
+arm, a partner that starts each return 16 cycles after a PB's last word with
+``pred_ready`` high, an entropy coder that takes a record every cycle and a
+south link that takes the line at once (integration notes, Streams). In the
+model, a south link that still holds the previous line 300 cycles after the
+CTU's search ends brings the workload to 4,147 cycles, and a return of
+transform block 3 that starts 300 cycles late brings it to 4,225.
 
 The windows of 14 and 48 cycles were chosen on the workload case, which is
-also the case that measures the figure, while the window of 64-word final
-passes follows from the cost of their returns. With early skip off the search
-does not depend on the samples, so a second case differs only in its record
-counts and its position in the picture. The ``sustained`` case, on which no
-setting was chosen, gives the figures of the second row. For every policy the
-model also checks that no access of a CTU to a reconstruction memory comes
-after its successor's merge word has been parked at that address.
+also the case that measures the figure, while the windows of 64-word final
+passes follow from the cost of their returns. The ``sustained`` case, on which
+no setting was chosen, differs from the workload only in its record counts
+and its place in the picture. For every sequencing the model checks that no
+access of a CTU to a reconstruction memory comes after its successor's merge
+word has been parked at that address, also with the south link held for 100
+and 300 cycles and with transform block 3 returned 200 and 300 cycles late.
+It also checks that every PB's Z-order successor is picked in the cycle in
+which the PB's last returned word is captured, or earlier, and that the line
+reads of a CTU never pause.
 
 The 5-cycle turnaround runs from the last reconstructed word of a PB at the
 east port to the first block of its Z-order successor at the lane inputs:
@@ -424,57 +458,81 @@ passes, and the rest are captured from the east port.
 
 A PB whose neighbors have just become final takes the lanes for its first
 block ahead of all other work, so that it enters the lanes within the 5-cycle
-turnaround. Returns come one word a cycle on one port, so two such releases
-are at least 4 cycles apart. The first merge word and the first original
-block of each depth's next PB are read ahead into registers, so that no
-memory-port conflict delays that first block. After it, the usual order
-resumes: a final pass already running goes first, then the final pass of
-depth 3, then depth-3 candidate blocks, then the final passes of depths 2, 1
-and 0 in their windows, then the candidate blocks of depths 2, 1 and 0, in
-that order. The order of depths 2, 1 and 0 also bounds the cost unit's queue
-of four depth-3 leaves.
+turnaround. The final passes of the four transform blocks of depth 0 are such
+PBs too, because the turnaround counts depth 0. Returns come one word a cycle
+on one port, so two such releases are at least 4 cycles apart. The first
+merge word and the first original block of each depth's next PB are read
+ahead into registers, so that no memory-port conflict delays that first
+block. After it, the usual order resumes: a final pass already running goes
+first, then the final pass of depth 3, then depth-3 candidate blocks, then the
+final passes of depths 2 and 1 in their windows, then the candidate blocks of
+depths 2, 1 and 0, in that order.
+
+The cost unit decides each depth-3 leaf as it comes, because every node of
+depths 0 to 2 keeps its own children's sum. A late leaf of depth 1 or 2
+therefore holds no decision of the depths below it, and the cost unit's queue
+of four depth-3 leaves waits only while the previous CTU's records are read.
 
 Only one final pass is in progress at a time, because the partner takes PBs
-one after another. The final passes of depths 0 to 2 start only while depth 3
-waits between two PBs. The sequencer counts the cycles since the last block
-of a depth-3 final pass, from 0 in the cycle after it, and a final pass may
-start when:
+one after another. The final passes of depths 1 and 2 start only while depth
+3 waits between two PBs. The sequencer counts the cycles since the last block
+of a depth-3 final pass in a 6-bit counter, from 0 in the cycle after it. The
+counter stops at 63 and is set to 63 at CTU start. A final pass of depth 1 or
+2 may start when:
 
 ===============================  ========================================
 final pass                       condition
 ===============================  ========================================
 depth 2 (16 words)               the count is at most 14
-depth 1, and each transform      the count is at most 1
-block of depth 0 (64 words)
-any depth                        the count is at least 48 and no PB is in
+depth 1 (64 words)               the count is at most 1
+either                           the count is at least 48 and no PB is in
                                  flight east
-any depth                        depth 3 has no PB left
+either                           depth 3 has no PB left
 ===============================  ========================================
+
+A final pass of depths 1 to 3 must also leave the lanes free for the next
+transform block. While that block waits for its predecessor, the sequencer
+counts the words still to come up to the predecessor's last one, and starts a
+final pass only if more than 85 are left for depth 1, 25 for depth 2 and 10
+for depth 3.
 
 A 16-word return started in its window comes back before the next depth-3
 return is due. A 64-word final pass started at once delays the next depth-3
 node by 79 cycles, the least that its return allows, and every cycle that it
-starts later adds to that. The transform blocks of depth 0 take the same
-window as depth 1, so their own chain of four is spread over the depth-3
-chain and never holds it for four steps in a row. Their final passes do not
-take the lanes ahead of other work, and no lanes are held back for them. The
-third row serves an early skip that holds depth 3. It waits for the east
-port to be idle, because a depth-3 node that waits behind a 64-word return is
-not held, and a 64-word final pass started then would chain the transform
-blocks again.
+starts later adds to that. The third row serves an early skip that holds
+depth 3. It waits for the east port to be idle, because a depth-3 node that
+waits behind a 64-word return is not held, and a 64-word final pass started
+then would chain the 64-word returns. Neither no-skip case reaches that row
+(the model's figures do not move when 48 is changed to 40 or 56), so only the
+testbench's early-skip runs check it.
 
 A final pass may be issued before its leaf winner is known. The winner reaches
 the lanes with the pass's first block, because the leaf latency of the cost
 unit and the lane latency are fixed.
 
 A CTU ends once every depth has sent its last final pass, the CTU is decided
-and every PB sent east has come back. The line reads then start, and the next
-CTU's merge stream is armed in the same cycle if the CTU's own 1,024 merge
-words are all parked (with early skip on they may still be arriving, and the
-stream is then armed when the last one is parked). The decision port sends
-one record a cycle. The record walk follows the decided depth of each 8x8
-area rather than the split bit of the record just read, so it reads the node
-memory every cycle.
+and every PB sent east has come back. The line reads then start as soon as the
+south buffer has passed on the previous CTU's line. Once started they never
+pause, one a cycle, the right column top down and then the bottom row. Areas
+decided at depth 0 are read from the line buffer, the others from their
+depth's reconstruction memory. The next CTU's merge stream is armed before the
+CTU ends where Memory ports allows it, and otherwise in the cycle of the first
+line read. The CTU's end also waits until its own 1,024 merge words are
+parked, which the count of parked words gives even after the next CTU's
+stream has been armed.
+
+The decision port sends one record a cycle. The record walk follows the
+decided depth of each 8x8 area rather than the split bit of the record just
+read, and it finds each node one ahead, so that the node memory's address
+comes from a register and the memory is read every cycle. The walk holds in a
+cycle in which a node write takes the port. Two records can be in flight when
+``decision_ready`` falls, so a two-entry buffer stands ahead of the decision
+output register and ``decision_ready`` only enables registers. An assertion
+checks that each record's split bit matches the walk's choice from the decided
+depths.
+
+A core reset clears the arm, the hold of the merge stream, the record buffer
+and the window counter. The line buffer holds data only.
 
 Memory ports
 ~~~~~~~~~~~~
@@ -490,8 +548,8 @@ u_orig0/1        west stream writes (the loading half only); reads for
                  half)
 u_recon0 to 3    reconstruction writes from the east port; neighbor
                  reads; merge reads for pass 0 and final passes; line
-                 reads at the end of a CTU; merge stream writes
-                 (parking)
+                 reads at the end of a CTU (u_recon1 to 3 only); merge
+                 stream writes (parking)
 u_nodes          node record writes; record reads for the decision port
 ===============  ====================================================
 
@@ -509,14 +567,42 @@ of final passes are never held, because they lie on the depth-3 chain.
 The merge stream's words are parked in the node's own region of its depth's
 reconstruction memory, which is free until the node's reconstruction returns.
 So the next CTU's words may be parked only where the previous CTU no longer
-reads. Its stream is armed when the previous CTU's line reads start, and the
-line reads win the port over parking. The line reads come one a cycle from 3
-cycles after the arm, the right column top down and then the bottom row. The
-word with stream position ``a`` is parked no earlier than ``a + 4`` cycles
-after the arm, the stream's first line word is at position 15 (the block at
-column 15, row 0 of ``u_recon0``), and the words of depths 1 to 3 start at
-position 256. So every line word is read before the next CTU's word
-overwrites it.
+reads. The stream is armed early, during the CTU's search, once all of the
+following hold:
+
+* depth 0 has sent its last final pass, and the last word of transform block
+  3 has come back and been written;
+* node 3 of depth 1, node 12 of depth 2 and node 48 of depth 3 have each
+  started or been pruned;
+* the CTU's own 1,024 merge words are parked.
+
+The stream then runs up to word 448 and is held there until the CTU's line
+reads are done. Words 0 to 255 fill ``u_recon0``, which the CTU no longer
+reads once depth 0's last reconstruction is written, because depth 0's
+line samples are kept in the line buffer. Words 256 to 447 fill the regions
+of node 0 of depth 1, nodes 0 to 3 of depth 2 and nodes 0 to 15 of depth 3,
+the top-left quarter of each depth. The last PB of each depth that reads a
+neighbor there is the node named above, whose above-left sample is the
+quarter's bottom-right one, and a PB reads its neighbors before it starts. A
+pruned node reads nothing, which is why it counts as started, and no line
+read falls in the quarter.
+
+The line buffer holds depth 0's right column and bottom row, 128 samples
+(1,024 bits). It takes them from the east port as transform blocks 1, 2 and 3
+come back, and keeps them until the line reads are done. It is placed beside
+the reconstruction port behind one clock gate that only depth-0 returns
+enable.
+
+If the stream has not been armed early when the line reads start, it is armed
+in the cycle of the first line read, which comes after the south buffer is
+free. With early skip on, the CTU's own words may still be arriving then, and
+the stream is armed when the last one is parked. Line reads win the port over
+parking. The word with stream position ``a`` is parked no earlier than ``a +
+4`` cycles after the arm, the words of depths 1 to 3 start at position 256,
+and the 31 line reads take 31 cycles from the arm. So every line word is read
+before the next CTU's word overwrites it. Had the stream been armed when the
+line phase starts, a south link that holds the previous line would let parked
+words overwrite line words before they are read.
 
 Sizes
 -----
