@@ -549,6 +549,7 @@ module rdo_sequencer
   logic [3:0]      view_buffer;
   logic [3:0]      view_read;
   logic [3:0]      neighbors_in;
+  logic [3:0]      recon_open;
   logic [3:0]      recon_free;
   logic [3:0]      merge_parked;
   logic [3:0]      memory_ok;
@@ -563,9 +564,10 @@ module rdo_sequencer
 
   assign orig_free = ~orig_read_valid;
 
-  // Merge reads give way to parking only to keep the merge stream at full rate,
-  // and win the port over it. The parking flags are therefore taken a cycle late,
-  // which keeps the port's queue off the pick path.
+  // Merge reads of depths 0 to 2 give way to parking only to keep the merge stream
+  // at full rate, and win the port over it. Those of depth 3 and of final passes
+  // never give way, because they lie on the depth-3 chain. The parking flags are
+  // taken a cycle late, which keeps the port's queue off the pick path.
   logic [3:0] park_waiting;
 
   always_ff @(posedge clk) begin
@@ -687,11 +689,12 @@ module rdo_sequencer
     end
 
     assign merge_parked[d] = view_final[d] | ({1'b0, stream_index} < parked_count);
-    assign recon_free[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)))
-                           & ~park_waiting[d];
+    assign recon_open[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)));
+    assign recon_free[d] = recon_open[d] & (~park_waiting[d] | 1'(d == 3));
     assign view_read[d] = view_merge[d] & ~view_buffer[d];
     assign orig_ok[d] = orig_free | (view_switch[d] & orig_loaded[d]);
-    assign memory_ok[d] = orig_ok[d] & (~view_read[d] | (recon_free[d] & merge_parked[d]));
+    assign memory_ok[d] = orig_ok[d] & (~view_read[d] | ((recon_free[d] | (recon_open[d] & view_final[d]))
+                                                         & merge_parked[d]));
     assign neighbors_in[d] = neighbor_ready[d] | (neighbor_ready_next[d] & bypass_valid);
 
     assign can_candidate[d] = (ctu_state == CTU_SEARCH) & memory_ok[d] & ~view_final[d]
