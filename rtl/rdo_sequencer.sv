@@ -760,11 +760,13 @@ module rdo_sequencer
   end
 
   // Depth-3 work goes first, because the chain of depth-3 nodes sets the CTU time.
-  // A final pass of another depth starts only while depth 3 waits for its
-  // neighbors, and within 14 cycles of a depth-3 final pass. A 16-block pass
-  // started then is back before the next depth-3 PB, and a 64-block pass holds
-  // that PB back the least. After 48 cycles without a depth-3 final pass, depth 3
-  // is taken to wait on other depths and the window no longer applies.
+  // A final pass of depth 1 or 2 starts only while depth 3 waits for its
+  // neighbors, a 16-block pass within 14 cycles of a depth-3 final pass and a
+  // 64-block pass within 1. The first is back before the next depth-3 PB, and the
+  // second holds that PB back the least when it starts at once. After 48 cycles
+  // without a depth-3 final pass, depth 3 is taken to wait on other depths and the
+  // windows no longer apply.
+  logic       small_final_ok;
   logic       big_final_ok;
   logic [5:0] depth3_idle;
   logic       depth3_over;
@@ -780,7 +782,8 @@ module rdo_sequencer
   end
 
   assign depth3_over = scan_end[3] & ~gather_valid[3];
-  assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
+  assign small_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
+  assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd1) | (depth3_idle >= 6'd48) | depth3_over);
 
   always_comb begin
     pick_valid = 1'b0;
@@ -814,15 +817,16 @@ module rdo_sequencer
       pick_depth = 2'd3;
     end else if ((|orig_want) && orig_free) begin
       // leave the original memory to the read ahead
-    end else if (big_final_ok && (|can_final_start[2:0])) begin
+    end else if (small_final_ok && can_final_start[2]) begin
       pick_valid = 1'b1;
+      pick_depth = 2'd2;
       pick_final = 1'b1;
       pick_final_start = 1'b1;
-      for (int d = 0; d < 3; d++) begin
-        if (can_final_start[d]) begin
-          pick_depth = 2'(d);
-        end
-      end
+    end else if (big_final_ok && (|can_final_start[1:0])) begin
+      pick_valid = 1'b1;
+      pick_depth = {1'b0, can_final_start[1]};
+      pick_final = 1'b1;
+      pick_final_start = 1'b1;
     end else if (|can_candidate[2:0]) begin
       pick_valid = 1'b1;
       for (int d = 0; d < 3; d++) begin
