@@ -497,12 +497,19 @@ attempts 2 and 3 as one change, the combined change, with the seven changes
 above. The interface document's Merge prediction and Where requests meet say
 when the macro takes and holds the next CTU's merge words, and the
 integration notes give the conditions of the cycle figure. The schedule model
-runs the combined change as policy ``combined``. It gives 3,925 cycles on
-``workload``, 3,909 on ``sustained`` and 3,953 on the new ``alternating``
-case, whose order of records (from 85) is the worse of the two. These differ
-by 1 to 11 cycles from the last row of the table above, which came from a copy
-of the model that is not in the repository. No RTL of the combined change
-exists yet, so every item below that names the new RTL is still open.
+runs the combined change as policy ``combined``. It gives 3,908 cycles on
+``workload``, 3,934 on ``sustained`` and 3,956 on the new ``alternating``
+case, and the same 3,956 on that case's CTUs in the other order. One rule of
+attempt 2 is left out, the wait for an idle east port in the third row of the
+window table (see C6). With it, the model gave 3,925, 3,909 and 3,953, within
+11 cycles of the last row of the table above, which came from a copy of the
+model that is not in the repository.
+
+Two RTL steps of the combined change are built (the merge reads of depth 3 and
+of final passes, and the depth-1 window of 1 cycle). They give 4,302 cycles on
+``workload``, 4,254 on ``sustained`` and 4,386 on ``alternating`` in the
+testbench, 54 fewer than the model of the same steps. The other steps have no
+RTL yet, so every item below that names the new RTL is still open.
 
 .. list-table::
    :header-rows: 1
@@ -518,8 +525,9 @@ exists yet, so every item below that names the new RTL is still open.
        cycle (Sequencing).
      - ``test_turnaround`` for every policy, which finds the 15 late
        transform blocks of the two plans as first written and none for
-       ``combined``
-     - turnaround check on the new RTL
+       ``combined``; the turnaround check on the first two RTL steps (5
+       cycles at most)
+     - turnaround check on the whole new RTL
    * - C2
      - The line reads wait for the south buffer, never pause once started,
        and the stream is armed at the first line read when it was not
@@ -556,10 +564,14 @@ exists yet, so every item below that names the new RTL is still open.
      - case ``skip`` on the new RTL
    * - C6
      - The window counter is specified (6 bits, stops at 63, 63 at CTU
-       start), and the Sequencing section says that only the testbench's
-       early-skip runs reach the third row.
-     - the model's figures for ``combined`` do not move with 40 or 56
-       cycles in place of 48 (run by hand, not a test)
+       start). The finding that no no-skip case reaches the third row does
+       not hold: depth 3 waits 48 cycles or more behind 64-word returns on
+       both cases. That row's wait for an idle east port cost 53 cycles on
+       every case in the RTL (4,355 against 4,302 on the workload) and is
+       left out, because the transform blocks it guarded no longer take a
+       window.
+     - ``test_stall_row_reached_without_skip`` (the figure moves with 40 and
+       56 in place of 48); the RTL runs of the step that was left out
      - case ``skip`` and the ``stall`` runs on the new RTL
    * - C7
      - No change.
@@ -599,8 +611,8 @@ exists yet, so every item below that names the new RTL is still open.
      - The Cycle budget and the integration notes give the conditions of
        the figure, and the interface says when the macro takes and holds
        the next CTU's words.
-     - the model's figures with the south link held (4,147 cycles on the
-       workload at 300 cycles) and with a late return (4,225 at 300 cycles)
+     - the model's figures with the south link held (4,146 cycles on the
+       workload at 300 cycles) and with a late return (4,208 at 300 cycles)
      - a testbench run that measures the figure under stalls
    * - C15
      - The line buffer is placed beside the reconstruction port behind one

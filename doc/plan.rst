@@ -342,23 +342,23 @@ last records within 10 cycles. The RTL columns below are that run with the
 sequencer traced (``make bench-trace``), which prints the 4,425 cycles of run
 W5, and the model of it. The last column is the model of the combined change
 that this section and the next two describe. It arms the next CTU's merge
-stream 186 cycles before the decision, so its first row is negative.
+stream 236 cycles before the decision, so its first row is negative.
 
 ==========================================  =======  ==========  =====  ========
 interval that sets ``ctu_cycles``,          earlier  RTL, bench  RTL,   combined
 workload case                               model    run         model  change,
                                                                         model
 ==========================================  =======  ==========  =====  ========
-previous decision to the next merge stream  53       57          57     -186
+previous decision to the next merge stream  53       57          57     -236
 merge stream to the first depth-3 block     339      357         357    342
 depth-3 chain, steps of 50 and 22 cycles    2,954    2,954       2,954  2,954
-64-word final passes and returns            693      694         696    708
+64-word final passes and returns            693      694         696    712
 depth-3 merge reads held by parking         0        128         129    0
-other stalls of the chain                   48       33          30     17
+other stalls of the chain                   48       33          30     46
 last depth-3 block to the decision          24       34          34     34
-period, decision to decision                4,111    4,257       4,257  3,869
+period, decision to decision                4,111    4,257       4,257  3,852
 record tails (57 records after 1)           0        168         168    56
-``ctu_cycles``                              4,111    4,425       4,425  3,925
+``ctu_cycles``                              4,111    4,425       4,425  3,908
 ==========================================  =======  ==========  =====  ========
 
 The earlier model left out the records, the merge parking and its port
@@ -373,8 +373,8 @@ target. Two further attempts were planned and then reviewed (Design review,
 Review of the sequencing change for the cycle target). They are now one
 change, the combined change, which keeps the interface's rules for the east
 port and the results. Against run W5 it never holds a merge read of depth 3 or
-of a final pass for parking, starts a depth-1 final pass only in the cycle
-after a depth-3 final pass, and sends one record a cycle. It also takes the
+of a final pass for parking, starts a depth-1 final pass only within 1 cycle
+of a depth-3 final pass, and sends one record a cycle. It also takes the
 next CTU's first 448 merge words while the CTU is still searched, with depth
 0's line samples kept in a line buffer. The transform blocks of depth 0 keep
 the first-block priority of a released PB, as in run W5. The model gives, for
@@ -389,15 +389,17 @@ attempt 2 as first planned                  4,118     4,090      4,146
 attempts 2 and 3 as first planned           3,909     3,981      4,130
 attempts 2 and 3, transform blocks keeping  3,882     3,927      3,983
 their first-block priority
-combined change                             3,925     3,909      3,953
+combined change                             3,908     3,934      3,956
+its first two RTL steps, testbench          4,302     4,254      4,386
+its first two RTL steps, model              4,356     4,308      4,440
 ==========================================  ========  =========  ===========
 
 The ``alternating`` case holds six CTUs of row 1 of a picture 6 CTUs wide,
 with 8 modes and 85 and 1 records in turn from 85, whose lines come from depth
 3 in the 85-record CTUs and from depth 0 in the others. The model also runs
-the same CTUs in the other order, from 1 record, which gives 3,900 cycles
-against 3,953, so the case holds the worse order. In both orders the figure is
-set by an 85-record CTU after a 1-record one. The testbench figure of the
+the same CTUs in the other order, from 1 record, which gives the same 3,956
+cycles. In both orders the figure is set by an 85-record CTU after a 1-record
+one. The testbench figure of the
 alternating case was measured on the RTL of run W5 with the cost unit's sums
 of the next section, which leave the figures of the other two cases as they
 were.
@@ -406,8 +408,11 @@ The plans as first written miss the depth-0 turnaround by 26 to 48 cycles,
 and their merge words can overwrite words that the previous CTU still reads
 (see Memory ports), so their rows are for comparison only.
 
-The combined change meets the target in the model with 143 cycles to spare,
-less than the 314 cycles by which the earlier model missed the RTL. The
+The combined change meets the target in the model with 140 cycles to spare,
+less than the 314 cycles by which the earlier model missed the RTL. Its first
+two RTL steps (the merge reads and the depth-1 window) differ from the model by
+54 cycles on every case, in the RTL's favor, because the traced run places one
+64-word return better than the model does. The
 target therefore counts as met only when the testbench measures it on the new
 RTL, in the workload runs of ``workload`` and ``alternating``, and the
 model's bench test is then brought to those runs.
@@ -417,8 +422,8 @@ arm, a partner that starts each return 16 cycles after a PB's last word with
 ``pred_ready`` high, an entropy coder that takes a record every cycle and a
 south link that takes the line at once (integration notes, Streams). In the
 model, a south link that still holds the previous line 300 cycles after the
-CTU's search ends brings the workload to 4,147 cycles, and a return of
-transform block 3 that starts 300 cycles late brings it to 4,225.
+CTU's search ends brings the workload to 4,146 cycles, and a return of
+transform block 3 that starts 300 cycles late brings it to 4,208.
 
 The windows of 14 and 48 cycles were chosen on the workload case, which is
 also the case that measures the figure, while the windows of 64-word final
@@ -485,8 +490,7 @@ final pass                       condition
 ===============================  ========================================
 depth 2 (16 words)               the count is at most 14
 depth 1 (64 words)               the count is at most 1
-either                           the count is at least 48 and no PB is in
-                                 flight east
+either                           the count is at least 48
 either                           depth 3 has no PB left
 ===============================  ========================================
 
@@ -499,12 +503,13 @@ for depth 3.
 A 16-word return started in its window comes back before the next depth-3
 return is due. A 64-word final pass started at once delays the next depth-3
 node by 79 cycles, the least that its return allows, and every cycle that it
-starts later adds to that. The third row serves an early skip that holds
-depth 3. It waits for the east port to be idle, because a depth-3 node that
-waits behind a 64-word return is not held, and a 64-word final pass started
-then would chain the 64-word returns. Neither no-skip case reaches that row
-(the model's figures do not move when 48 is changed to 40 or 56), so only the
-testbench's early-skip runs check it.
+starts later adds to that. The third row lets depths 1 and 2 go while depth
+3 waits on other work, behind a 64-word return or, with early skip, for a
+skipped node's reconstruction. Both no-skip cases reach it behind 64-word
+returns, and the model's figures move when 48 is changed to 40 or 56. A rule
+that the third row also waits for an idle east port was planned to keep the
+transform blocks from chaining, but they no longer take a window. In the RTL
+it cost 53 cycles on every case, so it is not part of the change.
 
 A final pass may be issued before its leaf winner is known. The winner reaches
 the lanes with the pass's first block, because the leaf latency of the cost

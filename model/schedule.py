@@ -66,7 +66,7 @@ POLICIES = {
     "attempt3": Policy(arm="root"),
     "attempt2+3": Policy(urgent_merge=True, stall_needs_idle_port=True, root_windowed=True, wide_window=1,
                          record_cycles=1, arm="root"),
-    "combined": Policy(urgent_merge=True, stall_needs_idle_port=True, wide_window=1, record_cycles=1, arm="root",
+    "combined": Policy(urgent_merge=True, wide_window=1, record_cycles=1, arm="root",
                        arm_at_first_read=True, root_arm_written=True),
 }
 

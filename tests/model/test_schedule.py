@@ -28,20 +28,20 @@ MODEL_FIGURES = {
     ("sustained", "attempt2"): 4090,
     ("sustained", "attempt3"): 4203,
     ("sustained", "attempt2+3"): 3981,
-    ("workload", "combined"): 3925,
-    ("sustained", "combined"): 3909,
+    ("workload", "combined"): 3908,
+    ("sustained", "combined"): 3934,
     ("alternating", "rtl"): 4509,
     ("alternating", "attempt2"): 4146,
     ("alternating", "attempt2+3"): 3869,
-    ("alternating", "combined"): 3953,
+    ("alternating", "combined"): 3956,
     ("alternating_1", "rtl"): 4509,
     ("alternating_85", "rtl"): 4509,
     ("alternating_1", "attempt2"): 4146,
     ("alternating_85", "attempt2"): 4146,
     ("alternating_1", "attempt2+3"): 4130,
     ("alternating_85", "attempt2+3"): 3869,
-    ("alternating_1", "combined"): 3900,
-    ("alternating_85", "combined"): 3953,
+    ("alternating_1", "combined"): 3956,
+    ("alternating_85", "combined"): 3956,
 }
 
 # policies whose transform blocks take the window of depth 1 and lose their first-block priority
@@ -189,8 +189,16 @@ def test_alternating_worst_order():
         records = schedule.get_case(f"alternating_{order}").records
         assert records[result["figure_ctu"]] == 85 and records[result["figure_ctu"] - 1] == 1
     worst = max(result["ctu_cycles"] for result in figures.values())
-    assert worst == figures[85]["ctu_cycles"] == 3953
+    assert worst == figures[85]["ctu_cycles"] == 3956
     assert worst <= 4096
+
+
+def test_stall_row_reached_without_skip():
+    # depth 3 waits 48 cycles or more behind 64-word returns, so the figure moves with that threshold
+    figures = {cycles: run("workload", replace(schedule.POLICIES["combined"], depth3_stalled=cycles))[1]["ctu_cycles"]
+               for cycles in (40, 48, 56)}
+    print(f"ctu_cycles by threshold: {figures}")
+    assert len(set(figures.values())) > 1
 
 
 def test_pruned_nodes_count_as_started():
