@@ -150,6 +150,7 @@ module cost_decide
     .ctu_y(ctu_y),
     .ctu_width(ctu_width),
     .ctu_height(ctu_height),
+    .decided_depth(decided_depth),
     .read_request(read_request),
     .read_address(read_address),
     .read_granted(read_request && !write_valid),
