@@ -142,6 +142,7 @@ module rdo_sequencer
   input  logic [1:0]             lines_held,
   output logic                   line_release,
   output logic                   line_start,
+  input  logic                   line_read_valid,
   input  logic                   line_done
 );
 
@@ -311,6 +312,10 @@ module rdo_sequencer
   ctu_state_t ctu_state;
   logic       records_pending;
   logic       decided_seen;
+  logic       successor_armed;
+  logic       own_parked;
+  logic       lines_begun;
+  logic       arm_due;
   logic       lines_ok;
   logic       start_now;
   logic       search_done;
@@ -352,6 +357,20 @@ module rdo_sequencer
 
   assign window_count = {passes[1:0], 2'd0} + 4'd4;
 
+  // The next CTU's merge stream is armed in the cycle of the first line read, which
+  // waits for the south buffer, or once the CTU's own words are all parked. The
+  // arm clears the count of parked words, so the CTU's own count is kept apart.
+  assign own_parked = successor_armed | (parked_count == 11'd1024);
+  assign arm_due = ~successor_armed & (parked_count == 11'd1024) & (lines_begun | line_read_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      lines_begun <= 1'b0;
+    end else if (ctu_state == CTU_LINES && line_read_valid) begin
+      lines_begun <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ctu_state <= CTU_IDLE;
@@ -361,12 +380,16 @@ module rdo_sequencer
       line_release <= 1'b0;
       search_release <= 1'b0;
       merge_arm <= 1'b0;
+      successor_armed <= 1'b0;
     end else begin
       ctu_start <= start_now;
       line_start <= 1'b0;
       line_release <= 1'b0;
       search_release <= 1'b0;
       merge_arm <= 1'b0;
+      if (ctu_start) begin
+        successor_armed <= 1'b0;
+      end
       if (decided_seen && records_done) begin
         records_pending <= 1'b0;
       end
@@ -384,20 +407,31 @@ module rdo_sequencer
           end
         end
         CTU_LINES: begin
+          if (arm_due) begin
+            merge_arm <= 1'b1;
+            successor_armed <= 1'b1;
+          end
           if (line_done) begin
             ctu_state <= CTU_MERGE;
           end
         end
         CTU_MERGE: begin
-          if (parked_count == 11'd1024) begin
+          if (arm_due) begin
+            merge_arm <= 1'b1;
+            successor_armed <= 1'b1;
+          end
+          if (own_parked) begin
             ctu_state <= CTU_END;
           end
         end
         default: begin
           ctu_state <= CTU_IDLE;
-          merge_arm <= 1'b1;
           search_release <= 1'b1;
           line_release <= ctu_y != 8'd0;
+          if (!successor_armed) begin
+            merge_arm <= 1'b1;
+            successor_armed <= 1'b1;
+          end
         end
       endcase
     end
@@ -688,7 +722,7 @@ module rdo_sequencer
                             + 10'(({7'd0, view_by[d]} << span_bits(2'(d))) + {7'd0, view_bx[d]});
     end
 
-    assign merge_parked[d] = view_final[d] | ({1'b0, stream_index} < parked_count);
+    assign merge_parked[d] = view_final[d] | successor_armed | ({1'b0, stream_index} < parked_count);
     assign recon_open[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)));
     assign recon_free[d] = recon_open[d] & (~park_waiting[d] | 1'(d == 3));
     assign view_read[d] = view_merge[d] & ~view_buffer[d];
@@ -733,7 +767,7 @@ module rdo_sequencer
     end
 
     assign prefetch_want[d] = (ctu_state == CTU_SEARCH) & gather_valid[d] & slot_wanted[d] & ~slot_loaded[d]
-                              & ({1'b0, gather_stream[d]} < parked_count) & recon_free[d];
+                              & (successor_armed | ({1'b0, gather_stream[d]} < parked_count)) & recon_free[d];
     assign view_buffer[d] = view_switch[d] & slot_loaded[d];
   end
 

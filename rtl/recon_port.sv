@@ -542,10 +542,10 @@ module recon_port
       write_hit[d] = write_valid & (write_depth == 2'(d));
       read_hit[d] = read_valid & (read_depth == 2'(d));
       merge_hit[d] = merge_read_valid & (merge_read_depth == 2'(d));
-      park_hit[d] = (park_count != 2'd0) & (park_head_depth == 2'(d))
-                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d];
       line_hit[d] = line_valid & (line_depth == 2'(d))
-                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d] & ~park_hit[d];
+                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d];
+      park_hit[d] = (park_count != 2'd0) & (park_head_depth == 2'(d))
+                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d] & ~line_hit[d];
       recon_ce[d] = write_hit[d] | read_hit[d] | merge_hit[d] | park_hit[d] | line_hit[d];
       recon_we[d] = write_hit[d] | park_hit[d];
       if (write_hit[d]) begin

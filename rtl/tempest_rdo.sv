@@ -631,6 +631,7 @@ module tempest_rdo
     .lines_held          (lines_held),
     .line_release        (line_release),
     .line_start          (line_start),
+    .line_read_valid     (line_read_valid),
     .line_done           (line_done)
   );
 
