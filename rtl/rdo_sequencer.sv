@@ -117,6 +117,9 @@ module rdo_sequencer
   input  logic [1:0]             recon_read_depth,
   input  logic                   bypass_valid,
   input  logic [1:0]             bypass_depth,
+  input  logic                   recon_done_valid,
+  input  logic [1:0]             recon_done_depth,
+  input  logic [5:0]             recon_done_pb,
 
   output logic                   final_start_valid,
   output logic [1:0]             final_start_depth,
@@ -272,6 +275,7 @@ module rdo_sequencer
 
   // merge words
   logic        merge_arm;
+  logic        merge_hold;
   logic [10:0] parked_count;
   logic [1:0]  query_depth;
   logic [5:0]  query_node;
@@ -286,6 +290,7 @@ module rdo_sequencer
     .merge_ready  (merge_ready),
     .merge_index  (merge_index),
     .arm          (merge_arm),
+    .hold         (merge_hold),
     .parked_count (parked_count),
     .query_depth  (query_depth),
     .query_node   (query_node),
@@ -316,6 +321,7 @@ module rdo_sequencer
   logic       own_parked;
   logic       lines_begun;
   logic       arm_due;
+  logic       arm_early;
   logic       lines_ok;
   logic       start_now;
   logic       search_done;
@@ -380,6 +386,7 @@ module rdo_sequencer
       line_release <= 1'b0;
       search_release <= 1'b0;
       merge_arm <= 1'b0;
+      merge_hold <= 1'b0;
       successor_armed <= 1'b0;
     end else begin
       ctu_start <= start_now;
@@ -389,6 +396,9 @@ module rdo_sequencer
       merge_arm <= 1'b0;
       if (ctu_start) begin
         successor_armed <= 1'b0;
+      end
+      if (line_done) begin
+        merge_hold <= 1'b0;
       end
       if (decided_seen && records_done) begin
         records_pending <= 1'b0;
@@ -401,6 +411,11 @@ module rdo_sequencer
           end
         end
         CTU_SEARCH: begin
+          if (arm_early) begin
+            merge_arm <= 1'b1;
+            merge_hold <= 1'b1;
+            successor_armed <= 1'b1;
+          end
           if (search_done && decided_seen && returns_idle) begin
             ctu_state <= CTU_LINES;
             line_start <= 1'b1;
@@ -473,6 +488,40 @@ module rdo_sequencer
       endcase
     end
   end
+
+  // The next CTU's first 448 merge words overwrite u_recon0 and the top-left
+  // quarter of every other depth. Arm its stream early once depth 0 has sent its
+  // last final pass and its last word is written, and once node 3 of depth 1, node
+  // 12 of depth 2 and node 48 of depth 3, the last readers of those quarters, have
+  // started or been pruned. The stream then holds at word 448 until the line reads
+  // are done.
+  logic       root_written;
+  logic [2:0] readers_started;
+  logic [2:0] readers_pruned;
+  logic       root_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      root_written <= 1'b0;
+      readers_started <= 3'd0;
+    end else begin
+      if (recon_done_valid && recon_done_depth == 2'd0 && recon_done_pb == 6'd3) begin
+        root_written <= 1'b1;
+      end
+      for (int d = 1; d < 4; d++) begin
+        if (pick_valid && pick_depth == 2'(d) && view_switch[d]
+            && gather_pb[d] == ((d == 1) ? 6'd3 : ((d == 2) ? 6'd12 : 6'd48))) begin
+          readers_started[d-1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign readers_pruned = {skipped_root | skipped_depth1[3] | skipped_depth2[12], skipped_root | skipped_depth1[3],
+                           skipped_root};
+  assign root_sent = scan_end[0] & ~gather_valid[0] & (state[0] == PB_EMPTY);
+  assign arm_early = ~ctu_start & ~successor_armed & (parked_count == 11'd1024) & root_sent & root_written
+                     & ((readers_started | readers_pruned) == 3'b111);
 
   // depth contexts
   typedef enum logic [2:0] {

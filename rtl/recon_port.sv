@@ -530,6 +530,49 @@ module recon_port
     end
   end
 
+  // Line buffer of depth 0's right column and bottom row, taken from the writes of
+  // the returned words. The next CTU's merge words may be parked in u_recon0 before
+  // the lines are read, so depth-0 line reads come from here and never from memory.
+  logic [15:0][31:0] edge_column;
+  logic [15:0][31:0] edge_row;
+  logic              edge_enable;
+  logic              edge_clock;
+
+  assign edge_enable = write_valid & (write_depth == 2'd0) & ((write_addr[3:0] == 4'd15) | (write_addr[7:4] == 4'd15));
+
+  clock_gate u_edge_gate (
+    .clk         (clk),
+    .enable      (edge_enable),
+    .test_enable (scan_en),
+    .gated_clk   (edge_clock)
+  );
+
+  always_ff @(posedge edge_clock) begin
+    if (write_addr[3:0] == 4'd15) begin
+      edge_column[write_addr[7:4]] <= {write_data[127:120], write_data[95:88], write_data[63:56], write_data[31:24]};
+    end
+    if (write_addr[7:4] == 4'd15) begin
+      edge_row[write_addr[3:0]] <= write_data[127:96];
+    end
+  end
+
+  // the buffer's part of the word that a depth-0 line read would have read
+  logic [127:0] edge_word;
+  logic [31:0]  edge_right;
+
+  assign edge_right = (line_addr[3:0] == 4'd15) ? edge_column[line_addr[7:4]] : 32'd0;
+
+  always_comb begin
+    edge_word = '0;
+    edge_word[31:24] = edge_right[7:0];
+    edge_word[63:56] = edge_right[15:8];
+    edge_word[95:88] = edge_right[23:16];
+    edge_word[127:120] = edge_right[31:24];
+    if (line_addr[7:4] == 4'd15) begin
+      edge_word[127:96] = edge_row[line_addr[3:0]];
+    end
+  end
+
   // memory ports in priority order
   logic [3:0] write_hit;
   logic [3:0] read_hit;
@@ -543,10 +586,10 @@ module recon_port
       read_hit[d] = read_valid & (read_depth == 2'(d));
       merge_hit[d] = merge_read_valid & (merge_read_depth == 2'(d));
       line_hit[d] = line_valid & (line_depth == 2'(d))
-                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d];
+                    & ((d == 0) | (~write_hit[d] & ~read_hit[d] & ~merge_hit[d]));
       park_hit[d] = (park_count != 2'd0) & (park_head_depth == 2'(d))
-                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d] & ~line_hit[d];
-      recon_ce[d] = write_hit[d] | read_hit[d] | merge_hit[d] | park_hit[d] | line_hit[d];
+                    & ~write_hit[d] & ~read_hit[d] & ~merge_hit[d] & ~(line_hit[d] & (d != 0));
+      recon_ce[d] = write_hit[d] | read_hit[d] | merge_hit[d] | park_hit[d] | (line_hit[d] & (d != 0));
       recon_we[d] = write_hit[d] | park_hit[d];
       if (write_hit[d]) begin
         recon_addr[d] = write_addr;
@@ -639,11 +682,20 @@ module recon_port
     captured <= recon_rdata;
   end
 
+  // the line buffer's word follows the same two stages as a memory read
+  logic [127:0] edge_pending;
+  logic [127:0] edge_captured;
+
+  always_ff @(posedge clk) begin
+    edge_pending <= edge_word;
+    edge_captured <= edge_pending;
+  end
+
   // route captured words to their readers
   always_comb begin
     recon_response_data = captured[0];
     merge_select = captured[0];
-    line_select = captured[0];
+    line_select = edge_captured;
     for (int d = 1; d < 4; d++) begin
       if (captured_read[d]) begin
         recon_response_data = captured[d];

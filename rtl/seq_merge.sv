@@ -11,6 +11,7 @@ module seq_merge (
   input  logic [2:0]   merge_index,
 
   input  logic         arm,
+  input  logic         hold,
   output logic [10:0]  parked_count,
 
   input  logic [1:0]   query_depth,
@@ -155,9 +156,14 @@ module seq_merge (
 
   assign fifo_count_next = fifo_count + 3'(in_valid) - 3'(fifo_pop);
   assign count_popped = fifo_count_next;
-  assign ready_if_taken = armed & (taken_count != 11'd1023) & (count_popped < 3'(FIFO_DEPTH - 1));
-  assign ready_if_idle = armed & (count_popped < 3'(FIFO_DEPTH));
   assign taken_next = taken_count + 11'(taken);
+
+  // an early arm stops the stream at word 448 until the previous CTU's lines are read
+  logic below_hold;
+
+  assign below_hold = ~hold | (taken_next < 11'd448);
+  assign ready_if_taken = armed & (taken_count != 11'd1023) & (count_popped < 3'(FIFO_DEPTH - 1)) & below_hold;
+  assign ready_if_idle = armed & (count_popped < 3'(FIFO_DEPTH)) & below_hold;
 
   for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
     logic         entry_clock;
