@@ -505,11 +505,14 @@ window table (see C6). With it, the model gave 3,925, 3,909 and 3,953, within
 11 cycles of the last row of the table above, which came from a copy of the
 model that is not in the repository.
 
-Two RTL steps of the combined change are built (the merge reads of depth 3 and
-of final passes, and the depth-1 window of 1 cycle). They give 4,302 cycles on
-``workload``, 4,254 on ``sustained`` and 4,386 on ``alternating`` in the
-testbench, 54 fewer than the model of the same steps. The other steps have no
-RTL yet, so every item below that names the new RTL is still open.
+The RTL of the combined change is built in four steps: the merge reads of
+depth 3 and of final passes, the depth-1 window of 1 cycle, one record a
+cycle, and the arm with its hold at word 448 and the line buffer. On the
+testbench it gives 3,928 cycles on ``workload``, 3,955 on ``sustained`` and
+3,999 on ``alternating``. The 12 runs of ``design.json`` pass on it in the
+four-state simulator, as do the runs listed below. It has not been
+synthesized or placed, and the sign-off's mutant and coverage checks have not
+been run on it.
 
 .. list-table::
    :header-rows: 1
@@ -525,27 +528,30 @@ RTL yet, so every item below that names the new RTL is still open.
        cycle (Sequencing).
      - ``test_turnaround`` for every policy, which finds the 15 late
        transform blocks of the two plans as first written and none for
-       ``combined``; the turnaround check on the first two RTL steps (5
-       cycles at most)
-     - turnaround check on the whole new RTL
+       ``combined``; the turnaround check on the new RTL (5 cycles at
+       most)
+     - none
    * - C2
      - The line reads wait for the south buffer, never pause once started,
        and the stream is armed at the first line read when it was not
        armed early. The CTU's end counts its own parked words.
      - ``test_south_wait`` (south held 100 and 300 cycles, the check finds
        overwritten line words with attempt 2 as written and none with
-       ``combined``), ``test_line_reads_never_pause``
-     - a testbench run that holds the south link for 300 cycles across the
-       end of a root-unsplit CTU
+       ``combined``), ``test_line_reads_never_pause``; on the new RTL, a
+       copy of the testbench in the build folder that keeps the previous
+       line in the south buffer until 300 cycles after every line phase
+       starts (workload runs of six cases, root-unsplit CTUs included,
+       bit-exact)
+     - that run in the committed testbench
    * - C3
      - The Cycle budget gives the figure for the worst order of records,
        and the target counts on ``workload`` and ``alternating``.
-     - case ``alternating`` (testbench, 4,509 cycles on the present RTL,
-       the model's figure); ``test_model_matches_bench`` and
-       ``test_policy_figures`` on it; ``test_alternating_worst_order`` on
-       both orders
-     - its workload run on the new RTL; the case is not among the twelve
-       runs of ``design.json``, so it runs by hand
+     - case ``alternating`` (4,509 cycles on the RTL of run W5, as the
+       model gives, and 3,999 on the new RTL); ``test_model_matches_bench``,
+       ``test_combined_model_near_bench`` and ``test_policy_figures`` on
+       it; ``test_alternating_worst_order`` on both orders
+     - a place among the sign-off's runs, which ``design.json`` fills with
+       its twelve, so the case runs by hand
    * - C4
      - The early arm waits until the last word of transform block 3 has
        been written. The interface says that no merge word of a CTU is
@@ -553,15 +559,17 @@ RTL yet, so every item below that names the new RTL is still open.
        depth-0 word.
      - ``test_slow_partner`` (block 3 returned 200 and 300 cycles late, the
        check finds overwritten words with attempts 2 and 3 as written and
-       none with ``combined``)
-     - a directed testbench run that delays block 3's return by 300 cycles
+       none with ``combined``); on the new RTL, workload runs with every
+       return 200 and 300 cycles late (``+partner_latency``)
+     - a directed testbench run that delays block 3's return alone
    * - C5
      - A pruned node counts as started, and without an early arm the
        stream is armed at the first line read, or when the CTU's last own
        word is parked.
      - ``test_pruned_nodes_count_as_started``, on the arm's rule alone,
-       because the model still refuses early skip
-     - case ``skip`` on the new RTL
+       because the model still refuses early skip; case ``skip`` (stall
+       run, workload run, the run with the south link held) on the new RTL
+     - none
    * - C6
      - The window counter is specified (6 bits, stops at 63, 63 at CTU
        start). The finding that no no-skip case reaches the third row does
@@ -571,12 +579,14 @@ RTL yet, so every item below that names the new RTL is still open.
        left out, because the transform blocks it guarded no longer take a
        window.
      - ``test_stall_row_reached_without_skip`` (the figure moves with 40 and
-       56 in place of 48); the RTL runs of the step that was left out
-     - case ``skip`` and the ``stall`` runs on the new RTL
+       56 in place of 48); case ``skip`` and the ``stall`` runs on the new
+       RTL
+     - none
    * - C7
      - No change.
-     - ``test_policy_figures`` with its hazard check, for ``combined`` too
-     - ``workload`` and ``stall`` runs on the new RTL
+     - ``test_policy_figures`` with its hazard check, for ``combined`` too;
+       ``workload`` and ``stall`` runs on the new RTL
+     - none
    * - C8
      - No change beyond C2.
      - ``test_hazard_check_sees_overwritten_lines``
@@ -585,47 +595,53 @@ RTL yet, so every item below that names the new RTL is still open.
      - A two-entry buffer ahead of the decision output register, a walk
        one node ahead that holds for node writes, and a split-bit
        assertion (Sequencing).
-     - ``normal`` and ``stall`` runs on the present RTL, which sends a
-       record every 3 cycles
-     - the buffer, the walk and the assertion in the new RTL, and their
-       runs
+     - the new RTL's ``cost_emit``, with its split-bit and buffer
+       assertions, in every run; the cost unit bench, also with 300 cycles
+       of ``decision_ready`` low after each decision
+     - none
    * - C10
      - No change.
-     - the testbench's order assertion and bit-exact checks on every run
-     - the same runs on the new RTL
+     - the testbench's order assertion and bit-exact checks on every run of
+       the new RTL
+     - none
    * - C11
      - No change.
      - ``test_turnaround`` (every successor of depths 1 to 3 picked in the
        capture cycle under every policy but attempt 3 alone, which picks
-       one depth-2 PB of the workload a cycle late and is not to be built)
-     - turnaround check on the new RTL
+       one depth-2 PB of the workload a cycle late and is not to be built);
+       the turnaround check on the new RTL
+     - none
    * - C12
      - Sequencing lists what a core reset clears.
-     - ``rst_core`` and ``rst_short`` runs on the present RTL
-     - the same runs on the new RTL
+     - ``rst_core`` and ``rst_short`` runs on the new RTL
+     - none
    * - C13
      - No change.
-     - case ``border`` on the present RTL
-     - the same case on the new RTL
+     - case ``border`` on the new RTL, also with the south link held
+     - none
    * - C14
      - The Cycle budget and the integration notes give the conditions of
        the figure, and the interface says when the macro takes and holds
        the next CTU's words.
      - the model's figures with the south link held (4,146 cycles on the
-       workload at 300 cycles) and with a late return (4,208 at 300 cycles)
-     - a testbench run that measures the figure under stalls
+       workload at 300 cycles) and with a late return (4,208 at 300
+       cycles); on the new RTL the held south link gives 4,206
+     - a committed testbench run that measures the figure under stalls
    * - C15
      - The line buffer is placed beside the reconstruction port behind one
        clock gate that only depth-0 returns enable, and the walk gives the
        node memory's address from a register.
-     - nothing yet
+     - the RTL is written so
      - synthesis and placement of the new RTL
    * - C16
      - The target counts as met only on the testbench runs of the new RTL.
-     - ``test_model_matches_bench`` on ``workload``, ``sustained`` and
-       ``alternating`` for the present RTL
-     - the same test brought to the new RTL's runs
+     - the workload runs of ``workload`` and ``alternating`` on the new
+       RTL (3,928 and 3,999 cycles); the sign-off's bench check on the new
+       RTL (16 of 16 items, ``bench_ctu_cycles`` 3,928);
+       ``test_combined_model_near_bench`` (every interval within 64 cycles,
+       seen to fail at 10)
+     - a whole sign-off run that records the figure
 
-Of the seven changes, items 1 to 6 are made in the documents and item 7 in
-the schedule model's tests. The directed testbench runs of item 7 (C2 and C4)
-are not written yet.
+Of the seven changes, items 1 to 6 are made in the documents and the RTL, and
+item 7 in the schedule model's tests. The directed testbench runs of item 7
+(C2 and C4) are not in the committed testbench yet.

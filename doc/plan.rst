@@ -390,9 +390,11 @@ attempts 2 and 3 as first planned           3,909     3,981      4,130
 attempts 2 and 3, transform blocks keeping  3,882     3,927      3,983
 their first-block priority
 combined change                             3,908     3,934      3,956
+combined change, RTL, testbench             3,928     3,955      3,999
 its first two RTL steps, testbench          4,302     4,254      4,386
 its first two RTL steps, model              4,356     4,308      4,440
 ==========================================  ========  =========  ===========
+
 
 The ``alternating`` case holds six CTUs of row 1 of a picture 6 CTUs wide,
 with 8 modes and 85 and 1 records in turn from 85, whose lines come from depth
@@ -409,13 +411,17 @@ and their merge words can overwrite words that the previous CTU still reads
 (see Memory ports), so their rows are for comparison only.
 
 The combined change meets the target in the model with 140 cycles to spare,
-less than the 314 cycles by which the earlier model missed the RTL. Its first
-two RTL steps (the merge reads and the depth-1 window) differ from the model by
-54 cycles on every case, in the RTL's favor, because the traced run places one
-64-word return better than the model does. The
-target therefore counts as met only when the testbench measures it on the new
-RTL, in the workload runs of ``workload`` and ``alternating``, and the
-model's bench test is then brought to those runs.
+less than the 314 cycles by which the earlier model missed the RTL, so the
+target counts only where the testbench measures it on the new RTL, in the
+workload runs of ``workload`` and ``alternating``. The RTL of the whole
+change gives 3,928, 3,955 and 3,999 cycles there, 97 cycles under the target
+at worst. The model is 20 to 43 cycles short of these figures, and each
+interval between last records lies within 63 cycles of the testbench's. The
+model's first two RTL steps (the merge reads and the depth-1 window) were
+instead 54 cycles over the testbench on every case, because the traced run
+places one 64-word return better than the model does. The model's bench test
+holds it to the new RTL's intervals within 64 cycles, and to the RTL of run W5
+within 10.
 
 The figures assume a merge stream that offers a word in every cycle from the
 arm, a partner that starts each return 16 cycles after a PB's last word with
@@ -523,8 +529,9 @@ decided at depth 0 are read from the line buffer, the others from their
 depth's reconstruction memory. The next CTU's merge stream is armed before the
 CTU ends where Memory ports allows it, and otherwise in the cycle of the first
 line read. The CTU's end also waits until its own 1,024 merge words are
-parked, which the count of parked words gives even after the next CTU's
-stream has been armed.
+parked. The arm clears the count of parked words, so once the next CTU's
+stream is armed, a flag stands for the CTU's own full count, both at its end
+and where a block checks that its merge word is parked.
 
 The decision port sends one record a cycle. The record walk follows the
 decided depth of each 8x8 area rather than the split bit of the record just

@@ -18,6 +18,16 @@ BENCH_INTERVALS = {
     "alternating": [4509, 4056, 4509, 4056],
 }
 
+# Intervals that the testbench's workload runs printed for the RTL of the combined change
+BENCH_INTERVALS_COMBINED = {
+    "workload": [3864, 3828, 3928],
+    "sustained": [3955, 3778, 3943, 3875],
+    "alternating": [3999, 3778, 3999, 3778],
+}
+
+# The model places the combined change's 64-word returns differently from the RTL, by up to this much
+COMBINED_TOLERANCE = 64
+
 # ctu_cycles of the model, for the table in the specification's Cycle budget
 MODEL_FIGURES = {
     ("workload", "rtl"): 4425,
@@ -73,6 +83,17 @@ def test_model_matches_bench(case):
     assert result["ctu_cycles"] == max(BENCH_INTERVALS[case])
     for model, bench in zip(result["intervals"], BENCH_INTERVALS[case]):
         assert abs(model - bench) <= 10
+
+
+@pytest.mark.parametrize("case", sorted(BENCH_INTERVALS_COMBINED))
+def test_combined_model_near_bench(case):
+    engine, result = run(case, "combined")
+    bench = BENCH_INTERVALS_COMBINED[case]
+    print(f"{case}: model {result['intervals']}, bench {bench}")
+    assert len(result["intervals"]) == len(bench)
+    for model, measured in zip(result["intervals"], bench):
+        assert abs(model - measured) <= COMBINED_TOLERANCE
+    assert max(bench) <= 4096 and result["ctu_cycles"] <= 4096
 
 
 @pytest.mark.parametrize("case,policy", sorted(MODEL_FIGURES))
