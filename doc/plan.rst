@@ -597,7 +597,8 @@ the top-left quarter of each depth. The last PB of each depth that reads a
 neighbor there is the node named above, whose above-left sample is the
 quarter's bottom-right one, and a PB reads its neighbors before it starts. A
 pruned node reads nothing, which is why it counts as started, and no line
-read falls in the quarter.
+read falls in the quarter. The merge indexes that these words bring replace
+those of the same nodes, which issue no more blocks in the CTU.
 
 The line buffer holds depth 0's right column and bottom row, 128 samples
 (1,024 bits). It takes them from the east port as transform blocks 1, 2 and 3
