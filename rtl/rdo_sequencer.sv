@@ -117,6 +117,9 @@ module rdo_sequencer
   input  logic [1:0]             recon_read_depth,
   input  logic                   bypass_valid,
   input  logic [1:0]             bypass_depth,
+  input  logic                   recon_done_valid,
+  input  logic [1:0]             recon_done_depth,
+  input  logic [5:0]             recon_done_pb,
 
   output logic                   final_start_valid,
   output logic [1:0]             final_start_depth,
@@ -142,6 +145,7 @@ module rdo_sequencer
   input  logic [1:0]             lines_held,
   output logic                   line_release,
   output logic                   line_start,
+  input  logic                   line_read_valid,
   input  logic                   line_done
 );
 
@@ -271,6 +275,7 @@ module rdo_sequencer
 
   // merge words
   logic        merge_arm;
+  logic        merge_hold;
   logic [10:0] parked_count;
   logic [1:0]  query_depth;
   logic [5:0]  query_node;
@@ -285,6 +290,7 @@ module rdo_sequencer
     .merge_ready  (merge_ready),
     .merge_index  (merge_index),
     .arm          (merge_arm),
+    .hold         (merge_hold),
     .parked_count (parked_count),
     .query_depth  (query_depth),
     .query_node   (query_node),
@@ -311,6 +317,11 @@ module rdo_sequencer
   ctu_state_t ctu_state;
   logic       records_pending;
   logic       decided_seen;
+  logic       successor_armed;
+  logic       own_parked;
+  logic       lines_begun;
+  logic       arm_due;
+  logic       arm_early;
   logic       lines_ok;
   logic       start_now;
   logic       search_done;
@@ -352,6 +363,20 @@ module rdo_sequencer
 
   assign window_count = {passes[1:0], 2'd0} + 4'd4;
 
+  // The next CTU's merge stream is armed in the cycle of the first line read, which
+  // waits for the south buffer, or once the CTU's own words are all parked. The
+  // arm clears the count of parked words, so the CTU's own count is kept apart.
+  assign own_parked = successor_armed | (parked_count == 11'd1024);
+  assign arm_due = ~successor_armed & (parked_count == 11'd1024) & (lines_begun | line_read_valid);
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      lines_begun <= 1'b0;
+    end else if (ctu_state == CTU_LINES && line_read_valid) begin
+      lines_begun <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ctu_state <= CTU_IDLE;
@@ -361,12 +386,20 @@ module rdo_sequencer
       line_release <= 1'b0;
       search_release <= 1'b0;
       merge_arm <= 1'b0;
+      merge_hold <= 1'b0;
+      successor_armed <= 1'b0;
     end else begin
       ctu_start <= start_now;
       line_start <= 1'b0;
       line_release <= 1'b0;
       search_release <= 1'b0;
       merge_arm <= 1'b0;
+      if (ctu_start) begin
+        successor_armed <= 1'b0;
+      end
+      if (line_done) begin
+        merge_hold <= 1'b0;
+      end
       if (decided_seen && records_done) begin
         records_pending <= 1'b0;
       end
@@ -378,26 +411,42 @@ module rdo_sequencer
           end
         end
         CTU_SEARCH: begin
+          if (arm_early) begin
+            merge_arm <= 1'b1;
+            merge_hold <= 1'b1;
+            successor_armed <= 1'b1;
+          end
           if (search_done && decided_seen && returns_idle) begin
             ctu_state <= CTU_LINES;
             line_start <= 1'b1;
           end
         end
         CTU_LINES: begin
+          if (arm_due) begin
+            merge_arm <= 1'b1;
+            successor_armed <= 1'b1;
+          end
           if (line_done) begin
             ctu_state <= CTU_MERGE;
           end
         end
         CTU_MERGE: begin
-          if (parked_count == 11'd1024) begin
+          if (arm_due) begin
+            merge_arm <= 1'b1;
+            successor_armed <= 1'b1;
+          end
+          if (own_parked) begin
             ctu_state <= CTU_END;
           end
         end
         default: begin
           ctu_state <= CTU_IDLE;
-          merge_arm <= 1'b1;
           search_release <= 1'b1;
           line_release <= ctu_y != 8'd0;
+          if (!successor_armed) begin
+            merge_arm <= 1'b1;
+            successor_armed <= 1'b1;
+          end
         end
       endcase
     end
@@ -439,6 +488,40 @@ module rdo_sequencer
       endcase
     end
   end
+
+  // The next CTU's first 448 merge words overwrite u_recon0 and the top-left
+  // quarter of every other depth. Arm its stream early once depth 0 has sent its
+  // last final pass and its last word is written, and once node 3 of depth 1, node
+  // 12 of depth 2 and node 48 of depth 3, the last readers of those quarters, have
+  // started or been pruned. The stream then holds at word 448 until the line reads
+  // are done.
+  logic       root_written;
+  logic [2:0] readers_started;
+  logic [2:0] readers_pruned;
+  logic       root_sent;
+
+  always_ff @(posedge clk) begin
+    if (rst || ctu_start) begin
+      root_written <= 1'b0;
+      readers_started <= 3'd0;
+    end else begin
+      if (recon_done_valid && recon_done_depth == 2'd0 && recon_done_pb == 6'd3) begin
+        root_written <= 1'b1;
+      end
+      for (int d = 1; d < 4; d++) begin
+        if (pick_valid && pick_depth == 2'(d) && view_switch[d]
+            && gather_pb[d] == ((d == 1) ? 6'd3 : ((d == 2) ? 6'd12 : 6'd48))) begin
+          readers_started[d-1] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign readers_pruned = {skipped_root | skipped_depth1[3] | skipped_depth2[12], skipped_root | skipped_depth1[3],
+                           skipped_root};
+  assign root_sent = scan_end[0] & ~gather_valid[0] & (state[0] == PB_EMPTY);
+  assign arm_early = ~ctu_start & ~successor_armed & (parked_count == 11'd1024) & root_sent & root_written
+                     & ((readers_started | readers_pruned) == 3'b111);
 
   // depth contexts
   typedef enum logic [2:0] {
@@ -549,6 +632,7 @@ module rdo_sequencer
   logic [3:0]      view_buffer;
   logic [3:0]      view_read;
   logic [3:0]      neighbors_in;
+  logic [3:0]      recon_open;
   logic [3:0]      recon_free;
   logic [3:0]      merge_parked;
   logic [3:0]      memory_ok;
@@ -563,9 +647,10 @@ module rdo_sequencer
 
   assign orig_free = ~orig_read_valid;
 
-  // Merge reads give way to parking only to keep the merge stream at full rate,
-  // and win the port over it. The parking flags are therefore taken a cycle late,
-  // which keeps the port's queue off the pick path.
+  // Merge reads of depths 0 to 2 give way to parking only to keep the merge stream
+  // at full rate, and win the port over it. Those of depth 3 and of final passes
+  // never give way, because they lie on the depth-3 chain. The parking flags are
+  // taken a cycle late, which keeps the port's queue off the pick path.
   logic [3:0] park_waiting;
 
   always_ff @(posedge clk) begin
@@ -686,12 +771,13 @@ module rdo_sequencer
                             + 10'(({7'd0, view_by[d]} << span_bits(2'(d))) + {7'd0, view_bx[d]});
     end
 
-    assign merge_parked[d] = view_final[d] | ({1'b0, stream_index} < parked_count);
-    assign recon_free[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)))
-                           & ~park_waiting[d];
+    assign merge_parked[d] = view_final[d] | successor_armed | ({1'b0, stream_index} < parked_count);
+    assign recon_open[d] = ~(bypass_valid & (bypass_depth == 2'(d))) & ~(recon_read_valid & (recon_read_depth == 2'(d)));
+    assign recon_free[d] = recon_open[d] & (~park_waiting[d] | 1'(d == 3));
     assign view_read[d] = view_merge[d] & ~view_buffer[d];
     assign orig_ok[d] = orig_free | (view_switch[d] & orig_loaded[d]);
-    assign memory_ok[d] = orig_ok[d] & (~view_read[d] | (recon_free[d] & merge_parked[d]));
+    assign memory_ok[d] = orig_ok[d] & (~view_read[d] | ((recon_free[d] | (recon_open[d] & view_final[d]))
+                                                         & merge_parked[d]));
     assign neighbors_in[d] = neighbor_ready[d] | (neighbor_ready_next[d] & bypass_valid);
 
     assign can_candidate[d] = (ctu_state == CTU_SEARCH) & memory_ok[d] & ~view_final[d]
@@ -730,7 +816,7 @@ module rdo_sequencer
     end
 
     assign prefetch_want[d] = (ctu_state == CTU_SEARCH) & gather_valid[d] & slot_wanted[d] & ~slot_loaded[d]
-                              & ({1'b0, gather_stream[d]} < parked_count) & recon_free[d];
+                              & (successor_armed | ({1'b0, gather_stream[d]} < parked_count)) & recon_free[d];
     assign view_buffer[d] = view_switch[d] & slot_loaded[d];
   end
 
@@ -757,11 +843,13 @@ module rdo_sequencer
   end
 
   // Depth-3 work goes first, because the chain of depth-3 nodes sets the CTU time.
-  // A final pass of another depth starts only while depth 3 waits for its
-  // neighbors, and within 14 cycles of a depth-3 final pass. A 16-block pass
-  // started then is back before the next depth-3 PB, and a 64-block pass holds
-  // that PB back the least. After 48 cycles without a depth-3 final pass, depth 3
-  // is taken to wait on other depths and the window no longer applies.
+  // A final pass of depth 1 or 2 starts only while depth 3 waits for its
+  // neighbors, a 16-block pass within 14 cycles of a depth-3 final pass and a
+  // 64-block pass within 1. The first is back before the next depth-3 PB, and the
+  // second holds that PB back the least when it starts at once. After 48 cycles
+  // without a depth-3 final pass, depth 3 is taken to wait on other depths and the
+  // windows no longer apply.
+  logic       small_final_ok;
   logic       big_final_ok;
   logic [5:0] depth3_idle;
   logic       depth3_over;
@@ -777,7 +865,8 @@ module rdo_sequencer
   end
 
   assign depth3_over = scan_end[3] & ~gather_valid[3];
-  assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
+  assign small_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
+  assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd1) | (depth3_idle >= 6'd48) | depth3_over);
 
   always_comb begin
     pick_valid = 1'b0;
@@ -811,15 +900,16 @@ module rdo_sequencer
       pick_depth = 2'd3;
     end else if ((|orig_want) && orig_free) begin
       // leave the original memory to the read ahead
-    end else if (big_final_ok && (|can_final_start[2:0])) begin
+    end else if (small_final_ok && can_final_start[2]) begin
       pick_valid = 1'b1;
+      pick_depth = 2'd2;
       pick_final = 1'b1;
       pick_final_start = 1'b1;
-      for (int d = 0; d < 3; d++) begin
-        if (can_final_start[d]) begin
-          pick_depth = 2'(d);
-        end
-      end
+    end else if (big_final_ok && (|can_final_start[1:0])) begin
+      pick_valid = 1'b1;
+      pick_depth = {1'b0, can_final_start[1]};
+      pick_final = 1'b1;
+      pick_final_start = 1'b1;
     end else if (|can_candidate[2:0]) begin
       pick_valid = 1'b1;
       for (int d = 0; d < 3; d++) begin

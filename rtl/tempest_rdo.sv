@@ -608,6 +608,9 @@ module tempest_rdo
     .recon_read_depth    (recon_read_depth),
     .bypass_valid        (bypass_valid),
     .bypass_depth        (bypass_depth),
+    .recon_done_valid    (recon_done_valid),
+    .recon_done_depth    (recon_done_depth),
+    .recon_done_pb       (recon_done_pb),
     .final_start_valid   (final_start_valid),
     .final_start_depth   (final_start_depth),
     .final_start_pb      (final_start_pb),
@@ -631,6 +634,7 @@ module tempest_rdo
     .lines_held          (lines_held),
     .line_release        (line_release),
     .line_start          (line_start),
+    .line_read_valid     (line_read_valid),
     .line_done           (line_done)
   );
 
