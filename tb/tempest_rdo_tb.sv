@@ -162,6 +162,8 @@ module tempest_rdo_tb;
   real clk_period;
   int unsigned cycle_limit;
   int partner_latency;
+  int late_block;
+  int south_hold;
 
   // Case contents
   logic [281:0] case_words [0:CASE_WORDS-1];
@@ -183,6 +185,11 @@ module tempest_rdo_tb;
   int stall_level [0:6];
   bit stall_bursts = 0;
   int above_late_max = 0;
+
+  // Added stalls from the plusargs, drawn from their own random stream so that
+  // a run without them draws exactly what it drew before
+  int added_stall [0:6] = '{default: 0};
+  logic [31:0] added_random_state = '0;
 
   // Core reset tracking
   bit reset_applied = 0;
@@ -234,6 +241,9 @@ module tempest_rdo_tb;
   logic [63:0] above_out_held = '0;
   int ctus_done = 0;
   int unsigned ctu_done_cycle [0:MAX_CTUS-1];
+  int unsigned ctu_first_record_cycle [0:MAX_CTUS-1];
+  int ctus_started = 0;
+  int south_line_offered = -1;
   int skips_seen = 0;
   int access_count = 0;
   int access_mark = 0;
@@ -286,6 +296,13 @@ module tempest_rdo_tb;
 
   function automatic bit stalled(input int stream);
     return (next_random() & 255) < stall_level[stream];
+  endfunction
+
+  function automatic bit added_stalled(input int stream);
+    if (added_stall[stream] == 0)
+      return 0;
+    added_random_state = xorshift(added_random_state);
+    return (added_random_state & 255) < added_stall[stream];
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -552,7 +569,7 @@ module tempest_rdo_tb;
       last_activity = cycle;
       words_moved++;
     end
-    if (!merge_shown && merge_word < merge_count && !stalled(MERGE))
+    if (!merge_shown && merge_word < merge_count && !stalled(MERGE) && !added_stalled(MERGE))
       merge_shown = 1;
     if (merge_shown) begin
       merge_valid <= 1'b1;
@@ -596,7 +613,8 @@ module tempest_rdo_tb;
       last_activity = cycle;
       words_moved++;
     end
-    if (!recon_shown && ring_head < ring_open && cycle >= ring_release[ring_head % RING] && !stalled(RECON))
+    if (!recon_shown && ring_head < ring_open && cycle >= ring_release[ring_head % RING] && !stalled(RECON)
+        && !added_stalled(RECON))
       recon_shown = 1;
     if (recon_shown) begin
       recon_valid <= 1'b1;
@@ -661,6 +679,7 @@ module tempest_rdo_tb;
     int index;
     logic [280:0] actual;
     logic [280:0] expected;
+    int latency;
     if ($isunknown({pred_depth, pred_x, pred_y, pred_last}))
       fail($sformatf("pred word with unknown sideband: depth %b x %b y %b last %b", pred_depth, pred_x, pred_y, pred_last));
     depth = int'(pred_depth);
@@ -684,15 +703,21 @@ module tempest_rdo_tb;
     ring_data[ring_tail % RING] = reconstruct(pred_data);
     ring_tail++;
     if (pred_last) begin
+      latency = partner_latency;
+      if (late_block > 0 && depth == 0 && pred_x == 4'd15 && pred_y == 4'd15) begin
+        latency = late_block;
+        note($sformatf("transform block 3 of CTU %0d taken, its return starts %0d cycles later", pred_index[0] / 256 - 1,
+                       latency));
+      end
       for (int i = ring_open; i < ring_tail; i++)
-        ring_release[i % RING] = cycle + partner_latency;
+        ring_release[i % RING] = cycle + latency;
       ring_open = ring_tail;
     end
   endtask
 
   task automatic take_pred();
     bit ready;
-    ready = !stalled(PRED);
+    ready = !stalled(PRED) && !added_stalled(PRED);
     pred_ready <= ready;
     if ($isunknown(pred_valid))
       fail("pred_valid unknown");
@@ -717,7 +742,7 @@ module tempest_rdo_tb;
   task automatic take_decision();
     bit ready;
     logic [63:0] expected;
-    ready = !stalled(DECISION);
+    ready = !stalled(DECISION) && !added_stalled(DECISION);
     decision_ready <= ready;
     if ($isunknown(decision_valid))
       fail("decision_valid unknown");
@@ -733,6 +758,10 @@ module tempest_rdo_tb;
       if (decision_data !== expected)
         fail($sformatf("decision record %0d (CTU %0d)\n  expected %h %s\n  got      %h %s",
                        decision_index, ctus_done, expected, record_text(expected), decision_data, record_text(decision_data)));
+      if (ctus_started == ctus_done) begin
+        ctu_first_record_cycle[ctus_started] = cycle;
+        ctus_started++;
+      end
       decision_index++;
       if (decision_data[35])
         skips_seen++;
@@ -747,11 +776,29 @@ module tempest_rdo_tb;
     end
   endtask
 
+  // Hold each CTU's line until south_hold cycles after the next CTU's first
+  // record (the last CTU's line counts from its own last record), so that the
+  // line is still in the south buffer when the next CTU ends
+  function automatic bit south_released();
+    int line;
+    line = above_out_index / 8;
+    if (south_hold == 0)
+      return 1;
+    if (line + 1 < ctu_count)
+      return ctus_started > line + 1 && cycle >= ctu_first_record_cycle[line + 1] + south_hold;
+    return ctus_done > line && cycle >= ctu_done_cycle[line] + south_hold;
+  endfunction
+
   task automatic take_above_out();
     bit ready;
     logic [63:0] expected;
-    ready = !stalled(ABOVE_OUT);
+    ready = !stalled(ABOVE_OUT) && south_released();
     above_out_ready <= ready;
+    if (south_hold > 0 && above_out_valid === 1'b1 && above_out_index % 8 == 0 && south_line_offered < above_out_index / 8) begin
+      south_line_offered = above_out_index / 8;
+      note($sformatf("south line %0d offered, cycle %0d, merge stream at word %0d of CTU %0d", south_line_offered, cycle,
+                     merge_word % 1024, merge_word / 1024));
+    end
     if ($isunknown(above_out_valid))
       fail("above_out_valid unknown");
     if (above_out_waiting && (above_out_valid !== 1'b1 || above_out_data !== above_out_held))
@@ -767,6 +814,9 @@ module tempest_rdo_tb;
         fail($sformatf("south word %0d (CTU %0d, samples %0d to %0d)\n  expected %h\n  got      %h",
                        above_out_index, above_out_index / 8, 8 * (above_out_index % 8), 8 * (above_out_index % 8) + 7,
                        expected, above_out_data));
+      if (south_hold > 0 && above_out_index % 8 == 0)
+        note($sformatf("south line %0d taken, cycle %0d, merge stream at word %0d of CTU %0d", above_out_index / 8, cycle,
+                       merge_word % 1024, merge_word / 1024));
       above_out_index++;
       last_activity = cycle;
       words_moved++;
@@ -802,6 +852,8 @@ module tempest_rdo_tb;
     decision_waiting = 0;
     above_out_waiting = 0;
     ctus_done = 0;
+    ctus_started = 0;
+    south_line_offered = -1;
     skips_seen = 0;
     outputs_complete = 0;
     last_activity = cycle;
@@ -1642,6 +1694,24 @@ module tempest_rdo_tb;
       partner_latency = PARTNER_LATENCY;
     if (partner_latency < 1)
       fail($sformatf("partner latency %0d: the partner can start a return no earlier than the cycle after the PB's last word", partner_latency));
+    if (!$value$plusargs("late_block=%d", late_block))
+      late_block = 0;
+    if (late_block < 0)
+      fail($sformatf("late_block %0d: give 0 for the usual latency or a latency of 1 or more", late_block));
+    if (!$value$plusargs("south_hold=%d", south_hold))
+      south_hold = 0;
+    if (south_hold < 0)
+      fail($sformatf("south_hold %0d is negative", south_hold));
+
+    // Read the added stalls in 256ths of cycles
+    void'($value$plusargs("merge_stall=%d", added_stall[MERGE]));
+    void'($value$plusargs("recon_stall=%d", added_stall[RECON]));
+    void'($value$plusargs("pred_stall=%d", added_stall[PRED]));
+    void'($value$plusargs("decision_stall=%d", added_stall[DECISION]));
+    foreach (added_stall[stream])
+      if (added_stall[stream] < 0 || added_stall[stream] > 255)
+        fail($sformatf("added stall of %0d/256 on stream %0d: give 0 to 255", added_stall[stream], stream));
+    added_random_state = 32'h2545_F491 ^ (seed << 4);
     random_state = 32'h9E37_79B9 ^ seed;
     apb_random_state = 32'h7F4A_7C15 ^ (seed << 8);
     set_stalls(32, 1'b0, 0);
@@ -1653,6 +1723,10 @@ module tempest_rdo_tb;
     endcase
     note($sformatf("test %s, case %s, seed %0d, clk period %0.5f ns, partner latency %0d cycles", test_name, case_name, seed,
                    clk_period, partner_latency));
+    if (late_block > 0 || south_hold > 0 || added_stall[MERGE] > 0 || added_stall[RECON] > 0 || added_stall[PRED] > 0
+        || added_stall[DECISION] > 0)
+      note($sformatf("block 3 latency %0d, south hold %0d, added stalls merge %0d recon %0d pred %0d decision %0d in 256",
+                     late_block, south_hold, added_stall[MERGE], added_stall[RECON], added_stall[PRED], added_stall[DECISION]));
     shadow_reset();
     load_case();
     cycle_limit = 50000 + 30000 * ctu_count;
