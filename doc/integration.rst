@@ -267,8 +267,11 @@ with the transform-reconstruction partition and sends the decision records to
 the entropy coder. Their formats and orders are in the interface document. The
 partner must return each PB's reconstruction in the order the PBs were sent,
 and should start it 16 cycles after the PB's last prediction word. With that
-partner a CTU takes 4,425 cycles on the workload, above the specification's
-4,096 (see the README).
+partner a CTU of the present RTL takes 3,928 cycles on the workload, 3,955 on
+the second no-skip case and 3,999 where CTUs of 85 and 1 records alternate,
+against the specification's 4,096. The hand-off views in ``views/`` come from
+layout L7, whose earlier sequencing takes 4,425 (see the README for which
+commit each figure comes from).
 
 That figure, and every cycle figure of the specification, holds only while
 the streams keep up with the macro. The merge stream must offer a word in
@@ -276,9 +279,21 @@ every cycle in which the macro can take one, the partner must keep
 ``pred_ready`` high, the entropy coder must take a record in every cycle in
 which one is offered, and the instance below (or the SoC's line store) must
 take each line on ``above_out`` at once. Every stall of these adds to a CTU's
-time. A partner that starts its returns sooner shortens it. The interface
-allows a return to start in the cycle after the PB's last word, and with such
-a partner the testbench's workload run takes 4,032 cycles.
+time, as the testbench's runs by hand show (``tb/README.rst``):
+
+===========================================  =========  ===========
+condition                                    workload   alternating
+===========================================  =========  ===========
+none                                         3,928      3,999
+south link held 300 cycles at each CTU end   4,191      4,219
+block 3's return 300 cycles late             4,212      4,283
+partner starting 32 cycles after a PB        4,454 to 4,740 over the cases
+one return gap in eight                      up to 4,134 over seeds 1 to 4
+===========================================  =========  ===========
+
+A partner that starts its returns sooner shortens a CTU. The interface allows
+a return to start in the cycle after the PB's last word, and with such a
+partner the workload run takes 3,885 cycles.
 
 Pictures that are not a whole number of CTUs
 --------------------------------------------
