@@ -281,15 +281,15 @@ which one is offered, and the instance below (or the SoC's line store) must
 take each line on ``above_out`` at once. Every stall of these adds to a CTU's
 time, as the testbench's runs by hand show (``tb/README.rst``):
 
-===========================================  =========  ===========
-condition                                    workload   alternating
-===========================================  =========  ===========
-none                                         3,928      3,999
-south link held 300 cycles at each CTU end   4,191      4,219
-block 3's return 300 cycles late             4,212      4,283
+===========================================  =================================
+condition                                    cycles a CTU
+===========================================  =================================
+none                                         3,928 workload, 3,999 alternating
+south link held 300 cycles at each CTU end   4,191 workload, 4,219 alternating
+block 3's return 300 cycles late             4,212 workload, 4,283 alternating
 partner starting 32 cycles after a PB        4,454 to 4,740 over the cases
 one return gap in eight                      up to 4,134 over seeds 1 to 4
-===========================================  =========  ===========
+===========================================  =================================
 
 A partner that starts its returns sooner shortens a CTU. The interface allows
 a return to start in the cycle after the PB's last word, and with such a

@@ -29,19 +29,19 @@ The depth-3 release times of CTU 4 agree within 2 cycles throughout. Along
 the depth-3 chain, the gap that sets the figure on the workload case is
 spent as follows (cycles):
 
-=========================================  ============  ============
-part                                       earlier model RTL and model
-=========================================  ============  ============
-previous decision to next merge stream     53            57
-merge stream to first depth-3 block        339           357
-chain, 56 steps of 50 and 7 of 22          2,954         2,954
-64-word final passes and returns           693           696
-depth-3 merge reads held by parking        0             129
-other chain stalls                         48            30
-last depth-3 block to decision             24            34
-record tails (57 records after 1)          0             168
-**ctu_cycles**                             **4,111**     **4,425**
-=========================================  ============  ============
+=========================================  =============  ==============
+part                                       earlier model  RTL and model
+=========================================  =============  ==============
+previous decision to next merge stream     53             57
+merge stream to first depth-3 block        339            357
+chain, 56 steps of 50 and 7 of 22          2,954          2,954
+64-word final passes and returns           693            696
+depth-3 merge reads held by parking        0              129
+other chain stalls                         48             30
+last depth-3 block to decision             24             34
+record tails (57 records after 1)          0              168
+**ctu_cycles**                             **4,111**      **4,425**
+=========================================  =============  ==============
 
 The 314 cycles between the earlier model and the RTL are the decision port's
 records (one every 3 cycles, 168), depth-3 merge reads that give way to the
