@@ -83,5 +83,70 @@ seven changes to the plan, and the goal counts as met only when the
 testbench measures it on the new RTL, because the model's margin (142
 cycles at worst) is smaller than its earlier error.
 
-Not done in this session: the RTL of attempts 2 and 3, and with it any
-testbench figure of them. The goal stays open in ``signoff/pending``.
+The combined change in the RTL
+------------------------------
+
+The plan was revised with the review's changes: transform blocks 1 to 3 keep
+their first-block priority and only depth-1 final passes take the window
+right after a depth-3 final pass, the next merge stream is armed at the first
+line read actually issued and line reads never pause once started, the early
+arm waits for depth 0's last reconstruction, the decision port gets a
+two-entry buffer with a split-bit assertion, and the window counter is
+specified. One departure from the review was kept: the third window row no
+longer waits for an idle east port, which cost 53 cycles on every case and
+only guarded the transform blocks, which no longer take a window. The RTL
+was then built in five steps, each passing the twelve runs of
+``design.json``:
+
+===========  ============================================  ========
+commit       change                                        workload
+===========  ============================================  ========
+``20db7f6``  depth-3 and final-pass merge reads never      4,302
+             give way to parking
+``777b343``  depth-1 final passes only within 1 cycle of   4,302
+             a depth-3 final pass
+``2d2702b``  one record a cycle, two-entry buffer,         4,190
+             split-bit assertion
+``851f782``  stream armed at the first line read, line     4,180
+             reads over parking
+``cc36f7d``  early arm after depth 0 is written back,      3,928
+             hold at word 448, depth-0 line buffer
+===========  ============================================  ========
+
+=============================  ========  =========  ===========
+cycles a CTU                   workload  sustained  alternating
+=============================  ========  =========  ===========
+RTL of W5, testbench           4,425     4,377      4,509
+combined change, model         3,908     3,934      3,956
+combined change, testbench     3,928     3,955      3,999
+=============================  ========  =========  ===========
+
+The sign-off's bench check (``--only lock,design,bench``) passed 16 of 16
+items on the combined RTL with ``bench_ctu_cycles`` 3,928. The model is
+20 to 43 cycles optimistic on the combined change, with single intervals off
+by up to 63, so the goal counts on the testbench's figure only. The review's
+cases C2, C3, C4 and C14 have testbench runs by hand (``tb/README.rst``),
+all passing bit-exact; design.json already holds the twelve runs that the
+sign-off's bench takes.
+
+The combined RTL has 136,395 cells and 36,091 registers after synthesis
+(30,157 um2, against 128,384 cells and 29,064 um2 of L7). Its layout trials
+L8 did not route globally clean at the frozen outline:
+
+======  =============================================  ====================
+trial   change against L7's flow                       edges over capacity
+======  =============================================  ====================
+L8a     none                                           2, vertical, beside
+                                                       the memory row
+L8b     M5 reserve 10 %                                2, above ``u_orig1``
+L8d     M5 10 %, band density 35 %                     17
+L8e     M5 10 %, band 28 um at 40 %                    12 or more (stopped)
+L8f     L8a with 100 congestion iterations             2 (stopped)
+L8g     L8b with 100 congestion iterations             3 (stopped)
+======  =============================================  ====================
+
+None of these changes was kept. The combined RTL therefore has no layout and
+no whole sign-off yet, and the whole sign-off of this session (W6) ran on
+layout L7 with the earlier sequencing, where the goal stays open at 4,425.
+Not run on the combined RTL: synthesis-level equivalence, the sign-off's
+mutants, coverage and gate-level checks, and any timing.
