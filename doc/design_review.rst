@@ -645,3 +645,16 @@ been run on it.
 Of the seven changes, items 1 to 6 are made in the documents and the RTL, and
 item 7 in the schedule model's tests. The directed testbench runs of item 7
 (C2 and C4) are not in the committed testbench yet.
+
+Since then the testbench has gained runs by hand for the cases left missing
+above (``tb/README.rst``, Runs by hand), written from the interface by the
+testbench's owner: ``+south_hold`` keeps the south link not ready until N
+cycles after the next CTU's first record (C2), ``+late_block`` delays the
+return of transform block 3 alone (C4), four stall plusargs add gaps on the
+merge, prediction, return and decision streams (C14), and ``alternating``
+runs with every test (C3). Every run passes bit-exact on the combined RTL.
+Run on copies of the RTL with the hold at word 448 released early, or with
+the early arm not waiting for block 3, the first two fail on most cases. The
+arm at the first line read (C2) is not reached by any run, and C15, the
+synthesis and placement of the new RTL, stays open: its layout trials did
+not route globally clean (run record *Cycles a CTU*).
