@@ -119,3 +119,38 @@ flow's two-corner session, and the flow's final timing read 18 ps less than
 the repair's own figure. The extra hold margin at the data ports and memory
 inputs was raised from 20 to 40 ps (commit ``7b4fbcc``), which the layout of
 that flow (L7) takes. The cause of the second gap was not found.
+
+L7, the layout of the whole sign-off
+------------------------------------
+
+L7 is L5's flow with the synthesis script that names array bits as the
+sign-off's RTL reader does (run record *RTL comparison and the names of
+array registers*) and the 40 ps of extra hold margin (commit ``7b4fbcc``).
+It synthesized to 128,384 cells (29,064 um2), routed globally with no edge
+over capacity (10,052 first-route overflow tracks), and its repair on routed
+wires added 6,852 hold buffers and left setup and hold WNS at 0.0 ps at both
+flow corners. With the extra margin put on the inputs, the flow's final
+timing read the worst input hold at +16.3 ps, and +53.1 ps without it. A
+clean clone of commit ``e966a14`` rebuilt the same final DEF (sha256
+``ae22218110c52adb``).
+
+The clock check on L7's final layout (K9, the check of commit ``ed8948c``
+onwards, counted from the pin):
+
+::
+
+    registers: 278.3 to 313.4 ps
+    memories:  293.8 to 320.7 ps
+    latest   320.7 ps at u_orig1.u_mem/clk (327.2 ps with the driving cell)
+    insertion 320.7 ps (limit 350), skew 42.4 ps (limit 80)
+    CHECK PASS clock-skew insertion=320.7ps,skew=42.4ps
+
+=================================  ============  ============
+figure                             F6 (K8)       L7 (K9)
+=================================  ============  ============
+insertion from the pin, SS         405.1 ps      320.7 ps
+skew                               49.1 ps       42.4 ps
+``clk`` mean at port registers,    324.6 ps      261.9 ps
+SS, from the views
+clock tree cells in SLVT           0             4,004       
+=================================  ============  ============
