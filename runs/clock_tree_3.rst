@@ -152,5 +152,5 @@ insertion from the pin, SS         405.1 ps      320.7 ps
 skew                               49.1 ps       42.4 ps
 ``clk`` mean at port registers,    324.6 ps      261.9 ps
 SS, from the views
-clock tree cells in SLVT           0             4,004       
+clock tree cells in SLVT           0             4,004
 =================================  ============  ============
