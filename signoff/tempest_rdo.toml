@@ -65,17 +65,18 @@ scheme = "synchroniser"
 from = ["u_apb.acknowledge_toggle", "u_apb.request_toggle"]
 reason = "request and acknowledge toggles of the APB handshake, each through a two-stage synchronizer cleared by either reset"
 
+# Synthesis names each synchronizer's second stage after the output that it drives (rst_n_sync)
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.stage2", "u_core_reset.stage1", "u_core_reset.stage2"]
+to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.rst_n_sync", "u_core_reset.stage1", "u_core_reset.rst_n_sync"]
 modes = ["func"]
 reason = "core reset, asserted asynchronously and released by a two-stage synchronizer in clk and in pclk"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
-to = ["u_apb.u_apb_reset_clk.stage1", "u_apb.u_apb_reset_clk.stage2", "u_apb.u_apb_reset_pclk.stage1", "u_apb.u_apb_reset_pclk.stage2"]
+to = ["u_apb.u_apb_reset_clk.stage1", "u_apb.u_apb_reset_clk.rst_n_sync", "u_apb.u_apb_reset_pclk.stage1", "u_apb.u_apb_reset_pclk.rst_n_sync"]
 modes = ["func"]
 reason = "APB reset, asserted asynchronously and released by a two-stage synchronizer in pclk and in clk"
 
