@@ -12,7 +12,7 @@ from collections import defaultdict
 
 SETTINGS = [
     "design_top", "tech_lef", "cell_lefs", "memory_lefs", "memory_masters", "memory_pairs", "node_memory",
-    "core_utilization", "core_aspect", "macro_core_distance", "macro_channel", "macro_halo", "tap_cell",
+    "core_utilization", "frozen_core", "core_aspect", "macro_core_distance", "macro_channel", "macro_halo", "tap_cell",
     "west_pins", "east_pins", "link_in_pins", "link_out_pins", "corner_pins", "scan_pins",
     "west_layers", "east_layers", "link_layers", "corner_layers", "signal_layers", "max_routing_layer",
     "place_max_utilization", "scan_chains", "scan_tail_clock", "scan_tail_chain", "lockup_latch",
@@ -230,11 +230,18 @@ def check_outline(settings, layout, masters, netlist_area, tap_area, fails):
     fails.check(abs(width / height - aspect) < 0.01 * aspect, f"core is {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (wanted {aspect})")
     memory_area = sum(area_of(masters, component["master"]) for component in layout["components"].values()
                       if masters.get(component["master"], {}).get("class", "").startswith("BLOCK"))
-    target = float(settings["core_utilization"])
     sized = (netlist_area + tap_area + memory_area) / (width * height)
-    fails.check(abs(sized - target) <= 0.005, f"core sized at {100 * sized:.2f}% of the synthesized cells, taps and memories (wanted {100 * target:.0f}%)")
-    placed = sum(area_of(masters, component["master"]) for component in layout["components"].values()) / (width * height)
     limit = float(settings["place_max_utilization"])
+    frozen = [float(value) for value in words(settings["frozen_core"])] if settings["frozen_core"] else []
+    if frozen:
+        # Since RTL freeze the core is the frozen one, and later RTL fills it as it may
+        fails.check(abs(width - frozen[0]) <= 0.01 and abs(height - frozen[1]) <= 0.01,
+                    f"core is {width:.3f} x {height:.3f} um, not the frozen {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        fails.check(sized <= limit, f"synthesized utilization {100 * sized:.1f}% is over {100 * limit:.0f}%")
+    else:
+        target = float(settings["core_utilization"])
+        fails.check(abs(sized - target) <= 0.005, f"core sized at {100 * sized:.2f}% of the synthesized cells, taps and memories (wanted {100 * target:.0f}%)")
+    placed = sum(area_of(masters, component["master"]) for component in layout["components"].values()) / (width * height)
     fails.check(placed <= limit, f"placed utilization {100 * placed:.1f}% is over {100 * limit:.0f}%")
     print(f"  core {width:.2f} x {height:.2f} um; synthesized {100 * sized:.2f}%, placed {100 * placed:.2f}%")
     return core

@@ -41,12 +41,20 @@ def move_memory(text):
     return pattern.sub(lambda m: f"{m.group(1)}{int(m.group(2)) - 6000}{m.group(3)}", text, count=1), "from the core edge"
 
 
+def widen_core(text):
+    """Start the first row 1.08 um further west, which widens the core."""
+    pattern = re.compile(r"^(ROW \S+ \S+ )(\d+)( \d+ .*;)$", re.M)
+    if not pattern.search(text):
+        raise SystemExit("test: the layout has no rows")
+    return pattern.sub(lambda m: f"{m.group(1)}{int(m.group(2)) - 1080}{m.group(3)}", text, count=1), "not the frozen"
+
+
 def cut_short(text):
     """Lose the end of the file."""
     return text[: len(text) // 2], "can't read"
 
 
-CASES = [move_link_pin, move_west_pin, move_clock_pin, move_memory, cut_short]
+CASES = [move_link_pin, move_west_pin, move_clock_pin, move_memory, widen_core, cut_short]
 
 
 def main():
