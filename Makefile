@@ -318,7 +318,7 @@ SIGNOFF_RECORD ?=
 signoff: $(FINAL_DEF) $(FINAL_GDS) $(VIEW_FILES)
 	status=0; \
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/$(TOP) || status=$$?; \
-	$(MAKE) -k checks liberty stack SCAN_NETLIST=$(BUILD)/final/$(TOP).v || status=$$?; \
+	$(MAKE) -k checks liberty stack SCAN_NETLIST=$(BUILD)/final/$(TOP).v CHECK_STAGE=eco || status=$$?; \
 	echo "signoff: exit $$status"; \
 	test $$status -eq 0
 

@@ -98,6 +98,13 @@ X7     ``14583c5``, layout of L5   sign-off timing,   met         n/a       -3.0
 L7     ``14583c5``, flow of        final              >= 0        0         >= 0    0 edges   0           128,384 /
        ``7b4fbcc``                                                                                        29,064 um2
 K9     ``14583c5``, layout of L7   clock check        n/a         n/a       n/a     n/a       n/a         128,384
+L8     ``f84c44b``, flows of       global route,      >= 0 to     n/a       n/a     2 to 17   n/a         136,395 /
+       ``7b4fbcc`` and trials      stopped            -6.2                          edges                 30,157 um2
+Y2     ``f84c44b``                 testbench runs     n/a         n/a       n/a     n/a       n/a         136,395
+W6     ``14583c5``, layout of L7,  whole sign-off,    -10.7       -95.0     +4.6    0 edges   0           128,377
+       commit ``e966a14``          SIGNOFF FAIL
+K10    ``14583c5``, layout of L7   own checks         n/a         n/a       n/a     n/a       n/a         128,377
+C7     ``2fc9c60``                 CI, placement      +29.6       0         n/a     n/a       n/a         136,395
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -156,7 +163,11 @@ Records:
 * U1, the mutant check with the two surviving control mutants, is recorded in
   the testbench notes (``tb/README.rst``, Survivors).
 * ``cycles.rst``: Y1, the cycle model brought to the RTL, where the cycles of
-  a CTU go, and the attempts on the cycle goal.
+  a CTU go, the attempts on the cycle goal, Y2, the testbench runs of the
+  combined sequencing, and L8, its layout trials.
+* ``signoff_4.rst``: W6, the whole sign-off of L7 from a clean clone, with
+  its two failed checks; K10, the own checks of the same build, and C7, CI
+  on the combined sequencing, are recorded with it.
 * ``rtl_comparison.rst``: E1, E2 and S2, the names of array registers that
   failed the sign-off's RTL comparison, and the synthesis that passes it
   with no register listed as retimed.
