@@ -105,6 +105,8 @@ W6     ``14583c5``, layout of L7,  whole sign-off,    -10.7       -95.0     +4.6
        commit ``e966a14``          SIGNOFF FAIL
 K10    ``14583c5``, layout of L7   own checks         n/a         n/a       n/a     n/a       n/a         128,377
 C7     ``2fc9c60``                 CI, placement      +29.6       0         n/a     n/a       n/a         136,395
+X8     ``14583c5``, layout of L7,  sign-off           n/a         n/a       n/a     n/a       n/a         128,377
+       configuration ``2fc9c60``   ``crossings``
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the

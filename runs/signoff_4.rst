@@ -66,6 +66,38 @@ session.
 The README's picture is ``make picture_final`` drawn from L7's final DEF and
 scaled to 600 pixels wide.
 
+Own checks and the crossings again
+----------------------------------
+
+``make signoff`` then ran the own checks on the same build (K10), each
+passing:
+
+============================================  ===================================
+check                                         K10 on L7
+============================================  ===================================
+unknown control outputs after reset           0 of 18,000 samples
+turnaround to the successor's lanes           5 cycles at most, none over
+scan shift, final netlist                     8 of 8 chains
+utilization, placed                           58.7 % (limit 70 %)
+SLVT share                                    0.0 % at placement, where the check
+                                              read by default (3.1 % on L5's
+                                              routed layout)
+clock insertion from the pin, skew, SS        320.7 ps, 42.4 ps
+Liberty models against the extracted netlist  within 3.99 ps
+two-instance stack, setup at SS               +43.3 ps models, +48.5 ps flat
+two-instance stack, hold at FF                +143.7 ps models, +143.9 ps flat
+models against flat, largest difference       5.2 ps
+============================================  ===================================
+
+The ready handshake is no longer the stack's worst path: with its bound in
+the constraints of every stage, the worst at SS is ``above_out_valid`` to
+``above_in_valid``. The own checks now read the routed layout (commit
+``a383a34``), so that the SLVT share counts the clock tree.
+
+The sign-off's ``crossings`` check alone (X8, ``--only crossings``, own
+folder) on the same build with the configuration of commit ``2fc9c60``
+passed 7 of 7 items.
+
 Next
 ----
 
