@@ -107,6 +107,7 @@ K10    ``14583c5``, layout of L7   own checks         n/a         n/a       n/a 
 C7     ``2fc9c60``                 CI, placement      +29.6       0         n/a     n/a       n/a         136,395
 X8     ``14583c5``, layout of L7,  sign-off           n/a         n/a       n/a     n/a       n/a         128,377
        configuration ``2fc9c60``   ``crossings``
+C8     ``c6b0474``                 CI, placement      +29.6       0         n/a     n/a       n/a         136,395
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the

@@ -98,6 +98,13 @@ The sign-off's ``crossings`` check alone (X8, ``--only crossings``, own
 folder) on the same build with the configuration of commit ``2fc9c60``
 passed 7 of 7 items.
 
+CI ran on clean clones with an empty HOME: C7 on commit ``2fc9c60`` passed
+its function checks on the combined sequencing (bench with 3,928 cycles,
+coverage 99.7 % of lines and 99.6 % of branches, mutants 29 of 30 and 18 of
+20) and failed the floorplan check, which still held the frozen core to 52 %
+of the synthesized area; C8 on commit ``c6b0474``, with the check brought to
+the freeze, passed in 1,160 s.
+
 Next
 ----
 
