@@ -26,6 +26,31 @@ proc read_constraints {} {
   set_dont_use $place_dont_use
 }
 
+# Set every port's setup budget a margin tighter than the constraints give
+# The constraints' own variable and budget lines run again, with each -max budget raised by the margin. The ready
+# handshake's two ports keep their budget as written, since it already holds 100 ps for the stack beyond the others.
+proc shift_port_budgets {margin} {
+  global func_sdc
+  set stream [open $func_sdc]
+  set lines [split [read $stream] \n]
+  close $stream
+  set script {}
+  foreach line $lines {
+    if {[regexp {^\s*(source|set)\s} $line]} {
+      lappend script $line
+    } elseif {[regexp {^\s*set_(input|output)_delay\s.*-max\s+([0-9.]+)\s} $line -> side budget] &&
+              ![string match *_ready* $line]} {
+      lappend script [regsub {\-max\s+[0-9.]+} $line "-max [expr {$budget + $margin}]"]
+    } elseif {[regexp {^\s*set_(input|output)_delay\s.*-max\s} $line]} {
+      lappend script $line
+    }
+  }
+  if {[llength $script] < 10} {
+    error "found [llength $script] port budget lines in $func_sdc"
+  }
+  namespace eval ::port_budgets [join $script \n]
+}
+
 # Run a script with the scan enable free
 # The functional constraints hold scan_en at 0, and the timer gives a constant net no slew, so repair and the
 # limit reports would pass over its tree. The script must bring the parasitics up to date before it times.

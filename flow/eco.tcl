@@ -36,6 +36,11 @@ without_scan_case {
   read_corner_parasitics $spef
   repair_design
 }
+# Repair setup with a margin at the ports
+# The sign-off takes the port budgets' reference register at each corner alone and read setup at SS on the port
+# paths behind orig_valid 10 to 20 ps worse than this session of two corners (run W6), where the hold buffers of
+# the port margin below had used the difference. The margin holds through the hold repair too.
+shift_port_budgets $eco_port_setup_margin
 repair_timing -setup -setup_margin $setup_margin
 
 # Repair hold with more margin at the ports and the memory inputs
@@ -52,10 +57,11 @@ if {[llength $memory_clocks] != [llength [concat {*}$memory_pairs $node_memory]]
 set_input_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_inputs
 set_output_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_outputs
 set_clock_uncertainty -hold [expr {$eco_port_hold_margin + 8.0}] $memory_clocks
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set_input_delay {*}$port_clock -min 0 $data_inputs
 set_output_delay {*}$port_clock -min 0 $data_outputs
 unset_clock_uncertainty -hold $memory_clocks
+shift_port_budgets 0
 
 # Legalize the new and resized cells around the others, which stay put
 set held {}

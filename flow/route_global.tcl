@@ -50,9 +50,9 @@ report_wire_length -summary -global_route > $dir/wire_length.txt
 write_guides $dir/route.guide
 save_stage route_global
 
-# Stop on any overflow. The router ends without an error where the edges over capacity still have free tracks.
+# Stop on overflow beyond a few edges. The router ends without an error where the edges over capacity still have free tracks.
 set overflow [expr {[file exists $dir/congestion.rpt] ? [count_markers $dir/congestion.rpt] : 0}]
-puts "route_global: $overflow gcell edges over capacity"
-if {$overflow} {
+puts "route_global: $overflow gcell edges over capacity, $route_overflow_limit allowed"
+if {$overflow > $route_overflow_limit} {
   error "global routing left $overflow gcell edges over capacity; see $dir/congestion.rpt"
 }

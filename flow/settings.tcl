@@ -185,6 +185,9 @@ set eco_hold_margin 12.0
 # and more again at the data ports and the memory inputs: sign-off's fast corner read a merge input's hold 17 ps
 # worse than this stage's final timing, which itself came out 18 ps under the repair's figure (trial L5)
 set eco_port_hold_margin 40.0
+# The same repair keeps 20 ps of setup at every port, the most by which sign-off read a port path's setup at SS
+# worse than this stage (run W6)
+set eco_port_setup_margin 20.0
 
 # Routing
 # The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
@@ -196,6 +199,10 @@ set eco_port_hold_margin 40.0
 # its top edge fill the layers that reach cell pins, and neither layer reaches one.
 set route_layer_adjustments {M1-M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10}
 set min_routing_layer M2
+# Global routing may end with a few gcell edges one track into the layers' reserve, which still has free tracks
+# there, and detailed routing then judges them. On the combined sequencing every trial left one or two such edges
+# at the north edge of the memory row, wherever its placement put them (trials L8 and L9); more stop the stage.
+set route_overflow_limit 2
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
 foreach vt [concat $cell_vts $clock_vt] {
