@@ -108,6 +108,7 @@ C7     ``2fc9c60``                 CI, placement      +29.6       0         n/a 
 X8     ``14583c5``, layout of L7,  sign-off           n/a         n/a       n/a     n/a       n/a         128,377
        configuration ``2fc9c60``   ``crossings``
 C8     ``c6b0474``                 CI, placement      +29.6       0         n/a     n/a       n/a         136,395
+U2     ``e4021dd``                 mutants            n/a         n/a       n/a     n/a       n/a         n/a
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -163,8 +164,9 @@ Records:
 * ``clock_tree_3.rst``: L1 to L5, the clock tree in SLVT with a wide trunk,
   the memories hung one level up and the density limit along the memories'
   north edges, and X7, the sign-off timing of L5 with its hold miss at FF.
-* U1, the mutant check with the two surviving control mutants, is recorded in
-  the testbench notes (``tb/README.rst``, Survivors).
+* U1, the mutant check with the two surviving control mutants, and U2, the
+  same check on the combined sequencing with mutant 9 of the record walk, are
+  recorded in the testbench notes (``tb/README.rst``, Surviving mutants).
 * ``cycles.rst``: Y1, the cycle model brought to the RTL, where the cycles of
   a CTU go, the attempts on the cycle goal, Y2, the testbench runs of the
   combined sequencing, and L8, its layout trials.
