@@ -112,7 +112,7 @@ module cost_tree
 
   // children sums of every upper node, started at the split cost unless the node
   // crosses the picture edge
-  logic [26:0]      child_sum [UPPER];
+  logic [UPPER-1:0][26:0] child_sum;
   logic [2:0]       child_count [UPPER];
   logic [UPPER-1:0] complete;
   logic             fetching [4];
@@ -374,8 +374,6 @@ module cost_tree
   end
 
   // paint the decided depth of every area a leaf covers
-  logic [1:0] area_depth [64];
-
   for (genvar a = 0; a < 64; a++) begin : g_area
     localparam int MORTON = ((a % 8) & 1) | (((a / 8) & 1) << 1) | ((((a % 8) >> 1) & 1) << 2)
                           | ((((a / 8) >> 1) & 1) << 3) | ((((a % 8) >> 2) & 1) << 4) | ((((a / 8) >> 2) & 1) << 5);
@@ -388,12 +386,13 @@ module cost_tree
         default: covered = 6'(MORTON) == decision_node;
       endcase
     end
+    logic [1:0] depth;
     always_ff @(posedge clk) begin
       if (decision_valid && !decision_split && covered) begin
-        area_depth[a] <= decision_depth;
+        depth <= decision_depth;
       end
     end
-    assign decided_depth[2*a +: 2] = area_depth[a];
+    assign decided_depth[2*a +: 2] = depth;
   end
 
   always_ff @(posedge clk) begin
