@@ -27,9 +27,9 @@ proc read_constraints {} {
 }
 
 # Set every port's setup budget a margin tighter than the constraints give
-# The constraints' own variable and budget lines run again, with each -max budget raised by the margin. The ready
-# handshake's two ports keep their budget as written, since it already holds 100 ps for the stack beyond the others.
-proc shift_port_budgets {margin} {
+# The constraints' own variable and budget lines run again, with each -max budget raised by the margin, and the
+# ready handshake's two ports, whose budget already holds 100 ps for the stack, by a margin of their own.
+proc shift_port_budgets {margin {ready_margin 0.0}} {
   global func_sdc
   set stream [open $func_sdc]
   set lines [split [read $stream] \n]
@@ -38,17 +38,41 @@ proc shift_port_budgets {margin} {
   foreach line $lines {
     if {[regexp {^\s*(source|set)\s} $line]} {
       lappend script $line
-    } elseif {[regexp {^\s*set_(input|output)_delay\s.*-max\s+([0-9.]+)\s} $line -> side budget] &&
-              ![string match *_ready* $line]} {
-      lappend script [regsub {\-max\s+[0-9.]+} $line "-max [expr {$budget + $margin}]"]
-    } elseif {[regexp {^\s*set_(input|output)_delay\s.*-max\s} $line]} {
-      lappend script $line
+    } elseif {[regexp {^\s*set_(input|output)_delay\s.*-max\s+([0-9.]+)\s} $line -> side budget]} {
+      set shift [expr {[string match *_ready* $line] ? $ready_margin : $margin}]
+      lappend script [regsub {\-max\s+[0-9.]+} $line "-max [expr {$budget + $shift}]"]
     }
   }
   if {[llength $script] < 10} {
     error "found [llength $script] port budget lines in $func_sdc"
   }
   namespace eval ::port_budgets [join $script \n]
+}
+
+# Put a buffer between each port and the logic that it meets
+# Timing repair can fold a port's buffer into the logic behind it (apb_pwdata[8], merge_data[111] and
+# merge_data[112] in run W7), and the sign-off wants a buffer on every port.
+proc mend_port_buffers {buffer_cell} {
+  set block [ord::get_db_block]
+  set mended {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] in {clk pclk} || [$net getSigType] in {POWER GROUND}} continue
+    set logic 0
+    foreach iterm [$net getITerms] {
+      if {([$bterm getIoType] eq "INPUT") != [$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] ne "CORE"} continue
+      if {![get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name port_buffer
+      lappend mended [$bterm getName]
+    }
+  }
+  puts "port buffers: [llength $mended] ports mended [lrange $mended 0 9]"
 }
 
 # Run a script with the scan enable free

@@ -39,7 +39,8 @@ without_scan_case {
 # Repair setup with a margin at the ports
 # The sign-off takes the port budgets' reference register at each corner alone and read setup at SS on the port
 # paths behind orig_valid 10 to 20 ps worse than this session of two corners (run W6), where the hold buffers of
-# the port margin below had used the difference. The margin holds through the hold repair too.
+# the port margin below had used the difference. The ready ports get their margin in the hold repair alone: on
+# an earlier layout the setup repair could not give it to above_in_ready and then took back all its changes.
 shift_port_budgets $eco_port_setup_margin
 repair_timing -setup -setup_margin $setup_margin
 
@@ -48,7 +49,8 @@ repair_timing -setup -setup_margin $setup_margin
 # the port budgets count from a mean clock arrival that sign-off takes afresh at each corner alone, and the memories'
 # view is typical only.
 set port_clock [at_mean_arrival clk]
-set data_inputs [get_ports -filter "direction == input" {orig_* merge_* pred_* recon_* decision_* above_*}]
+# The scan inputs count too: sign-off read hold at FF on scan_in[5] 1.4 ps short with only the general margin (run W7).
+set data_inputs [get_ports -filter "direction == input" {orig_* merge_* pred_* recon_* decision_* above_* scan_in*}]
 set data_outputs [get_ports -filter "direction == output" {orig_* merge_* pred_* recon_* decision_* above_*}]
 set memory_clocks [get_pins *.u_mem/clk]
 if {[llength $memory_clocks] != [llength [concat {*}$memory_pairs $node_memory]]} {
@@ -57,11 +59,15 @@ if {[llength $memory_clocks] != [llength [concat {*}$memory_pairs $node_memory]]
 set_input_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_inputs
 set_output_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_outputs
 set_clock_uncertainty -hold [expr {$eco_port_hold_margin + 8.0}] $memory_clocks
+shift_port_budgets $eco_port_setup_margin $eco_port_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
 set_input_delay {*}$port_clock -min 0 $data_inputs
 set_output_delay {*}$port_clock -min 0 $data_outputs
 unset_clock_uncertainty -hold $memory_clocks
 shift_port_budgets 0
+
+# Put back the port buffers that the repairs folded into logic
+mend_port_buffers $port_buffer_cell
 
 # Legalize the new and resized cells around the others, which stay put
 set held {}

@@ -188,6 +188,7 @@ set eco_port_hold_margin 40.0
 # The same repair keeps 20 ps of setup at every port, the most by which sign-off read a port path's setup at SS
 # worse than this stage (run W6)
 set eco_port_setup_margin 20.0
+set port_buffer_cell BUFx4_ASAP7_75t_R
 
 # Routing
 # The kit's own global-route reduction on the layers that reach cell pins, less on M4, M5 and M7, and none on M6.
