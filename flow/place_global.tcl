@@ -6,17 +6,22 @@ source flow/scan.tcl
 open_stage floorplan
 set dir [stage_dir place_global]
 
-# Hold the cell density down along the memories' north edges while placing
+# Hold the cell density down along the memories' north edges and in the channels while placing
 # Routes from the cells right above a memory can only turn east or west, and the reference builder placed there
-# left the gcells along the edge of u_orig1 over capacity (trials L1 and L3). The legalizer takes no partial
-# blockage over the fixed taps, so the blockages go once the cells are placed.
+# left the gcells along the edge of u_orig1 over capacity (trials L1 and L3). The pins of a pair face each other
+# across its channel, and their routes leave it at the north mouth, where the gcells stayed over capacity with
+# bands over the memories alone and the channel filled like the open core (trials L8, L9 and L10a). Each band
+# therefore spans the whole pair, and the channel is held lower. The legalizer takes no partial blockage over the
+# fixed taps, so the blockages go once the cells are placed.
 set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock] || [string match "*$node_memory*" [$inst getName]]} continue
-  set box [$inst getBBox]
-  set top [expr {min([micron [$box yMax]] + $memory_top_band, [micron [[$block getCoreArea] yMax]])}]
-  create_blockage -region [list [micron [$box xMin]] [micron [$box yMax]] [micron [$box xMax]] $top] \
+set core_top [micron [[$block getCoreArea] yMax]]
+foreach pair $memory_pairs {
+  lassign [lmap name $pair { [$block findInst $name.u_mem] getBBox }] west east
+  set top [micron [$west yMax]]
+  create_blockage -region [list [micron [$west xMin]] $top [micron [$east xMax]] [expr {min($top + $memory_top_band, $core_top)}]] \
     -max_density $memory_top_density
+  create_blockage -region [list [micron [$west xMax]] [micron [$west yMin]] [micron [$east xMin]] $top] \
+    -max_density $memory_channel_density
 }
 
 # Place once, then stitch the chains by location

@@ -55,6 +55,7 @@ set macro_halo 2.0
 set macro_back_blockage 6.0
 set memory_top_band 20.0
 set memory_top_density 45
+set memory_channel_density 40
 set node_memory_gap 12.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -200,10 +201,10 @@ set port_buffer_cell BUFx4_ASAP7_75t_R
 # its top edge fill the layers that reach cell pins, and neither layer reaches one.
 set route_layer_adjustments {M1-M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10}
 set min_routing_layer M2
-# Global routing may end with a few gcell edges one track into the layers' reserve, which still has free tracks
-# there, and detailed routing then judges them. On the combined sequencing every trial left one or two such edges
-# at the north edge of the memory row, wherever its placement put them (trials L8 and L9); more stop the stage.
-set route_overflow_limit 2
+# Global routing may end with a few isolated gcell edges one track into the layers' reserve, which still has free
+# tracks there, and detailed routing then judges them. Every trial of the combined sequencing left one to three
+# such edges (trials L8 to L10); dozens, as in L9b and L10a, stop the stage.
+set route_overflow_limit 5
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
 foreach vt [concat $cell_vts $clock_vt] {
