@@ -201,9 +201,9 @@ port registers, from which every port budget counts:
 corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
         shortest to longest     port registers                           port registers
 ======  ======================  ================  =====================  =================
-SS      230.6 to 300.8 ps       261.9 ps          48.1 to 52.4 ps        50.3 ps
-TT      185.2 to 241.6 ps       211.2 ps          35.9 to 38.9 ps        37.4 ps
-FF      161.5 to 215.3 ps       185.6 ps          29.0 to 31.2 ps        30.1 ps
+SS      234.6 to 306.1 ps       267.0 ps          48.0 to 52.3 ps        50.2 ps
+TT      188.7 to 248.3 ps       215.5 ps          35.7 to 38.8 ps        37.3 ps
+FF      165.1 to 220.3 ps       189.7 ps          28.9 to 31.2 ps        30.0 ps
 ======  ======================  ================  =====================  =================
 
 Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
@@ -211,11 +211,11 @@ latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
 along the models' tables as the transition at the pin grows. These figures
-come from the views of layout L7, which the whole sign-off W6 rebuilt. The
-project's own clock check reads 320.7 ps from the pin to the latest memory
-clock pin at SS with the 5 % late derate on the flow's extraction, against the
-specification's limit of 350 ps, and 42.4 ps of skew (specification,
-Insertion and skew). The sign-off's ``clocks`` figures read lower, because
+come from the views of layout L10 (commit ``a69cbd1``). The flow reads
+326.0 ps from the pin to the latest sink at SS on L10, and 44.0 ps of skew,
+against the specification's limit of 350 ps (specification, Insertion and
+skew). The project's own clock check has not been run on L10; on layout L7
+it read 320.7 ps and 42.4 ps of skew (run K9). The sign-off's ``clocks`` figures read lower, because
 they take the mean of the early and late arrival on the sign-off's own
 extraction.
 
@@ -249,8 +249,8 @@ plus multiples of 10 um. M8 carries straps of the same width and pitch across
 the core, and the macro routes no signal above M7. Connect the straps to the
 chip's bumps or to the top-level mesh from above.
 
-The macro's static IR drop, 1.77 % on VDD (12.4 mV) and 1.53 % on VSS at TT
-on the workload's 100.6 mW (run W5), assumes that each rail is fed at bump
+The macro's static IR drop, 1.84 % on VDD (12.9 mV) and 1.54 % on VSS at TT
+on the workload's 114.5 mW (run W7, layout L9), assumes that each rail is fed at bump
 sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
 x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
 50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
@@ -270,8 +270,8 @@ and should start it 16 cycles after the PB's last prediction word. With that
 partner a CTU of the present RTL takes 3,928 cycles on the workload, 3,955 on
 the second no-skip case and 3,999 where CTUs of 85 and 1 records alternate,
 against the specification's 4,096. The hand-off views in ``views/`` come from
-layout L7, whose earlier sequencing takes 4,425 (see the README for which
-commit each figure comes from).
+layout L10 of this RTL (see the README for which commit each figure comes
+from).
 
 That figure, and every cycle figure of the specification, holds only while
 the streams keep up with the macro. The merge stream must offer a word in

@@ -3,9 +3,9 @@ Tempest-RDO 1.0 release note
 
 Tempest-RDO 1.0 is the hard macro ``tempest_rdo``, the coding-tree
 rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
-1.0625 GHz. The version is given in ``VERSION``. The release is built from
-layout L9, the combined sequencing's RTL (3,928 cycles a CTU on the workload)
-routed at the frozen outline of 295.056 x 198.180 um.
+1.0625 GHz. The version is given in ``VERSION``. The release is to be built
+from layout L10, the combined sequencing's RTL (3,928 cycles a CTU on the
+workload) routed at the frozen outline of 295.056 x 198.180 um.
 
 Delivered
 ---------
@@ -49,9 +49,11 @@ layout repeats exactly only at the flow's fixed thread count of 8.
 Sign-off
 --------
 
-The release run is one ``make signoff`` with the release bars, from a clean
-clone of the commit that carries this version. Its verdict and figures are
-added to this note and to the README once it ends.
+Release 1.0 is not issued yet. It needs a whole sign-off that passes, run
+with the release bars from a clean clone of the commit that carries this
+version, and that run has not been made. The last whole sign-off, W7 on
+layout L9, gave SIGNOFF FAIL on three checks, which layout L10 addresses
+(README, Status).
 
 Known limits
 ------------
@@ -67,5 +69,5 @@ Known limits
   in the record walk, one that can at most repeat a neighbor read, and one
   that moves the end of a CTU after a root skip by up to four cycles
   (``tb/README.rst``, Surviving mutants).
-* Global routing of L9 ended with two gcell edges one track into the
+* Global routing of L10 ended with three gcell edges one track into the
   layers' reserve, which detailed routing then routed without a violation.

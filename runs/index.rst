@@ -109,6 +109,12 @@ X8     ``14583c5``, layout of L7,  sign-off           n/a         n/a       n/a 
        configuration ``2fc9c60``   ``crossings``
 C8     ``c6b0474``                 CI, placement      +29.6       0         n/a     n/a       n/a         136,395
 U2     ``e4021dd``                 mutants            n/a         n/a       n/a     n/a       n/a         n/a
+L9     ``efbe6aa``, trials L9a     final              >= 0        0         >= 0    2 edges   0           136,395 /
+       to L9d                                                                                             30,157 um2
+W7     ``66b9336``, layout of L9   whole sign-off,    -2.0        -2.0      -1.4    2 edges   0           136,388
+                                   SIGNOFF FAIL
+L10    ``a69cbd1``, trials L10a    final              -0.02       -0.02     >= 0    3 edges   0           134,207 /
+       and L10b                                                                                           29,988 um2
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -167,6 +173,9 @@ Records:
 * U1, the mutant check with the two surviving control mutants, and U2, the
   same check on the combined sequencing with mutant 9 of the record walk, are
   recorded in the testbench notes (``tb/README.rst``, Surviving mutants).
+* ``signoff_5.rst``: L9 and its trials, the setup margin at the ports in
+  the routed repair, W7, the whole sign-off of L9 with its three failures,
+  and L10 with their fixes and the channel bands (trials L10a and L10b).
 * ``cycles.rst``: Y1, the cycle model brought to the RTL, where the cycles of
   a CTU go, the attempts on the cycle goal, Y2, the testbench runs of the
   combined sequencing, and L8, its layout trials.
