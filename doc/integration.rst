@@ -214,8 +214,8 @@ along the models' tables as the transition at the pin grows. These figures
 come from the views of layout L10 (commit ``a69cbd1``). The flow reads
 326.0 ps from the pin to the latest sink at SS on L10, and 44.0 ps of skew,
 against the specification's limit of 350 ps (specification, Insertion and
-skew). The project's own clock check has not been run on L10; on layout L7
-it read 320.7 ps and 42.4 ps of skew (run K9). The sign-off's ``clocks`` figures read lower, because
+skew). The project's own clock check reads 326.3 ps from the pin to the
+latest memory clock pin at SS on L10, with 44.1 ps of skew (run K11). The sign-off's ``clocks`` figures read lower, because
 they take the mean of the early and late arrival on the sign-off's own
 extraction.
 

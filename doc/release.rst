@@ -49,11 +49,11 @@ layout repeats exactly only at the flow's fixed thread count of 8.
 Sign-off
 --------
 
-Release 1.0 is not issued yet. It needs a whole sign-off that passes, run
-with the release bars from a clean clone of the commit that carries this
-version, and that run has not been made. The last whole sign-off, W7 on
-layout L9, gave SIGNOFF FAIL on three checks, which layout L10 addresses
-(README, Status).
+The whole sign-off W8, ``make signoff`` from a clean clone of commit
+``a69cbd1`` on layout L10, gave SIGNOFF PASS with 29 checks passed and none
+open, and every own check passed (README, Status). Release 1.0 is not issued
+yet: its release run, a whole sign-off with the release bars from a clean
+clone of the release commit, has not been made.
 
 Known limits
 ------------

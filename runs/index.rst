@@ -115,6 +115,9 @@ W7     ``66b9336``, layout of L9   whole sign-off,    -2.0        -2.0      -1.4
                                    SIGNOFF FAIL
 L10    ``a69cbd1``, trials L10a    final              -0.02       -0.02     >= 0    3 edges   0           134,207 /
        and L10b                                                                                           29,988 um2
+W8     ``a69cbd1``, layout of L10  whole sign-off,    +5.5        0         +3.9    3 edges   0           134,200
+                                   SIGNOFF PASS
+K11    ``a69cbd1``, layout of L10  own checks         n/a         n/a       n/a     n/a       n/a         134,200
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -175,7 +178,8 @@ Records:
   recorded in the testbench notes (``tb/README.rst``, Surviving mutants).
 * ``signoff_5.rst``: L9 and its trials, the setup margin at the ports in
   the routed repair, W7, the whole sign-off of L9 with its three failures,
-  and L10 with their fixes and the channel bands (trials L10a and L10b).
+  L10 with their fixes and the channel bands (trials L10a and L10b), and
+  W8, the whole sign-off of L10 (SIGNOFF PASS), with its own checks K11.
 * ``cycles.rst``: Y1, the cycle model brought to the RTL, where the cycles of
   a CTU go, the attempts on the cycle goal, Y2, the testbench runs of the
   combined sequencing, and L8, its layout trials.

@@ -165,3 +165,57 @@ clock insertion from the pin, at SS       326.0 ps
 skew over 36,042 sinks                    44.0 ps
 utilization after the repair              65.2 %
 ========================================  ==================
+
+Whole sign-off W8 on layout L10
+===============================
+
+W8 is ``make signoff`` with ``--record`` in a clean clone of commit
+``a69cbd1`` beside the repository. The clone built L10 from empty at eight
+threads (final DEF sha256 ``1083282f6278d58d``, the DEF of the views in that
+commit), and the sign-off checks took 2 hours 11 minutes at ``-j 6``,
+started once W7's sign-off had ended and alone on the machine::
+
+    SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+The check lines are in ``runs/signoff_w8.txt`` and the recorded figures in
+``runs/signoff.csv``. The own checks of the same ``make signoff`` (run K11)
+all passed on the layout of the repair stage.
+
+=====  ================  ================  ================
+mode   SS setup, hold    TT setup, hold    FF setup, hold
+=====  ================  ================  ================
+func   +5.5, +26.2       +121.4, +17.2     +182.3, +3.9
+shift  +4,591.3, +26.2   +4,659.3, +17.2   +4,689.5, +3.9
+=====  ================  ================  ================
+
+The worst setup at SS lies inside a SATD pipeline, where the flow read
+-0.02 ps, and the worst hold at FF on a scan input between two reference
+builder registers. The ``rtl`` check proved 34,154 of 36,265 registers'
+next states, every output, clock, reset and memory input, and found no
+difference in 64 random runs of 20,000 cycles, with no ``[[retimed]]``
+entry.
+
+===========================================  ====================================
+figure                                       W8 and K11
+===========================================  ====================================
+cycles a CTU on the workload (bench)         3,928
+synthesized cells                            134,200
+cell area, utilization                       27,708 um2, 65.2 %
+wire length                                  1.43 m
+power at TT on the workload                  112.2 mW
+static IR drop                               1.55 % VDD, 1.44 % VSS
+coverage, lines and branches                 99.7 %, 99.6 %
+mutants, all and control                     29 of 30, 18 of 20 (9, 102, 106)
+clock latency and skew (sign-off, SS)        301.9 ps, 46.0 ps
+port skew at SS                              25.3 ps (limit 47.1 ps)
+clock check, from the pin at SS (K11)        326.3 ps (limit 350), skew 44.1 ps
+Liberty models against extracted (K11)       1.04 ps at most (limit 10 ps)
+stack, link setup at SS, models and flat     +58.9 ps, +59.5 ps
+stack, link hold at FF, models and flat      +138.0 ps, +138.2 ps
+scan shift, unknown outputs, turnaround      8 of 8, 0 of 18,000, 5 cycles
+SLVT share                                   3.1 %
+===========================================  ====================================
+
+Not run on L10: the release run (``--release``), which compares with the
+record that W8 wrote and so needs a run of its own.
