@@ -118,6 +118,7 @@ L10    ``a69cbd1``, trials L10a    final              -0.02       -0.02     >= 0
 W8     ``a69cbd1``, layout of L10  whole sign-off,    +5.5        0         +3.9    3 edges   0           134,200
                                    SIGNOFF PASS
 K11    ``a69cbd1``, layout of L10  own checks         n/a         n/a       n/a     n/a       n/a         134,200
+C9     ``254e8f6``                 CI, placement      n/a         n/a       n/a     n/a       n/a         134,207
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
