@@ -3,8 +3,9 @@ Integration notes
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
 times in a column of the SoC, one instance per wavefront CTU row. The die is
-295.056 x 198.180 um. The figures on this page come from layout F6 and its
-hand-off views, run V3 (run record *Hand-off views of layout F6*), unless
+295.056 x 198.180 um. The figures on this page come from layout L10 and its
+hand-off views as built and checked in W9, the release run of 1.0 from a
+clean clone of commit ``20e14ba`` (run record *W9, the release run*), unless
 another run is named.
 
 Views
@@ -17,7 +18,7 @@ the top of the repository, where they are committed, and says which of them
 changed. The sign-off's ``rebuilt`` check holds the committed copies to the
 ones just built. Each committed file names its generator and the layout that
 it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
-(``def-sha256:4df2f71219982830`` for F6). Two builds of the same layout give
+(``def-sha256:1083282f6278d58d`` for L10). Two builds of the same layout give
 the same bytes in every view.
 
 =================  ================================  ==============================================
@@ -47,8 +48,10 @@ constraints        ``tempest_rdo_func_ss.sdc`` to    each mode's constraints rea
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 The constraints are in ps and fF. The sign-off picks each port budget's
 reference register afresh on its own extraction, which can be a neighbor of
-the one in these files. In run V3 every other line and value of the six
-files equals the constraints that the sign-off run W5 timed.
+the one in these files. In W9 every other line and value of the six files
+equals the constraints that the sign-off timed, once the units (ns in the
+sign-off's files) and the order of the two memories' derate lines are set
+aside (run record *Release run of 1.0*).
 
 Each model holds, for every timed port, setup and hold (setup alone for the
 two resets, whose hold is a false path), clock-to-output, and the input
@@ -57,8 +60,8 @@ the clock tree paths instead, ``scan_en`` is held at 0 in functional mode,
 and 12 APB inputs are never read (``apb_paddr[1:0]``, ``apb_pprot``,
 ``apb_penable`` and ``apb_pwdata[31:26]``). All 460 outputs have
 clock-to-output arcs. ``make liberty`` times every port from each model and
-from the extracted netlist, and in V3 the two agreed within 6.01 ps (setup of
-``recon_valid`` at SS), against a limit of 10 ps.
+from the extracted netlist, and in W9 (own checks K12) the two agreed
+within 1.04 ps (setup of ``pred_ready`` at FF), against a limit of 10 ps.
 
 Abstract
 ~~~~~~~~
@@ -149,24 +152,26 @@ or use a router that reaches pins off its grid.
 The link is registered on both sides and budgeted at 330 ps each way outside
 the macro, counted from the mean clock arrival at the port registers. The
 stack check times two instances whose ``clk`` pins are driven from one ideal
-pin, from the models and flat from both netlists. In V3 the worst paths of
-each direction read:
+pin, from the models and flat from both netlists. In W9 (own checks K12)
+the worst paths of each direction read:
 
 =================================================  =====  ========  =========  =========
 path                                               runs   check     models     flat
 =================================================  =====  ========  =========  =========
-``above_in_ready`` to ``above_out_ready``          north  SS setup  +52.0 ps   +52.4 ps
-``above_out_valid`` to ``above_in_valid``          south  SS setup  +127.7 ps  +128.7 ps
-``above_out_data[46]`` to ``above_in_data[46]``    south  FF hold   +84.0 ps   +84.3 ps
-``above_in_ready`` to ``above_out_ready``          north  FF hold   +141.6 ps  +141.9 ps
+``above_in_ready`` to ``above_out_ready``          north  SS setup  +130.9 ps  +131.4 ps
+``above_out_valid`` to ``above_in_valid``          south  SS setup  +58.9 ps   +59.5 ps
+``above_out_data[13]`` to ``above_in_data[13]``    south  FF hold   +138.0 ps  +138.2 ps
+``above_in_ready`` to ``above_out_ready``          north  FF hold   +158.5 ps  +158.7 ps
 =================================================  =====  ========  =========  =========
 
 Ready runs north and data south, so these slacks bound the skew between the
 ``clk`` pins of two adjacent instances: the lower instance's clock may arrive
-at most 52.0 ps after and 127.7 ps before the upper one's (at SS, from the
-models). The ready path closes only because the layout repairs it against
-100 ps more than its budget, so a new layout must pass the stack check
-again.
+at most 130.9 ps after and 58.9 ps before the upper one's (at SS, from the
+models; the hold slacks at FF bound it less). The ready handshake runs
+through both instances, so its two ports, ``above_in_ready`` and
+``above_out_ready``, keep 100 ps more than the other link ports outside the
+macro (430 ps each way) in the constraints of every stage and of the
+sign-off. A new layout must still pass the stack check.
 
 The macro holds only three CTU lines of the row above. The bottom instance's
 south link must therefore feed a line store in the SoC that holds a whole CTU
@@ -211,13 +216,15 @@ latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
 along the models' tables as the transition at the pin grows. These figures
-come from the views of layout L10 (commit ``a69cbd1``). The flow reads
-326.0 ps from the pin to the latest sink at SS on L10, and 44.0 ps of skew,
-against the specification's limit of 350 ps (specification, Insertion and
-skew). The project's own clock check reads 326.3 ps from the pin to the
-latest memory clock pin at SS on L10, with 44.1 ps of skew (run K11). The sign-off's ``clocks`` figures read lower, because
-they take the mean of the early and late arrival on the sign-off's own
-extraction.
+come from the views of layout L10, which W9 rebuilt from commit ``20e14ba``
+with the same bytes as the committed ones. The flow reads 326.0 ps from the
+pin to the latest sink at SS on L10, and 44.0 ps of skew, against the
+specification's limit of 350 ps (specification, Insertion and skew). The
+project's own clock check reads 326.3 ps from the pin to the latest memory
+clock pin at SS on L10, with 44.1 ps of skew (runs K11 and K12). The
+sign-off's ``clocks`` figures, 301.9 ps of latency and 46.0 ps of skew at SS
+in W9, read lower, because they take the mean of the early and late arrival
+on the sign-off's own extraction.
 
 After a core reset, restart the instance at the start of a CTU row, send the
 above lines of that row again, write the configuration, and set
@@ -249,8 +256,8 @@ plus multiples of 10 um. M8 carries straps of the same width and pitch across
 the core, and the macro routes no signal above M7. Connect the straps to the
 chip's bumps or to the top-level mesh from above.
 
-The macro's static IR drop, 1.84 % on VDD (12.9 mV) and 1.54 % on VSS at TT
-on the workload's 114.5 mW (run W7, layout L9), assumes that each rail is fed at bump
+The macro's static IR drop, 1.55 % on VDD (10.9 mV) and 1.44 % on VSS at TT
+on the workload's 112.2 mW (run W9, layout L10), assumes that each rail is fed at bump
 sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
 x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
 50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
@@ -326,9 +333,11 @@ figures are therefore estimates as far as the memories go:
   above all, and the internal slack behind the models' minimum period;
 * the clock insertion to the memory clock pins and the skew over them, whose
   load comes from the typical view;
-* the power of 100.6 mW, which includes 12.8 mW that the specification gives
-  the memories (2.0 mW for each 256x128 and 0.8 mW for the 128x64), and the
-  IR drop, which feeds the memories as black boxes with that power;
+* the power of 112.2 mW at TT on the workload (W9), of which 33.8 mW is the
+  memories': 21.0 mW from their typical Liberty views, about 3.0 mW an
+  instance, and 12.8 mW that the specification adds for them (2.0 mW for
+  each 256x128 and 0.8 mW for the 128x64); and the IR drop, which feeds the
+  memories as black boxes with that power;
 * DRC, LVS and density on the GDS, where the memories are empty boxes.
 
 No port arc of the models runs through a memory, because every port is

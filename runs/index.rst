@@ -119,6 +119,9 @@ W8     ``a69cbd1``, layout of L10  whole sign-off,    +5.5        0         +3.9
                                    SIGNOFF PASS
 K11    ``a69cbd1``, layout of L10  own checks         n/a         n/a       n/a     n/a       n/a         134,200
 C9     ``254e8f6``                 CI, placement      n/a         n/a       n/a     n/a       n/a         134,207
+W9     ``20e14ba``, layout of L10  release run,       +5.5        0         +3.9    3 edges   0           134,200
+                                   SIGNOFF PASS
+K12    ``20e14ba``, layout of L10  own checks         n/a         n/a       n/a     n/a       n/a         134,200
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -177,6 +180,8 @@ Records:
 * U1, the mutant check with the two surviving control mutants, and U2, the
   same check on the combined sequencing with mutant 9 of the record walk, are
   recorded in the testbench notes (``tb/README.rst``, Surviving mutants).
+* ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), and its own
+  checks K12.
 * ``signoff_5.rst``: L9 and its trials, the setup margin at the ports in
   the routed repair, W7, the whole sign-off of L9 with its three failures,
   L10 with their fixes and the channel bands (trials L10a and L10b), and
@@ -194,5 +199,5 @@ Records:
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
 
-``layout.png`` is the routed layout of run F6, drawn by ``make
+``layout.png`` is the routed layout of L10, drawn by ``make
 picture_final`` and reduced by ``make runs/layout.png``.
