@@ -88,3 +88,7 @@ Known limits
   at the ports, at a cost of 6,750 hold buffers.
 * Global routing of L10 ended with three gcell edges one track into the
   layers' reserve, which detailed routing then routed without a violation.
+* The sign-off's DRC runs the kit's deck on 120 of the die's 600 windows and
+  does not judge markers in rules that stock blocks break too. W9's draw and
+  two more (``--seed 2`` and ``--seed 3``, runs M1 and M2) passed with no
+  judged marker; the memories are empty boxes there.

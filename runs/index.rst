@@ -122,6 +122,10 @@ C9     ``254e8f6``                 CI, placement      n/a         n/a       n/a 
 W9     ``20e14ba``, layout of L10  release run,       +5.5        0         +3.9    3 edges   0           134,200
                                    SIGNOFF PASS
 K12    ``20e14ba``, layout of L10  own checks         n/a         n/a       n/a     n/a       n/a         134,200
+M1     ``20e14ba``, layout of L10  sign-off ``drc``,  n/a         n/a       n/a     n/a       0           134,200
+                                   seed 2
+M2     ``20e14ba``, layout of L10  sign-off ``drc``,  n/a         n/a       n/a     n/a       0           134,200
+                                   seed 3
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -180,8 +184,9 @@ Records:
 * U1, the mutant check with the two surviving control mutants, and U2, the
   same check on the combined sequencing with mutant 9 of the record walk, are
   recorded in the testbench notes (``tb/README.rst``, Surviving mutants).
-* ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), and its own
-  checks K12.
+* ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), its own
+  checks K12, and M1 and M2, the sign-off's ``drc`` on two further draws of
+  windows.
 * ``signoff_5.rst``: L9 and its trials, the setup margin at the ports in
   the routed repair, W7, the whole sign-off of L9 with its three failures,
   L10 with their fixes and the channel bands (trials L10a and L10b), and

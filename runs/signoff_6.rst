@@ -101,8 +101,30 @@ The views' constraints
 
 The six constraint files of the views (``tempest_rdo_func_ss.sdc`` to
 ``tempest_rdo_shift_ff.sdc``) were compared line by line with the
-``effective.sdc`` that W9 timed in each mode and corner, by a script in the
-build folder that is not kept. They hold the same lines and values once the
+``effective.sdc`` that W9 timed in each mode and corner, by a script outside
+the repository that is not kept. They hold the same lines and values once the
 units (ps and fF in the views, ns in the sign-off's files), the reference
 register of each port budget, which each side picks on its own extraction,
 and the order of the two memories' derate lines are set aside.
+
+M1 and M2, further draws of the DRC windows
+-------------------------------------------
+
+The sign-off's ``drc`` check runs the kit's deck on 120 of the die's 600
+windows, drawn anew with ``--seed``. On W9's build of L10 in the same clone,
+``signoff run signoff/tempest_rdo.toml --only drc`` ran with ``--seed 2``
+(M1) and ``--seed 3`` (M2), each with its own ``--out`` and at ``-j 5``, side
+by side, started as K12's own checks began:
+
+=====  ====  ========  ===============  ==============================  ========
+run    seed  verdict   judged markers   markers in rules that stock     time
+                                        blocks break too, not judged
+=====  ====  ========  ===============  ==============================  ========
+W9     none  PASS      0                85,715 in 16 rules              in W9
+M1     2     PASS      0                82,915 in 18 rules              3,038 s
+M2     3     PASS      0                82,298 in 17 rules              2,968 s
+=====  ====  ========  ===============  ==============================  ========
+
+Each also found no wire, via or pin of the database missing from the GDS and
+no cell differing between them. How far the three draws overlap was not
+worked out, so they cover between 120 and 360 of the 600 windows.
