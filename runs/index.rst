@@ -126,6 +126,7 @@ M1     ``20e14ba``, layout of L10  sign-off ``drc``,  n/a         n/a       n/a 
                                    seed 2
 M2     ``20e14ba``, layout of L10  sign-off ``drc``,  n/a         n/a       n/a     n/a       0           134,200
                                    seed 3
+C10    ``8aaf254``                 CI, placement      n/a         n/a       n/a     n/a       n/a         134,207
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the

@@ -128,3 +128,13 @@ M2     3     PASS      0                82,298 in 17 rules              2,968 s
 Each also found no wire, via or pin of the database missing from the GDS and
 no cell differing between them. How far the three draws overlap was not
 worked out, so they cover between 120 and 360 of the 600 windows.
+
+C10, CI on the release records
+------------------------------
+
+``.ci/run`` in a clean clone of commit ``8aaf254`` with an empty HOME, started
+once M1 and M2 had ended, passed in 24 minutes (the function checks and the
+flow's checks both exited 0). Its mutant check, on the same RTL and draw,
+again caught 29 of 30 and 17 of 20 in control logic, with survivors 9, 99,
+102 and 106 and no control mutant proved equivalent.
+
