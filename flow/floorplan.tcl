@@ -89,6 +89,9 @@ foreach pass {1 2} {
   }
   set die_width [expr {$core_width + 2 * $core_margin}]
   set die_height [expr {$core_height + 2 * $core_margin}]
+  if {[info exists frozen_die]} {
+    lassign $frozen_die die_width die_height
+  }
   set core_x0 $core_margin
   set core_y0 $core_margin
   set core_x1 [expr {$core_margin + $core_width}]
@@ -165,6 +168,15 @@ foreach pass {1 2} {
       $inst setPlacementStatus PLACED
     }
   }
+}
+
+# Check the outline against the side pins' track pitch and the core
+set pitches [expr {$die_height / $side_pin_pitch}]
+if {abs($pitches - round($pitches)) > 1e-6} {
+  error [format "die height %.3f um is not a multiple of %.3f um" $die_height $side_pin_pitch]
+}
+if {$core_x1 + $core_margin > $die_width + 1e-6 || $core_y1 + $core_margin - 0.05 > $die_height + 1e-6} {
+  error [format "core %.3f x %.3f um does not fit the die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 }
 
 # Check the memories: inside the core by the margin, on the grid, apart with their halos

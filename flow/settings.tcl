@@ -45,6 +45,10 @@ set core_aspect 1.5
 # Outline frozen at RTL freeze: the core that 52 % gives at 3:2 for the synthesized netlist of that RTL
 set frozen_core {290.736 193.860}
 set core_margin 2.16
+# Die amended for release 1.1. Its height is a multiple of the common track pitch of M4 to M7, so that instances
+# abutted at the die height keep their west and east pins on the chip's tracks. The north margin is 36 nm narrower.
+set frozen_die {295.056 198.144}
+set side_pin_pitch 0.192
 set row_pitch 0.27
 set site_pitch 0.054
 # Macro y on a multiple of both the row and the M4 pitch keeps memory pins on tracks
@@ -203,7 +207,9 @@ set route_layer_adjustments {M1-M3 0.25 M4 0.05 M5 0.15 M6 0.0 M7 0.10}
 set min_routing_layer M2
 # Global routing may end with a few isolated gcell edges one track into the layers' reserve, which still has free
 # tracks there, and detailed routing then judges them. Every trial of the combined sequencing left one to three
-# such edges (trials L8 to L10); dozens, as in L9b and L10a, stop the stage.
+# such edges (trials L8 to L10), at the memory row's north mouth, which the outline of 1.1 leaves where it was.
+# Five allows that spread and a little more, and is set before the first layout of 1.1; dozens, as in L9b and
+# L10a, stop the stage.
 set route_overflow_limit 5
 # Fill cells of both threshold voltages, because the filler step fills beside a cell with fill of its own voltage
 set fill_cells {}
