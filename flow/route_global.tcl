@@ -37,6 +37,16 @@ if {$markers ne "NULL"} {
 }
 file delete -force $dir/congestion.rpt
 global_route -end_incremental
+
+# Route every net again once the repair is in
+# The incremental route of L11a started from an overflow of 739 and ended its 50 passes with 9 edges over
+# capacity, where the first route of the same placement had converged to 2.
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+  odb::dbMarkerCategory_destroy $markers
+}
+file delete -force $dir/congestion.rpt
+global_route -congestion_report_file $dir/congestion.rpt -verbose
 check_placement -verbose
 global_connect
 check_supply_pins
