@@ -102,7 +102,7 @@ $(CTS_REPORT): $(BUILD)/cts_trial/inputs.sha256
 	$(call timed,cts_trial,$(ROUTER) $(BUILD)/logs/cts_trial.log flow/cts_trial.tcl)
 
 # Picture of the placement, drawn by OpenROAD
-$(BUILD)/picture_place/inputs.sha256: $(PLACE_DB) flow/picture.tcl flow/settings.tcl FORCE
+$(BUILD)/picture_place/inputs.sha256: $(PLACE_DB) flow/picture.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(hash_inputs)
 
 $(PICTURE): $(BUILD)/picture_place/inputs.sha256
@@ -180,13 +180,19 @@ $(FINAL_DEF): $(BUILD)/final/inputs.sha256
 $(FINAL_GDS): $(GDS) $(FINAL_DEF)
 	cp $(GDS) $@
 
-# The routed layout, for the README
-$(BUILD)/picture_final/inputs.sha256: $(FINAL_DEF) flow/picture.tcl flow/settings.tcl FORCE
+# The routed layout for the README, its cells coloured by top-level unit
+UNIT_MAP := $(BUILD)/picture_final/units.txt
+
+$(UNIT_MAP): $(FINAL_DEF) flow/unit_map.py
+	@mkdir -p $(@D)
+	python3 flow/unit_map.py --netlist $(BUILD)/final/$(TOP).v --out $@
+
+$(BUILD)/picture_final/inputs.sha256: $(FINAL_DEF) $(UNIT_MAP) flow/picture.tcl flow/common.tcl flow/settings.tcl FORCE
 	$(hash_inputs)
 
 $(FINAL_PICTURE): $(BUILD)/picture_final/inputs.sha256
-	$(call timed,picture_final,PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit flow/picture.tcl \
-	  2>&1 | tee $(BUILD)/logs/picture_final.log)
+	$(call timed,picture_final,PICTURE_STAGE=final PICTURE_UNITS=$(UNIT_MAP) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -gui -exit flow/picture.tcl 2>&1 | tee $(BUILD)/logs/picture_final.log)
 
 # Small copy of the picture for the README
 runs/layout.png: $(FINAL_PICTURE)

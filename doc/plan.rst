@@ -686,6 +686,15 @@ utilization at 3:2 gives a core of 290.736 x 193.860 um and, with the
 ``flow/settings.tcl`` now fixes. A later change of the RTL needs a reason
 from a report, a review or a failing test.
 
+Release 1.1 amends the outline. The die of 1.0 was 198.180 um tall, which is
+not a multiple of 0.192 um, the common pitch of the M4 to M7 tracks on which
+every west and east pin stands. In a column abutted at the die height the
+three upper instances therefore had their side pins 8 to 44 nm off the chip's
+tracks, and the router found no access point for them. The die of 1.1 is
+295.056 x 198.144 um (58,464 um2), 1,032 pitches of 0.192 um tall. The core,
+its 718 rows, the memories and the west and east margins stay as frozen,
+and the north margin is 36 nm narrower (2.124 um). The RTL is unchanged.
+
 Timing budget
 ~~~~~~~~~~~~~
 
@@ -706,7 +715,8 @@ from the synthesized netlist by the floorplan script and frozen at RTL
 freeze. For the frozen RTL the cells take 20,299 um2 and the memories
 8,788 um2, 29,087 um2 in all, and the taps 0.40 % of the core. At 52 % that
 gives a core of 290.736 x 193.860 um (56,362 um2) and, with the 2.16 um
-margin, a die of 295.056 x 198.180 um (section RTL freeze).
+margin, a die of 295.056 x 198.180 um, which release 1.1 amends to
+295.056 x 198.144 um (section RTL freeze).
 
 ==========  ======  ===========================================
 edge        pins    ports

@@ -1,6 +1,6 @@
 # Tempest-RDO placement picture
 
-source flow/settings.tcl
+source flow/common.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $clock_lefs $memory_lefs] {
@@ -26,6 +26,38 @@ gui::set_display_controls "Layers/M8" visible false
 gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V7" visible false
 gui::set_display_controls "Layers/V8" visible false
+# Colour the standard cells by top-level unit, from the map that PICTURE_UNITS names
+set block [ord::get_db_block]
+if {[info exists ::env(PICTURE_UNITS)]} {
+  set stream [open $::env(PICTURE_UNITS)]
+  set coloured 0
+  while {[gets $stream line] >= 0} {
+    if {[string match "#*" $line]} continue
+    lassign [split $line \t] group name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set name [string map {\[ \\\[ \] \\\]} $name]
+      set inst [$block findInst $name]
+    }
+    if {$inst eq "NULL"} {
+      error "picture: no instance $name"
+    }
+    gui::highlight_inst $name $group
+    incr coloured
+  }
+  close $stream
+  puts "picture: $coloured cells coloured by unit"
+}
+
+# Label the memories
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set center [list [micron [expr {([$box xMin] + [$box xMax]) / 2}]] [micron [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    add_label -position $center -anchor center -color black -size 16 [lindex [split [$inst getName] .] 0]
+  }
+}
+
 set die [[ord::get_db_block] getDieArea]
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $units} }]

@@ -12,7 +12,7 @@ from collections import defaultdict
 
 SETTINGS = [
     "design_top", "tech_lef", "cell_lefs", "memory_lefs", "memory_masters", "memory_pairs", "node_memory",
-    "core_utilization", "frozen_core", "core_aspect", "macro_core_distance", "macro_channel", "macro_halo", "tap_cell",
+    "core_utilization", "frozen_core", "frozen_die", "side_pin_pitch", "core_aspect", "macro_core_distance", "macro_channel", "macro_halo", "tap_cell",
     "west_pins", "east_pins", "link_in_pins", "link_out_pins", "corner_pins", "scan_pins",
     "west_layers", "east_layers", "link_layers", "corner_layers", "signal_layers", "max_routing_layer",
     "place_max_utilization", "scan_chains", "scan_tail_clock", "scan_tail_chain", "lockup_latch",
@@ -242,6 +242,20 @@ def check_outline(settings, layout, masters, netlist_area, tap_area, fails):
         target = float(settings["core_utilization"])
         fails.check(abs(sized - target) <= 0.005, f"core sized at {100 * sized:.2f}% of the synthesized cells, taps and memories (wanted {100 * target:.0f}%)")
     placed = sum(area_of(masters, component["master"]) for component in layout["components"].values()) / (width * height)
+
+    # The die of 1.1: its height on the side pins' common track pitch, so that abutted instances keep them on tracks
+    die = layout["die"]
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    frozen_die = [float(value) for value in words(settings["frozen_die"])]
+    fails.check(abs(die_width - frozen_die[0]) <= 5e-4 and abs(die_height - frozen_die[1]) <= 5e-4,
+                f"die is {die_width:.3f} x {die_height:.3f} um, not the frozen {frozen_die[0]:.3f} x {frozen_die[1]:.3f} um")
+    pitch = float(settings["side_pin_pitch"])
+    steps = die_height / pitch
+    fails.check(abs(steps - round(steps)) < 1e-3,
+                f"die height {die_height:.3f} um is not a multiple of the side pins' track pitch of {pitch:.3f} um")
+    fails.check(die[0] <= core[0] and die[1] <= core[1] and core[2] <= die[2] and core[3] <= die[3],
+                f"core {core} is not inside the die {die}")
+    print(f"  die {die_width:.3f} x {die_height:.3f} um, {steps:.2f} track pitches of {pitch} um tall")
     fails.check(placed <= limit, f"placed utilization {100 * placed:.1f}% is over {100 * limit:.0f}%")
     print(f"  core {width:.2f} x {height:.2f} um; synthesized {100 * sized:.2f}%, placed {100 * placed:.2f}%")
     return core

@@ -49,12 +49,22 @@ def widen_core(text):
     return pattern.sub(lambda m: f"{m.group(1)}{int(m.group(2)) - 1080}{m.group(3)}", text, count=1), "not the frozen"
 
 
+def old_die(text):
+    """Give the die the height of release 1.0, 198.180 um, which is off the side pins' track pitch."""
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    pattern = re.compile(r"^(DIEAREA \( \S+ \S+ \) \( \S+ )(\S+)( \) ;)$", re.M)
+    if not units or not pattern.search(text):
+        raise SystemExit("test: the layout has no units or die area")
+    height = round(198.180 * int(units.group(1)))
+    return pattern.sub(lambda m: f"{m.group(1)}{height}{m.group(3)}", text, count=1), "not a multiple"
+
+
 def cut_short(text):
     """Lose the end of the file."""
     return text[: len(text) // 2], "can't read"
 
 
-CASES = [move_link_pin, move_west_pin, move_clock_pin, move_memory, widen_core, cut_short]
+CASES = [move_link_pin, move_west_pin, move_clock_pin, move_memory, widen_core, old_die, cut_short]
 
 
 def main():
