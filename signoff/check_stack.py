@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
-"""Pin alignment of two instances abutted north to south, and their link timed from the models and flat."""
+"""Pin alignment of instances abutted north to south, the routed column of four, and the link timed from the models and flat."""
 
 import argparse
 import csv
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,6 +12,7 @@ from check_common import CheckError, cant_run, need_file, report, tail  # noqa: 
 from check_liberty import corner_env, read_ports, run_timer  # noqa: E402
 
 DIFFERENCE_LIMIT_PS = 10.0
+CHIP_GRID_UM = 0.192
 SHARED_PORTS = ("clk", "pclk", "rst_n", "presetn", "scan_en")
 SOUTH = "above_out_"
 NORTH = "above_in_"
@@ -234,6 +236,123 @@ def read_paths(path):
     return paths
 
 
+def read_column_result(path):
+    """Route status, instance origins, nets without wires and the pin boxes of each link net."""
+    need_file(path, "column result")
+    result = {"status": None, "instances": [], "unrouted": [], "links": [], "nets": None}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if fields[0] == "route_status":
+                    result["status"] = fields[1]
+                elif fields[0] == "instance":
+                    result["instances"].append((fields[1], float(fields[2]), float(fields[3]), fields[4]))
+                elif fields[0] == "unrouted":
+                    result["unrouted"].append(fields[1])
+                elif fields[0] == "link":
+                    pins = []
+                    for field in fields[2:]:
+                        name, layer, *box = field.split()
+                        pins.append((name, layer, *(float(value) for value in box)))
+                    result["links"].append((fields[1], pins))
+                elif fields[0] == "nets":
+                    result["nets"] = int(fields[1])
+                else:
+                    raise ValueError(fields[0])
+            except (IndexError, ValueError):
+                raise CheckError(f"unreadable line in {path}: {line.strip()[:120]}")
+    if result["status"] is None or result["nets"] is None or not result["instances"]:
+        raise CheckError(f"{path} lacks the route status, the net count or the instances")
+    return result
+
+
+def count_violations(path):
+    """Markers in the router's violation report; a report that isn't there can't pass."""
+    if not os.path.isfile(path):
+        raise CheckError(f"the router wrote no violation report {path}")
+    with open(path) as handle:
+        return sum(1 for line in handle if line.startswith("violation type:"))
+
+
+def column(args, size, work):
+    """Route the column abutted at the die height; return the figure and the misses."""
+    log = os.path.join(work, "column.log")
+    paths = {key: os.path.join(work, name) for key, name in
+             (("result", "result.tsv"), ("drc", "violations.rpt"), ("def", "column.def"))}
+    for path in paths.values():
+        if os.path.exists(path):
+            os.remove(path)
+    env = corner_env(args.column_threads, {
+        "COLUMN_LEF": os.path.join(args.views, f"{args.top}.lef"), "COLUMN_COPIES": str(args.copies),
+        "COLUMN_ORIGIN": f"{args.origin[0]} {args.origin[1]}", "COLUMN_MARGIN": str(args.margin),
+        "COLUMN_RESULT": paths["result"], "COLUMN_DRC": paths["drc"], "COLUMN_DEF": paths["def"]})
+    print(f"column: {args.copies} copies abutted from ({args.origin[0]}, {args.origin[1]}) um, routed", flush=True)
+    status, _, _ = run_timer(args.router, args.column_script, log, env, args.timeout)
+    if status != 0:
+        raise CheckError(f"column session exit {status}: {' | '.join(tail(log + '.out', 4))}")
+    result = read_column_result(paths["result"])
+    misses = []
+
+    # Origins on the chip's grid, one die height apart
+    for index, (name, x, y, orientation) in enumerate(sorted(result["instances"], key=lambda row: row[2])):
+        wanted = (args.origin[0], args.origin[1] + index * size[1])
+        if abs(x - wanted[0]) > 5e-4 or abs(y - wanted[1]) > 5e-4 or orientation != "R0":
+            misses.append(f"{name} at ({x:.4f}, {y:.4f}) {orientation}, not at ({wanted[0]:.4f}, {wanted[1]:.4f}) R0")
+        for value in (x, y):
+            steps = value / CHIP_GRID_UM
+            if abs(steps - round(steps)) > 1e-3:
+                misses.append(f"{name} origin {value:.4f} um is off the {CHIP_GRID_UM} um grid")
+
+    # Pin access, as the router reports it
+    with open(log, errors="replace") as handle:
+        text = handle.read()
+    no_access = sorted(set(re.findall(r"No access point for (\S+?)[ .]", text)))
+    counted = [int(value) for value in re.findall(r"(\d+) pins have none", text)]
+    pins_without_access = max([len(no_access)] + counted)
+    if pins_without_access:
+        misses.append(f"{pins_without_access} pins without an access point, such as {', '.join(no_access[:3])}")
+
+    # Routing: a finished run, no violation, no net without wires
+    if result["status"] != "ok":
+        misses.append(f"detailed routing {result['status']}")
+        violations = None
+    else:
+        violations = count_violations(paths["drc"])
+        if violations:
+            misses.append(f"{violations} routing violations in {paths['drc']}")
+    if result["unrouted"]:
+        misses.append(f"{len(result['unrouted'])} nets without wires, such as {', '.join(result['unrouted'][:3])}")
+
+    # Every link pin pair meets: same layer and x span, the upper pin's south edge on the lower pin's north edge
+    link_misses = 0
+    for net, pins in result["links"]:
+        if len(pins) != 2:
+            link_misses += 1
+            misses.append(f"{net} joins {len(pins)} pins")
+            continue
+        upper, lower = sorted(pins, key=lambda pin: -pin[3])
+        met = (upper[1] == lower[1] and abs(upper[2] - lower[2]) < 5e-4 and abs(upper[4] - lower[4]) < 5e-4
+               and abs(upper[3] - lower[5]) < 5e-4)
+        if not met:
+            link_misses += 1
+            if link_misses <= 3:
+                misses.append(f"{upper[0]} on {upper[1]} at x {upper[2]:.3f} y {upper[3]:.3f} does not meet "
+                              f"{lower[0]} on {lower[1]} at x {lower[2]:.3f} y {lower[5]:.3f}")
+    expected_links = (args.copies - 1) * sum(1 for name in read_lef(os.path.join(args.views, f"{args.top}.lef"),
+                                                                     args.top)[1] if name.startswith(SOUTH))
+    if len(result["links"]) != expected_links:
+        misses.append(f"{len(result['links'])} link nets between copies, not {expected_links}")
+    print(f"  {result['nets']} nets, {len(result['links'])} of them links between copies; "
+          f"{pins_without_access} pins without access, "
+          f"{'no finished route' if violations is None else f'{violations} violations'}, "
+          f"{len(result['unrouted'])} nets without wires, {link_misses} link pairs apart", flush=True)
+    figure = (f"column_pins_without_access={pins_without_access},column_violations="
+              f"{'unfinished' if violations is None else violations},column_unrouted={len(result['unrouted'])},"
+              f"column_link_misses={link_misses}")
+    return figure, misses
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
@@ -245,18 +364,22 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--flat-threads", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--parts", nargs="+", choices=("column", "timing"), default=["column", "timing"],
+                        help="the routed column, the link timing, or both; the pin alignment always runs")
+    parser.add_argument("--copies", type=int, default=4)
+    parser.add_argument("--origin", type=float, nargs=2, default=[19.2, 19.2], help="column origin on the chip grid, um")
+    parser.add_argument("--margin", type=float, default=19.2, help="top's margin around the column, um")
+    parser.add_argument("--column-script", default="flow/column.tcl")
+    parser.add_argument("--column-threads", type=int, default=4)
     args = parser.parse_args()
     name = "stack"
+    misses = []
+    figures = []
     try:
-        need_file(args.script, "script")
         lef = need_file(os.path.join(args.views, f"{args.top}.lef"), "abstract")
-        netlist = need_file(os.path.join(args.views, f"{args.top}.v"), "netlist")
-        spef = need_file(os.path.join(args.views, f"{args.top}.spef"), "parasitics")
-        models = {corner: need_file(os.path.join(args.views, f"{args.top}_{corner}.lib"), f"{corner} model")
-                  for corner in args.corners}
         os.makedirs(args.work, exist_ok=True)
 
-        # Abut the two abstracts and match every south pin of the upper copy to its north twin on the lower
+        # Abut two abstracts and match every south pin of the upper copy to its north twin on the lower
         size, pins = read_lef(lef, args.top)
         pairs, misaligned = align(size, pins)
         print(f"{name}: {lef}, {size[0]:.3f} x {size[1]:.3f} um; upper copy placed at y {size[1]:.3f}", flush=True)
@@ -265,81 +388,107 @@ def main():
         if misaligned:
             for line in misaligned[:10]:
                 print(f"  {line}")
-            figure = f"misaligned={len(misaligned)}"
-            return report(name, False, figure, "; ".join(misaligned[:3]), "stack",
-                          f"{figure}: link pins of the abstract that do not abut their twins, such as {misaligned[0]}")
+            figures.append(f"misaligned={len(misaligned)}")
+            misses.append(f"link pins of the abstract that do not abut their twins, such as {misaligned[0]}")
 
-        # Write the stack netlist and the parasitics of the nets that join the copies
-        ports = read_ports(netlist, args.top)
-        directions = {port: direction for direction, _, port in ports}
-        stack = os.path.join(args.work, f"{args.top}_stack.v")
-        write_stack(ports, args.top, stack)
-        links = []
-        for south, north, *_ in pairs:
-            joint = "link_" + south[len(SOUTH):]
-            if directions.get(south) == "output":
-                links.append((joint, south, "u_upper", north, "u_lower"))
-            else:
-                links.append((joint, north, "u_lower", south, "u_upper"))
-        link_spef = os.path.join(args.work, "link.spef")
-        write_link_parasitics(spef, args.top, links, link_spef)
-        print(f"  stack netlist {stack}, {len(links)} link nets in {link_spef}", flush=True)
+        # Route the column
+        if "column" in args.parts:
+            need_file(args.column_script, "script")
+            figure, column_misses = column(args, size, os.path.join(args.work, "column"))
+            figures.append(figure)
+            misses += column_misses
 
-        # Time each corner and view in a session of its own
-        results = {}
-        for corner in args.corners:
-            for view in ("model", "flat"):
-                table = os.path.join(args.work, f"{corner}_{view}.tsv")
-                if os.path.exists(table):
-                    os.remove(table)
-                print(f"{name}: {corner} {view}", flush=True)
-                env = corner_env(args.flat_threads if view == "flat" else args.threads, {
-                    "STACK_VIEW": view, "STACK_CORNER": corner, "STACK_PATHS": table, "STACK_NETLIST": stack,
-                    "STACK_MODEL": models[corner], "STACK_BLOCK": netlist, "STACK_SPEF": spef,
-                    "STACK_LINK_SPEF": link_spef})
-                log = os.path.join(args.work, f"{corner}_{view}.log")
-                status, _, _ = run_timer(args.router, args.script, log, env, args.timeout)
-                if status != 0:
-                    raise CheckError(f"{corner} {view} session exit {status}: {' | '.join(tail(log + '.out', 4))}")
-                results[(corner, view)] = read_paths(table)
+        # Time the link from the models and flat, once the pins align
+        if "timing" in args.parts and not misaligned:
+            figure, timing_misses = timing(args, pairs)
+            figures.append(figure)
+            misses += timing_misses
+        elif "timing" in args.parts:
+            print(f"{name}: link timing left out, because the link pins do not align", flush=True)
+            misses.append("link timing not run")
 
-        # Compare the slack of each link path from the models and flat
-        misses = []
-        summary = []
-        for corner in args.corners:
-            model, flat = results[(corner, "model")], results[(corner, "flat")]
-            if set(model) != set(flat):
-                raise CheckError(f"{corner}: the model and flat sessions timed different paths")
-            print(f"{corner}: {'path':44} {'setup model':>11} {'flat':>8} {'diff':>6}   {'hold model':>10} {'flat':>8} {'diff':>6}")
-            for path in model:
-                print(f"{corner}: {path:44} {model[path][0]:11.1f} {flat[path][0]:8.1f} {model[path][0] - flat[path][0]:+6.1f}"
-                      f"   {model[path][1]:10.1f} {flat[path][1]:8.1f} {model[path][1] - flat[path][1]:+6.1f}")
-            for index, kind in enumerate(("setup", "hold")):
-                worst_model = min(model, key=lambda path: model[path][index])
-                worst_flat = min(flat, key=lambda path: flat[path][index])
-                widest = max(model, key=lambda path: abs(model[path][index] - flat[path][index]))
-                difference = model[widest][index] - flat[widest][index]
-                summary.append((corner, kind, model[worst_model][index], worst_model, flat[worst_flat][index],
-                                worst_flat, difference, widest))
-                if model[worst_model][index] < 0:
-                    misses.append(f"{corner} {kind} from the models {model[worst_model][index]:.1f} ps at {worst_model}")
-                if flat[worst_flat][index] < 0:
-                    misses.append(f"{corner} {kind} flat {flat[worst_flat][index]:.1f} ps at {worst_flat}")
-                if abs(difference) > DIFFERENCE_LIMIT_PS:
-                    misses.append(f"{corner} {kind} models and flat differ by {difference:+.1f} ps at {widest}")
-
-        # Print the worst slack and largest difference per corner and kind
-        print(f"{'corner':6} {'kind':5} {'model slack':>11} {'flat slack':>10} {'largest difference':>18}")
-        for corner, kind, model_slack, worst_model, flat_slack, worst_flat, difference, widest in summary:
-            print(f"{corner:6} {kind:5} {model_slack:11.1f} {flat_slack:10.1f} {difference:+18.1f}")
-            print(f"{'':12} worst from the models at {worst_model}, flat at {worst_flat}; largest difference at {widest}")
-        worst = min(min(row[2], row[4]) for row in summary)
-        widest = max(abs(row[6]) for row in summary)
-        figure = f"worst_slack={worst:.1f}ps,largest_difference={widest:.1f}ps"
-        return report(name, not misses, figure, "; ".join(misses[:4]), "stack",
-                      f"{figure}; {'; '.join(misses[:4])}")
+        figure = ",".join(figures)
+        return report(name, not misses, figure, "; ".join(misses[:4]), "stack", f"{figure}; {'; '.join(misses[:4])}")
     except CheckError as error:
         return cant_run(name, error)
+
+
+def timing(args, pairs):
+    """Time every link path of two instances at each corner, from the models and flat; return figure and misses."""
+    name = "stack"
+    need_file(args.script, "script")
+    netlist = need_file(os.path.join(args.views, f"{args.top}.v"), "netlist")
+    spef = need_file(os.path.join(args.views, f"{args.top}.spef"), "parasitics")
+    models = {corner: need_file(os.path.join(args.views, f"{args.top}_{corner}.lib"), f"{corner} model")
+              for corner in args.corners}
+
+    # Write the stack netlist and the parasitics of the nets that join the copies
+    ports = read_ports(netlist, args.top)
+    directions = {port: direction for direction, _, port in ports}
+    stack = os.path.join(args.work, f"{args.top}_stack.v")
+    write_stack(ports, args.top, stack)
+    links = []
+    for south, north, *_ in pairs:
+        joint = "link_" + south[len(SOUTH):]
+        if directions.get(south) == "output":
+            links.append((joint, south, "u_upper", north, "u_lower"))
+        else:
+            links.append((joint, north, "u_lower", south, "u_upper"))
+    link_spef = os.path.join(args.work, "link.spef")
+    write_link_parasitics(spef, args.top, links, link_spef)
+    print(f"  stack netlist {stack}, {len(links)} link nets in {link_spef}", flush=True)
+
+    # Time each corner and view in a session of its own
+    results = {}
+    for corner in args.corners:
+        for view in ("model", "flat"):
+            table = os.path.join(args.work, f"{corner}_{view}.tsv")
+            if os.path.exists(table):
+                os.remove(table)
+            print(f"{name}: {corner} {view}", flush=True)
+            env = corner_env(args.flat_threads if view == "flat" else args.threads, {
+                "STACK_VIEW": view, "STACK_CORNER": corner, "STACK_PATHS": table, "STACK_NETLIST": stack,
+                "STACK_MODEL": models[corner], "STACK_BLOCK": netlist, "STACK_SPEF": spef,
+                "STACK_LINK_SPEF": link_spef})
+            log = os.path.join(args.work, f"{corner}_{view}.log")
+            status, _, _ = run_timer(args.router, args.script, log, env, args.timeout)
+            if status != 0:
+                raise CheckError(f"{corner} {view} session exit {status}: {' | '.join(tail(log + '.out', 4))}")
+            results[(corner, view)] = read_paths(table)
+
+    # Compare the slack of each link path from the models and flat
+    misses = []
+    summary = []
+    for corner in args.corners:
+        model, flat = results[(corner, "model")], results[(corner, "flat")]
+        if set(model) != set(flat):
+            raise CheckError(f"{corner}: the model and flat sessions timed different paths")
+        print(f"{corner}: {'path':44} {'setup model':>11} {'flat':>8} {'diff':>6}   {'hold model':>10} {'flat':>8} {'diff':>6}")
+        for path in model:
+            print(f"{corner}: {path:44} {model[path][0]:11.1f} {flat[path][0]:8.1f} {model[path][0] - flat[path][0]:+6.1f}"
+                  f"   {model[path][1]:10.1f} {flat[path][1]:8.1f} {model[path][1] - flat[path][1]:+6.1f}")
+        for index, kind in enumerate(("setup", "hold")):
+            worst_model = min(model, key=lambda path: model[path][index])
+            worst_flat = min(flat, key=lambda path: flat[path][index])
+            widest = max(model, key=lambda path: abs(model[path][index] - flat[path][index]))
+            difference = model[widest][index] - flat[widest][index]
+            summary.append((corner, kind, model[worst_model][index], worst_model, flat[worst_flat][index],
+                            worst_flat, difference, widest))
+            if model[worst_model][index] < 0:
+                misses.append(f"{corner} {kind} from the models {model[worst_model][index]:.1f} ps at {worst_model}")
+            if flat[worst_flat][index] < 0:
+                misses.append(f"{corner} {kind} flat {flat[worst_flat][index]:.1f} ps at {worst_flat}")
+            if abs(difference) > DIFFERENCE_LIMIT_PS:
+                misses.append(f"{corner} {kind} models and flat differ by {difference:+.1f} ps at {widest}")
+
+    # Print the worst slack and largest difference per corner and kind
+    print(f"{'corner':6} {'kind':5} {'model slack':>11} {'flat slack':>10} {'largest difference':>18}")
+    for corner, kind, model_slack, worst_model, flat_slack, worst_flat, difference, widest in summary:
+        print(f"{corner:6} {kind:5} {model_slack:11.1f} {flat_slack:10.1f} {difference:+18.1f}")
+        print(f"{'':12} worst from the models at {worst_model}, flat at {worst_flat}; largest difference at {widest}")
+    worst = min(min(row[2], row[4]) for row in summary)
+    widest = max(abs(row[6]) for row in summary)
+    return f"worst_slack={worst:.1f}ps,largest_difference={widest:.1f}ps", misses
 
 
 if __name__ == "__main__":
