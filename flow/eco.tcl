@@ -36,13 +36,18 @@ without_scan_case {
   read_corner_parasitics $spef
   repair_design
 }
+# Keep 5 ps of setup at every other endpoint through the setup and hold repairs
+# With none, the hold repair put four buffers on a reference builder path whose setup it took to 0 ps on estimated
+# wires, and sign-off read that path at -1.1 ps at SS once routed (trial L11b).
+set eco_setup_margin 5.0
+
 # Repair setup with a margin at the ports
 # The sign-off takes the port budgets' reference register at each corner alone and read setup at SS on the port
 # paths behind orig_valid 10 to 20 ps worse than this session of two corners (run W6), where the hold buffers of
 # the port margin below had used the difference. The ready ports get their margin in the hold repair alone: on
 # an earlier layout the setup repair could not give it to above_in_ready and then took back all its changes.
 shift_port_budgets $eco_port_setup_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 
 # Repair hold with more margin at the ports and the memory inputs
 # Sign-off's fast corner read hold at the data inputs 13 to 24 ps worse than this stage (runs W5, T9 and L5), where
@@ -60,7 +65,7 @@ set_input_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_inputs
 set_output_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_outputs
 set_clock_uncertainty -hold [expr {$eco_port_hold_margin + 8.0}] $memory_clocks
 shift_port_budgets $eco_port_setup_margin $eco_port_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_input_delay {*}$port_clock -min 0 $data_inputs
 set_output_delay {*}$port_clock -min 0 $data_outputs
 unset_clock_uncertainty -hold $memory_clocks
