@@ -3,10 +3,10 @@ Integration notes
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
 times in a column of the SoC, one instance per wavefront CTU row. The die is
-295.056 x 198.180 um. The figures on this page come from layout L10 and its
-hand-off views as built and checked in W9, the release run of 1.0 from a
-clean clone of commit ``20e14ba`` (run record *W9, the release run*), unless
-another run is named.
+295.056 x 198.144 um. The figures on this page come from layout L11 and its
+hand-off views as built and checked in W10, the whole sign-off of release 1.1
+(run record *Release 1.1: the outline on the track grid*), unless another run
+is named.
 
 Views
 -----
@@ -18,7 +18,7 @@ the top of the repository, where they are committed, and says which of them
 changed. The sign-off's ``rebuilt`` check holds the committed copies to the
 ones just built. Each committed file names its generator and the layout that
 it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
-(``def-sha256:1083282f6278d58d`` for L10). Two builds of the same layout give
+(``def-sha256:af1dae1d3bea73c5`` for L11). Two builds of the same layout give
 the same bytes in every view.
 
 =================  ================================  ==============================================
@@ -48,10 +48,11 @@ constraints        ``tempest_rdo_func_ss.sdc`` to    each mode's constraints rea
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 The constraints are in ps and fF. The sign-off picks each port budget's
 reference register afresh on its own extraction, which can be a neighbor of
-the one in these files. In W9 every other line and value of the six files
+the one in these files. In W10 every other line and value of the six files
 equals the constraints that the sign-off timed, once the units (ns in the
-sign-off's files) and the order of the two memories' derate lines are set
-aside (run record *Release run of 1.0*).
+sign-off's files) and the order of lines are set aside, as a comparison by a
+script that is not kept found (run record *Release 1.1: the outline on the
+track grid*).
 
 Each model holds, for every timed port, setup and hold (setup alone for the
 two resets, whose hold is a false path), clock-to-output, and the input
@@ -114,10 +115,10 @@ group              side   layer  offset (um)         shapes
 ``rst_n``          west   M4     21.564              1
 ``scan_*``         west   M4/M6  21.776 to 24.848    17
 ``merge_*``        west   M4     27.228 to 104.604   133
-``orig_*``         west   M4     105.180 to 193.740  152
+``orig_*``         west   M4     105.180 to 193.692  152
 ``decision_*``     east   M4/M6  4.380 to 30.032     66
-``recon_*``        east   M4/M6  30.396 to 81.360    130
-``pred_*``         east   M4/M6  81.708 to 193.836   285
+``recon_*``        east   M4/M6  30.396 to 81.296    130
+``pred_*``         east   M4/M6  81.708 to 193.788   285
 ``above_in_*``     north  M5/M7  126.252 to 165.648  66
 ``above_out_*``    south  M5/M7  126.252 to 165.648  66
 VSS                top    M9     4.660 to 284.660    29
@@ -131,23 +132,42 @@ origin (M4 and M5 at 0.012 um plus multiples of 0.048 um, M6 and M7 at
 The column
 ----------
 
-The instances abut north to south. Each ``above_in_*`` pin of an instance sits
-at exactly the x offset of its ``above_out_*`` twin on the same layer, so that
-the south link of one instance meets the north link of the instance below
-without routing. ``make stack`` places two copies of the abstract one die
-height apart and finds all 66 pairs meeting with no offset.
+The instances abut north to south at the die height, 198.144 um, with no gap.
+Each ``above_in_*`` pin of an instance sits at exactly the x offset of its
+``above_out_*`` twin on the same layer, so the south link of one instance
+meets the north link of the instance below without routing.
 
-Place the column's origin at x and y multiples of 0.192 um from the origin
-of the chip's track grid, so that the pins of the lowest instance fall on
-its tracks. The die height of 198.180 um is not a multiple of 0.192 um, so
-in the three instances above it the west and east pins stand off the grid
-of the horizontal layers, by 36, 24 and 12 nm on M4 and by 36, 8 and 44 nm
-on M6. In a trial with OpenROAD's router, two instances abutted at
-198.180 um stopped pin access on the upper one (no access point for
-``clk``), while two placed 198.336 um apart routed 34 nets, the link across
-the 0.156 um gap among them, with no violation. Either give the column that
-pitch and join the link pins with straight M5 and M7 wires across the gap,
-or use a router that reaches pins off its grid.
+Place the column's origin, the southwest corner of the lowest instance, at
+x and y multiples of 0.192 um from the origin of the chip's track grid.
+0.192 um is the common pitch of the M4 and M5 tracks (0.048 um) and the M6
+and M7 tracks (0.064 um), and the die height is 1,032 such pitches, so the
+origin of every instance above lies on the same grid, and every signal pin
+of every instance stands on a track of the chip. Release 1.0 had a die
+198.180 um tall, whose upper instances had their side pins off the grid.
+
+``make stack`` places four copies of the abstract this way, with the
+column's origin at (19.2, 19.2) um in a top of its own, and routes them with
+OpenROAD's router: the links between neighbours, and a net from the top's
+edge to every west and east pin of every instance and to the outer link
+pins of the top and bottom instances (3,830 nets). It fails on a pin without
+an access point, a routing violation, a net without wires or a link pin
+pair that does not meet. On the views of 1.1 every pin was reached and the
+198 link pairs met, with no violation (run K13). On the committed views of
+1.0 the router found no access point for 2,625 pins, every west and east
+pin of the three upper instances (run Q1).
+
+The width, 295.056 um, is not a multiple of 0.192 um, and nothing in the
+column needs it to be. Columns side by side cannot abut, because the west
+and east pins of each are reached from the channel between them. Give each
+column an origin on the 0.192 um grid, so a pitch of at least the width plus
+the channel, on that grid. The M9 supply straps run the whole die height, so
+the straps of abutted instances join end to end, and a bump on a strap of
+its rail stays on it in every instance of the column. Across columns, a bump
+row reaches the straps of a rail only where the column's x origin keeps the
+straps' offsets (see Power) on the bump grid. With the 50 um bump pitch and
+the 10 um strap pitch of the IR analysis, column origins that differ by a
+multiple of 10 um keep every column aligned, and a pitch that is a multiple
+of both 10 um and 0.192 um (for example 360 um) keeps both grids.
 
 The link is registered on both sides and budgeted at 330 ps each way outside
 the macro, counted from the mean clock arrival at the port registers. The
@@ -206,9 +226,9 @@ port registers, from which every port budget counts:
 corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
         shortest to longest     port registers                           port registers
 ======  ======================  ================  =====================  =================
-SS      234.6 to 306.1 ps       267.0 ps          48.0 to 52.3 ps        50.2 ps
-TT      188.7 to 248.3 ps       215.5 ps          35.7 to 38.8 ps        37.3 ps
-FF      165.1 to 220.3 ps       189.7 ps          28.9 to 31.2 ps        30.0 ps
+SS      234.4 to 313.6 ps       269.4 ps          47.9 to 52.4 ps        50.3 ps
+TT      189.3 to 253.2 ps       217.6 ps          35.6 to 39.0 ps        37.4 ps
+FF      166.0 to 222.8 ps       191.4 ps          28.7 to 31.4 ps        30.1 ps
 ======  ======================  ================  =====================  =================
 
 Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
@@ -216,15 +236,13 @@ latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
 along the models' tables as the transition at the pin grows. These figures
-come from the views of layout L10, which W9 rebuilt from commit ``20e14ba``
-with the same bytes as the committed ones. The flow reads 326.0 ps from the
-pin to the latest sink at SS on L10, and 44.0 ps of skew, against the
-specification's limit of 350 ps (specification, Insertion and skew). The
-project's own clock check reads 326.3 ps from the pin to the latest memory
-clock pin at SS on L10, with 44.1 ps of skew (runs K11 and K12). The
-sign-off's ``clocks`` figures, 301.9 ps of latency and 46.0 ps of skew at SS
-in W9, read lower, because they take the mean of the early and late arrival
-on the sign-off's own extraction.
+come from the views of layout L11, which W10 rebuilt from commit
+``1a68d74`` with the same bytes as the committed ones. The flow reads
+334.0 ps from the pin to the latest sink at SS on L11, and 54.2 ps of skew,
+against the specification's limit of 350 ps (specification, Insertion and
+skew). The sign-off's ``clocks`` figures, 305.7 ps of
+latency and 46.5 ps of skew at SS in W10, read lower, because they take the
+mean of the early and late arrival on the sign-off's own extraction.
 
 After a core reset, restart the instance at the start of a CTU row, send the
 above lines of that row again, write the configuration, and set
@@ -256,8 +274,8 @@ plus multiples of 10 um. M8 carries straps of the same width and pitch across
 the core, and the macro routes no signal above M7. Connect the straps to the
 chip's bumps or to the top-level mesh from above.
 
-The macro's static IR drop, 1.55 % on VDD (10.9 mV) and 1.44 % on VSS at TT
-on the workload's 112.2 mW (run W9, layout L10), assumes that each rail is fed at bump
+The macro's static IR drop, 1.52 % on VDD (10.6 mV) and 1.38 % on VSS at TT
+on the workload's 112.9 mW (run W10, layout L11), assumes that each rail is fed at bump
 sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
 x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
 50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
@@ -277,7 +295,7 @@ and should start it 16 cycles after the PB's last prediction word. With that
 partner a CTU of the present RTL takes 3,928 cycles on the workload, 3,955 on
 the second no-skip case and 3,999 where CTUs of 85 and 1 records alternate,
 against the specification's 4,096. The hand-off views in ``views/`` come from
-layout L10 of this RTL (see the README for which commit each figure comes
+layout L11 of this RTL (see the README for which commit each figure comes
 from).
 
 That figure, and every cycle figure of the specification, holds only while
@@ -333,7 +351,7 @@ figures are therefore estimates as far as the memories go:
   above all, and the internal slack behind the models' minimum period;
 * the clock insertion to the memory clock pins and the skew over them, whose
   load comes from the typical view;
-* the power of 112.2 mW at TT on the workload (W9), of which 33.8 mW is the
+* the power of 112.9 mW at TT on the workload (W10), of which 33.8 mW is the
   memories': 21.0 mW from their typical Liberty views, about 3.0 mW an
   instance, and 12.8 mW that the specification adds for them (2.0 mW for
   each 256x128 and 0.8 mW for the 128x64); and the IR drop, which feeds the

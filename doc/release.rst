@@ -1,14 +1,62 @@
-Tempest-RDO 1.0 release note
+Tempest-RDO 1.1 release note
 ============================
 
-Tempest-RDO 1.0 is the hard macro ``tempest_rdo``, the coding-tree
+Tempest-RDO 1.1 is the hard macro ``tempest_rdo``, the coding-tree
 rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
-1.0625 GHz. The version is given in ``VERSION``. The release is commit
-``20e14ba``, which the tag ``v1.0`` marks: layout L10, the combined
-sequencing's RTL (3,928 cycles a CTU on the workload) routed at the frozen
-outline of 295.056 x 198.180 um (final DEF sha256 ``1083282f6278d58d``).
-Later commits add the records of its release run and change no design,
-constraint, flow or view file.
+1.0625 GHz. The version is given in ``VERSION``. The release is the commit
+that brings ``VERSION`` to 1.1: layout L11, the RTL of 1.0 routed on a die
+of 295.056 x 198.144 um (final DEF sha256 ``af1dae1d3bea73c5``). Later commits
+add the records of its release run and change no design, constraint, flow
+or view file.
+
+What changed from 1.0
+---------------------
+
+Release 1.0 could not be abutted in the column as the requirements ask. Its
+die was 198.180 um tall, which is not a multiple of 0.192 um, the common
+pitch of the M4 to M7 tracks on which every west and east pin stands. Abutted
+at the die height, the three upper instances of a column had their side
+pins 8 to 44 nm off the chip's tracks, and OpenROAD's router found no access
+point for them. The way round it in 1.0's integration notes, a pitch of
+198.336 um with a 0.156 um gap, is not abutment.
+
+=====================================  ==========================  ==========================
+item                                   1.0                         1.1
+=====================================  ==========================  ==========================
+die                                    295.056 x 198.180 um        295.056 x 198.144 um
+die area                               58,474.2 um2                58,463.6 um2
+north margin                           2.160 um                    2.124 um
+column pitch                           198.336 um, with a gap      198.144 um, abutted
+column check, routed column of four    none                        passes (K13); fails on
+                                                                   1.0's views (Q1)
+layout                                 L10                         L11
+final DEF sha256                       ``1083282f6278d58d``        ``af1dae1d3bea73c5``
+=====================================  ==========================  ==========================
+
+The core of 290.736 x 193.860 um, its 718 rows, the memories' places and
+the RTL are those of 1.0. The specification's RTL freeze section records
+the amended outline. Every west and east pin group keeps its place, except
+that the groups that spread to the north end (``orig_*``, ``recon_*``,
+``pred_*``) moved up to 48 nm south with the shorter edge; the pin table
+gives every offset.
+
+The layout was rebuilt from synthesis with 1.0's flow and two changes, each
+with a report behind it (run record *Release 1.1: the outline on the track
+grid*):
+
+* Global routing routes every net again after its repair, because the
+  incremental route after the repair left 9 gcell edges over capacity where
+  the first route had converged to 2.
+* The repair on routed wires keeps 5 ps of setup at internal endpoints
+  through its hold repair, because its hold buffers had taken one reference
+  builder path to -1.1 ps at SS in the sign-off's timing.
+
+The stack check now routes a column of four abstracts, abutted at the die
+height with its origin on the chip's 0.192 um grid, with OpenROAD's router,
+and fails on a pin without access point, a routing violation or a link pair
+that does not meet. On the views of 1.0 it fails with 2,625 pins without
+access. The floorplan check holds the die height to a multiple of the side
+pins' track pitch, and fails on 1.0's layout.
 
 Delivered
 ---------
@@ -33,8 +81,8 @@ documents          the specification, the interface            yes
 =================  ==========================================  =========
 
 The built views lie in ``build/flow/views/`` after the build below. The
-integration notes say how each view is made and what the memories' abstract
-and typical-only views leave out.
+integration notes say how each view is made, how the column is placed, and
+what the memories' abstract and typical-only views leave out.
 
 Building
 --------
@@ -49,46 +97,75 @@ From a clean clone, with the tools that the tool notes list::
 After it, ``git status`` shows whether any committed view changed. The
 layout repeats exactly only at the flow's fixed thread count of 8.
 
+Release 1.0 stays buildable from its release commit, ``20e14ba``. Check it
+out in a clone of its own, with an empty build folder, and run the same
+three commands; its views are those committed there, from layout L10.
+
 Sign-off
 --------
 
-The release run W9, ``make signoff SIGNOFF_RECORD=--release`` from a clean
-clone of commit ``20e14ba`` with an empty build folder, rebuilt L10 with the
-same final DEF and gave::
+W10, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of commit
+``1a68d74`` with the flow build of L11 copied in (the views rebuilt), gave::
 
-    SIGNOFF PASS tempest_rdo: 30 passed; not applicable: frozen, antenna,
-    levels, faults
+    SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
 
-Its figures equal those that W8 recorded on the same layout, and every own
-check of the same run passed (K12): worst setup +5.5 ps (functional, SS),
-worst hold +3.9 ps (FF), clock insertion 326.3 ps from the pin at SS with
-44.1 ps of skew, the Liberty models within 1.04 ps of the extracted timing,
-and the two-instance stack's link at +58.9 ps of setup at SS and +138.0 ps of
-hold at FF from the models (+59.5 and +138.2 ps flat). The record is
-``runs/signoff_6.rst``. No item is open in the sign-off's pending list.
+=====  ================  ================  ================
+mode   SS setup, hold    TT setup, hold    FF setup, hold
+=====  ================  ================  ================
+func   +8.4, +29.9       +125.1, +17.9     +178.9, +4.6
+shift  +4,577.2, +29.9   +4,649.1, +17.9   +4,680.1, +4.6
+=====  ================  ================  ================
 
-Known limits
-------------
+Setup at SS and hold at FF keep more than 1.0's margins (+5.5 ps and
++3.9 ps in W9). The sign-off's clock figures are 305.7 ps of latency and
+46.5 ps of skew at SS, with 21.9 ps of port skew; the IR drop is 1.52 % on
+VDD and 1.38 % on VSS at 112.9 mW. The record is ``runs/signoff_7.rst`` and
+the recorded figures are in ``runs/signoff.csv``. The own checks of W10
+(K13) and the release run W11 from this commit are recorded in the commits
+after it. No item is open in the sign-off's pending list.
+
+Open items
+----------
 
 * The memories are the kit's stand-ins. Their timing is a typical view with
   a 10 % derate at every corner, their power is the specification's figure,
   and the GDS holds only their outline and pins. Every figure that rests on
   them is an estimate, as the integration notes list.
-* The die is 198.180 um tall, which is not a multiple of the 0.192 um track
-  period, so an instance abutted on another has its west and east pins off
-  the track grid of the one below (integration notes, The column).
-* Four mutants of the sign-off's draw survive in W9, within its bars (29 of
-  30 caught, and 17 of 20 in control logic): two that no input can reach, in
-  the record walk and in the sequencer between a core reset and the first
-  CTU, one that can at most repeat a neighbor read, and one that moves the
-  end of a CTU after a root skip by up to four cycles (``tb/README.rst``,
-  Surviving mutants). W8 caught 18 of the 20 in control logic.
-* The margins are small: +5.5 ps of setup at SS and +3.9 ps of hold at FF,
+* The margins are small: +8.4 ps of setup at SS and +4.6 ps of hold at FF,
   which the flow's repair keeps with 20 ps of setup and 40 ps of hold margin
-  at the ports, at a cost of 6,750 hold buffers.
-* Global routing of L10 ended with three gcell edges one track into the
+  at the ports and 5 ps of setup elsewhere, at a cost of 7,582 hold buffers
+  in the routed repair and 15,102 in the layout (13,322 in 1.0).
+* Global routing of L11 ended with three gcell edges one track into the
   layers' reserve, which detailed routing then routed without a violation.
+  The stage's limit of five was raised from two after 1.0's layout, and its
+  reason was written again before L11 was built.
+* Three mutants of the sign-off's draw survive in W10, within its bars (29
+  of 30 caught, and 18 of 20 in control logic): one that no input can reach
+  in the record walk, one that can at most repeat a neighbor read, and one
+  that moves the end of a CTU after a root skip by up to four cycles
+  (``tb/README.rst``, Surviving mutants).
 * The sign-off's DRC runs the kit's deck on 120 of the die's 600 windows and
-  does not judge markers in rules that stock blocks break too. W9's draw and
-  two more (``--seed 2`` and ``--seed 3``, runs M1 and M2) passed with no
-  judged marker; the memories are empty boxes there.
+  does not judge markers in rules that stock blocks break too. On L11 only
+  the default draw ran; the memories are empty boxes there.
+* The column check routes abstracts on the kit's tracks counted from the
+  chip's origin; it neither times the column nor joins its supplies. The
+  die's width, 295.056 um, is not a multiple of 0.192 um, which only matters
+  for the pitch of columns placed side by side (integration notes, The
+  column).
+* The cycle model is 20 to 43 cycles optimistic, so the cycle goal counts on
+  the testbench's figure (3,928 cycles a CTU on the workload) only.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``20e14ba`` (layout L10). Its release run W9 gave
+SIGNOFF PASS with 30 checks passed, worst setup +5.5 ps at SS and worst hold
++3.9 ps at FF, and caught 17 of the 20 mutants in control logic. A later run
+of 1.0, ``make signoff`` from a clean clone of commit ``3360fd3`` with an
+empty build folder on a 15-core machine, took 1 h 33 min, rebuilt the same
+final DEF (``1083282f6278d58d``) and gave SIGNOFF PASS with 29 checks passed
+(the ``lock`` check had nothing to compare in that clone). Every figure and
+own check equalled W9's except the mutant check: it proved mutant 99 equivalent
+and redrew it, so control logic scored 18 of 20 (survivors 9, 102 and 106),
+where W9 left an empty proof log and scored 17 of 20.

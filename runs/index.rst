@@ -127,6 +127,12 @@ M1     ``20e14ba``, layout of L10  sign-off ``drc``,  n/a         n/a       n/a 
 M2     ``20e14ba``, layout of L10  sign-off ``drc``,  n/a         n/a       n/a     n/a       0           134,200
                                    seed 3
 C10    ``8aaf254``                 CI, placement      n/a         n/a       n/a     n/a       n/a         134,207
+Q1     ``482068b``, views of L10   column check,      n/a         n/a       n/a     n/a       n/a         134,200
+                                   FAIL
+L11    ``1a68d74``, trials L11a    final              +6.8        0         >= 0    3 edges   0           134,207 /
+       to L11c                                                                                            29,988 um2
+W10    ``1a68d74``, layout of L11  whole sign-off,    +8.4        0         +4.6    3 edges   0           134,200
+                                   SIGNOFF PASS
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -188,6 +194,9 @@ Records:
 * ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), its own
   checks K12, and M1 and M2, the sign-off's ``drc`` on two further draws of
   windows.
+* ``signoff_7.rst``: release 1.1, with Q1, the column check failing on the
+  views of 1.0, L11 and its trials on the new outline, and W10, the whole sign-off of L11
+  (SIGNOFF PASS), with its output in ``signoff_w10.txt``.
 * ``signoff_5.rst``: L9 and its trials, the setup margin at the ports in
   the routed repair, W7, the whole sign-off of L9 with its three failures,
   L10 with their fixes and the channel bands (trials L10a and L10b), and
