@@ -41,12 +41,30 @@ without_scan_case {
 # wires, and sign-off read that path at -1.1 ps at SS once routed (trial L11b).
 set eco_setup_margin 5.0
 
+# Keep the south link outputs far inside their budgets
+# The stack check read the south link at -24.7 ps at SS (run K13). The upper instance's above_out_valid met its own
+# budget by 124 ps behind the core reset's gate, and the lower instance's input path holds the port's hold buffers,
+# so the output side must give up the difference.
+set eco_link_output_margin 180.0
+proc shift_link_outputs {margin} {
+  global func_sdc
+  set stream [open $func_sdc]
+  set text [read $stream]
+  close $stream
+  if {![regexp {set_output_delay\s+\{\*\}\$core_clock\s+-max\s+([0-9.]+)\s+\$link_out} $text -> budget]} {
+    error "no budget for the link outputs in $func_sdc"
+  }
+  namespace eval ::port_budgets [list set_output_delay {*}[namespace eval ::port_budgets {set core_clock}] \
+    -max [expr {$budget + $margin}] [get_ports -filter "direction == output" above_out_*]]
+}
+
 # Repair setup with a margin at the ports
 # The sign-off takes the port budgets' reference register at each corner alone and read setup at SS on the port
 # paths behind orig_valid 10 to 20 ps worse than this session of two corners (run W6), where the hold buffers of
 # the port margin below had used the difference. The ready ports get their margin in the hold repair alone: on
 # an earlier layout the setup repair could not give it to above_in_ready and then took back all its changes.
 shift_port_budgets $eco_port_setup_margin
+shift_link_outputs [expr {$eco_port_setup_margin + $eco_link_output_margin}]
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Repair hold with more margin at the ports and the memory inputs
@@ -65,6 +83,7 @@ set_input_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_inputs
 set_output_delay {*}$port_clock -min [expr {-$eco_port_hold_margin}] $data_outputs
 set_clock_uncertainty -hold [expr {$eco_port_hold_margin + 8.0}] $memory_clocks
 shift_port_budgets $eco_port_setup_margin $eco_port_setup_margin
+shift_link_outputs [expr {$eco_port_setup_margin + $eco_link_output_margin}]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 set_input_delay {*}$port_clock -min 0 $data_inputs
 set_output_delay {*}$port_clock -min 0 $data_outputs
