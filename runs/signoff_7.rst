@@ -162,3 +162,66 @@ port budgets' reference register (for example
 ``g_lane[0].u_lane.u_satd.pred_1[123]...`` in the sign-off at SS) and the
 order of lines are set aside. A script that is not kept compared them, and
 reported a changed clock uncertainty in a damaged copy.
+
+Own checks of W10 (K13)
+-----------------------
+
+The own checks of the same ``make signoff`` ran on L11c's final layout and
+views. All passed but one, so ``make signoff`` ended with exit 2:
+
+==================================  ======================================  ======
+check                               figure                                  result
+==================================  ======================================  ======
+no unknown control output           0 of 18,000 samples                     pass
+turnaround                          5 cycles                                pass
+scan shift, final netlist           8 of 8 chains                           pass
+utilization                         65.5 %                                  pass
+SLVT share                          3.1 % (limit 25 %)                      pass
+clock from the pin at SS            334.1 ps (limit 350), skew 54.2 ps      pass
+Liberty models against extracted    0.94 ps at most (limit 10 ps)           pass
+stack, column of four               every pin reached, 0 violations,        fail
+                                    198 link pairs met
+stack, link setup at SS             -24.7 ps from the models, -23.8 flat
+==================================  ======================================  ======
+
+The miss is the south link's valid::
+
+    ss: above_out_valid -> above_in_valid      -24.7    -23.8   -0.9     355.8    355.9   -0.1
+    CHECK FAIL stack ...,worst_slack=-24.7ps,largest_difference=1.1ps ss setup from the models
+    -24.7 ps at above_out_valid -> above_in_valid; ss setup flat -23.8 ps at above_out_valid -> above_in_valid
+
+In L10 the same path had +58.9 ps. The upper instance's ``above_out_valid``
+is the register ``above_out_valid_q`` gated by the core reset, and the gate's
+input from the reset synchronizer ran through an ``INVx1`` with nine loads
+and a 150 ps slew, for a clock-to-output of 723 ps at SS in the model. That
+met the port's own budget by 124 ps, so no repair touched it. In the lower
+instance the path from ``above_in_valid`` to ``u_above.words_held[4]`` holds
+three hold buffers of the port's hold margin (112 ps) and five AND gates.
+The placer had put most of ``above_line`` in the northeast, 75 to 130 um from
+the link pins.
+
+Layout L11d
+-----------
+
+The routed repair now keeps the south link outputs (``above_out_*``) 180 ps
+inside their budgets, on top of the 20 ps of every port, so that the output
+side gives up the stack's shortfall and the lower instance keeps its hold
+buffers. L11d is L11c's routed layout repaired again with that margin. The
+setup repair met ``above_out_valid`` again by resizing seven cells (it
+started from -80.8 ps against the tighter budget), and the routed repair
+ended at +4.5 ps of setup at SS with hold met at FF; its final DEF has the
+sha256 ``46390ca46b1ef83a``. The stack check on L11d's views passed:
+
+======  =====  =============================================  ==========  ==========
+corner  check  path                                           models      flat
+======  =====  =============================================  ==========  ==========
+SS      setup  ``above_out_valid`` to ``above_in_valid``      +77.7 ps    +78.2 ps
+SS      hold   ``above_out_data[9]`` to ``above_in_data[9]``  +332.0 ps   +332.1 ps
+FF      setup  ``above_out_valid`` to ``above_in_valid``      +481.8 ps   +482.2 ps
+FF      hold   ``above_out_data[5]`` to ``above_in_data[5]``  +145.4 ps   +145.4 ps
+======  =====  =============================================  ==========  ==========
+
+The ready path, which runs north, read +124.7 ps of setup at SS, and the
+column of four again routed every pin with no violation. W10's sign-off
+verdict belongs to L11c; the release is built on L11d, whose whole sign-off
+is W12.
