@@ -3,8 +3,8 @@ Integration notes
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
 times in a column of the SoC, one instance per wavefront CTU row. The die is
-295.056 x 198.144 um. The figures on this page come from layout L11 and its
-hand-off views as built and checked in W10, the whole sign-off of release 1.1
+295.056 x 198.144 um. The figures on this page come from layout L11d and its
+hand-off views as built and checked in W12, the whole sign-off of release 1.1
 (run record *Release 1.1: the outline on the track grid*), unless another run
 is named.
 
@@ -18,7 +18,7 @@ the top of the repository, where they are committed, and says which of them
 changed. The sign-off's ``rebuilt`` check holds the committed copies to the
 ones just built. Each committed file names its generator and the layout that
 it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
-(``def-sha256:af1dae1d3bea73c5`` for L11). Two builds of the same layout give
+(``def-sha256:46390ca46b1ef83a`` for L11d). Two builds of the same layout give
 the same bytes in every view.
 
 =================  ================================  ==============================================
@@ -48,7 +48,7 @@ constraints        ``tempest_rdo_func_ss.sdc`` to    each mode's constraints rea
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 The constraints are in ps and fF. The sign-off picks each port budget's
 reference register afresh on its own extraction, which can be a neighbor of
-the one in these files. In W10 every other line and value of the six files
+the one in these files. In W12 every other line and value of the six files
 equals the constraints that the sign-off timed, once the units (ns in the
 sign-off's files) and the order of lines are set aside, as a comparison by a
 script that is not kept found (run record *Release 1.1: the outline on the
@@ -61,8 +61,8 @@ the clock tree paths instead, ``scan_en`` is held at 0 in functional mode,
 and 12 APB inputs are never read (``apb_paddr[1:0]``, ``apb_pprot``,
 ``apb_penable`` and ``apb_pwdata[31:26]``). All 460 outputs have
 clock-to-output arcs. ``make liberty`` times every port from each model and
-from the extracted netlist, and in W9 (own checks K12) the two agreed
-within 1.04 ps (setup of ``pred_ready`` at FF), against a limit of 10 ps.
+from the extracted netlist, and in W12 (own checks K14) the two agreed
+within 0.81 ps (setup of ``pred_ready`` at SS), against a limit of 10 ps.
 
 Abstract
 ~~~~~~~~
@@ -152,7 +152,7 @@ edge to every west and east pin of every instance and to the outer link
 pins of the top and bottom instances (3,830 nets). It fails on a pin without
 an access point, a routing violation, a net without wires or a link pin
 pair that does not meet. On the views of 1.1 every pin was reached and the
-198 link pairs met, with no violation (run K13). On the committed views of
+198 link pairs met, with no violation (runs K13 and K14). On the committed views of
 1.0 the router found no access point for 2,625 pins, every west and east
 pin of the three upper instances (run Q1).
 
@@ -172,26 +172,30 @@ of both 10 um and 0.192 um (for example 360 um) keeps both grids.
 The link is registered on both sides and budgeted at 330 ps each way outside
 the macro, counted from the mean clock arrival at the port registers. The
 stack check times two instances whose ``clk`` pins are driven from one ideal
-pin, from the models and flat from both netlists. In W9 (own checks K12)
+pin, from the models and flat from both netlists. In W12 (own checks K14)
 the worst paths of each direction read:
 
 =================================================  =====  ========  =========  =========
 path                                               runs   check     models     flat
 =================================================  =====  ========  =========  =========
-``above_in_ready`` to ``above_out_ready``          north  SS setup  +130.9 ps  +131.4 ps
-``above_out_valid`` to ``above_in_valid``          south  SS setup  +58.9 ps   +59.5 ps
-``above_out_data[13]`` to ``above_in_data[13]``    south  FF hold   +138.0 ps  +138.2 ps
-``above_in_ready`` to ``above_out_ready``          north  FF hold   +158.5 ps  +158.7 ps
+``above_in_ready`` to ``above_out_ready``          north  SS setup  +124.7 ps  +125.1 ps
+``above_out_valid`` to ``above_in_valid``          south  SS setup  +77.7 ps   +78.2 ps
+``above_out_data[5]`` to ``above_in_data[5]``      south  FF hold   +145.4 ps  +145.4 ps
+``above_in_ready`` to ``above_out_ready``          north  FF hold   +155.5 ps  +155.6 ps
 =================================================  =====  ========  =========  =========
 
 Ready runs north and data south, so these slacks bound the skew between the
 ``clk`` pins of two adjacent instances: the lower instance's clock may arrive
-at most 130.9 ps after and 58.9 ps before the upper one's (at SS, from the
+at most 124.7 ps after and 77.7 ps before the upper one's (at SS, from the
 models; the hold slacks at FF bound it less). The ready handshake runs
 through both instances, so its two ports, ``above_in_ready`` and
 ``above_out_ready``, keep 100 ps more than the other link ports outside the
 macro (430 ps each way) in the constraints of every stage and of the
-sign-off. A new layout must still pass the stack check.
+sign-off. The south link outputs (``above_out_*``) keep another 180 ps inside
+their budgets in the flow's routed repair, because ``above_out_valid`` passes
+the core reset's gate, whose clock-to-output had met its own budget while the
+stack missed by 24.7 ps (run K13). A new layout must still pass the stack
+check.
 
 The macro holds only three CTU lines of the row above. The bottom instance's
 south link must therefore feed a line store in the SoC that holds a whole CTU
@@ -226,9 +230,9 @@ port registers, from which every port budget counts:
 corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
         shortest to longest     port registers                           port registers
 ======  ======================  ================  =====================  =================
-SS      234.4 to 313.6 ps       269.4 ps          47.9 to 52.4 ps        50.3 ps
+SS      234.5 to 313.6 ps       269.4 ps          47.9 to 52.4 ps        50.3 ps
 TT      189.3 to 253.2 ps       217.6 ps          35.6 to 39.0 ps        37.4 ps
-FF      166.0 to 222.8 ps       191.4 ps          28.7 to 31.4 ps        30.1 ps
+FF      166.1 to 222.9 ps       191.5 ps          28.7 to 31.4 ps        30.1 ps
 ======  ======================  ================  =====================  =================
 
 Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
@@ -236,12 +240,12 @@ latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
 along the models' tables as the transition at the pin grows. These figures
-come from the views of layout L11, which W10 rebuilt from commit
-``1a68d74`` with the same bytes as the committed ones. The flow reads
-334.0 ps from the pin to the latest sink at SS on L11, and 54.2 ps of skew,
+come from the views of layout L11d, which W12 rebuilt from commit
+``1fea413`` with the same bytes as the committed ones. The flow reads
+334.1 ps from the pin to the latest sink at SS on L11d, and 54.3 ps of skew,
 against the specification's limit of 350 ps (specification, Insertion and
 skew). The sign-off's ``clocks`` figures, 305.7 ps of
-latency and 46.5 ps of skew at SS in W10, read lower, because they take the
+latency and 46.5 ps of skew at SS in W12, read lower, because they take the
 mean of the early and late arrival on the sign-off's own extraction.
 
 After a core reset, restart the instance at the start of a CTU row, send the
@@ -275,7 +279,7 @@ the core, and the macro routes no signal above M7. Connect the straps to the
 chip's bumps or to the top-level mesh from above.
 
 The macro's static IR drop, 1.52 % on VDD (10.6 mV) and 1.38 % on VSS at TT
-on the workload's 112.9 mW (run W10, layout L11), assumes that each rail is fed at bump
+on the workload's 112.9 mW (run W12, layout L11d), assumes that each rail is fed at bump
 sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
 x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
 50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
@@ -295,7 +299,7 @@ and should start it 16 cycles after the PB's last prediction word. With that
 partner a CTU of the present RTL takes 3,928 cycles on the workload, 3,955 on
 the second no-skip case and 3,999 where CTUs of 85 and 1 records alternate,
 against the specification's 4,096. The hand-off views in ``views/`` come from
-layout L11 of this RTL (see the README for which commit each figure comes
+layout L11d of this RTL (see the README for which commit each figure comes
 from).
 
 That figure, and every cycle figure of the specification, holds only while
@@ -351,7 +355,7 @@ figures are therefore estimates as far as the memories go:
   above all, and the internal slack behind the models' minimum period;
 * the clock insertion to the memory clock pins and the skew over them, whose
   load comes from the typical view;
-* the power of 112.9 mW at TT on the workload (W10), of which 33.8 mW is the
+* the power of 112.9 mW at TT on the workload (W12), of which 33.8 mW is the
   memories': 21.0 mW from their typical Liberty views, about 3.0 mW an
   instance, and 12.8 mW that the specification adds for them (2.0 mW for
   each 256x128 and 0.8 mW for the 128x64); and the IR drop, which feeds the

@@ -3,11 +3,13 @@ Tempest-RDO 1.1 release note
 
 Tempest-RDO 1.1 is the hard macro ``tempest_rdo``, the coding-tree
 rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
-1.0625 GHz. The version is given in ``VERSION``. The release is the commit
-that brings ``VERSION`` to 1.1: layout L11, the RTL of 1.0 routed on a die
-of 295.056 x 198.144 um (final DEF sha256 ``af1dae1d3bea73c5``). Later commits
-add the records of its release run and change no design, constraint, flow
-or view file.
+1.0625 GHz. The version is given in ``VERSION``. The release is layout L11d,
+the RTL of 1.0 routed on a die of 295.056 x 198.144 um (final DEF sha256
+``46390ca46b1ef83a``), whose views were committed in ``1fea413``. Its
+whole sign-off W12 passed with ``--record``. The release run, ``make
+signoff`` with ``--release`` from a clean clone of the release commit, has
+not been run yet, so 1.1 has not passed the release bars. Later commits
+add records and change no design, constraint, flow or view file.
 
 What changed from 1.0
 ---------------------
@@ -27,10 +29,10 @@ die                                    295.056 x 198.180 um        295.056 x 198
 die area                               58,474.2 um2                58,463.6 um2
 north margin                           2.160 um                    2.124 um
 column pitch                           198.336 um, with a gap      198.144 um, abutted
-column check, routed column of four    none                        passes (K13); fails on
+column check, routed column of four    none                        passes (K14); fails on
                                                                    1.0's views (Q1)
-layout                                 L10                         L11
-final DEF sha256                       ``1083282f6278d58d``        ``af1dae1d3bea73c5``
+layout                                 L10                         L11d
+final DEF sha256                       ``1083282f6278d58d``        ``46390ca46b1ef83a``
 =====================================  ==========================  ==========================
 
 The core of 290.736 x 193.860 um, its 718 rows, the memories' places and
@@ -40,7 +42,7 @@ that the groups that spread to the north end (``orig_*``, ``recon_*``,
 ``pred_*``) moved up to 48 nm south with the shorter edge; the pin table
 gives every offset.
 
-The layout was rebuilt from synthesis with 1.0's flow and two changes, each
+The layout was rebuilt from synthesis with 1.0's flow and three changes, each
 with a report behind it (run record *Release 1.1: the outline on the track
 grid*):
 
@@ -50,6 +52,9 @@ grid*):
 * The repair on routed wires keeps 5 ps of setup at internal endpoints
   through its hold repair, because its hold buffers had taken one reference
   builder path to -1.1 ps at SS in the sign-off's timing.
+* The same repair keeps the south link outputs 180 ps inside their budgets,
+  because the stack check read the south link's valid at -24.7 ps at SS on
+  the layout before (L11c), while each port met its own budget.
 
 The stack check now routes a column of four abstracts, abutted at the die
 height with its origin on the chip's 0.192 um grid, with OpenROAD's router,
@@ -104,8 +109,9 @@ three commands; its views are those committed there, from layout L10.
 Sign-off
 --------
 
-W10, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of commit
-``1a68d74`` with the flow build of L11 copied in (the views rebuilt), gave::
+W12, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` from a clean
+clone of commit ``1fea413`` with the flow build of L11d copied in (the views
+rebuilt, the committed ones equal), gave::
 
     SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
     levels, faults, record
@@ -113,17 +119,27 @@ W10, ``make signoff SIGNOFF_RECORD=--record`` from a clean clone of commit
 =====  ================  ================  ================
 mode   SS setup, hold    TT setup, hold    FF setup, hold
 =====  ================  ================  ================
-func   +8.4, +29.9       +125.1, +17.9     +178.9, +4.6
-shift  +4,577.2, +29.9   +4,649.1, +17.9   +4,680.1, +4.6
+func   +3.0, +29.9       +117.6, +17.9     +174.7, +4.6
+shift  +4,577.2, +29.9   +4,649.1, +17.9   +4,680.0, +4.6
 =====  ================  ================  ================
 
-Setup at SS and hold at FF keep more than 1.0's margins (+5.5 ps and
-+3.9 ps in W9). The sign-off's clock figures are 305.7 ps of latency and
-46.5 ps of skew at SS, with 21.9 ps of port skew; the IR drop is 1.52 % on
-VDD and 1.38 % on VSS at 112.9 mW. The record is ``runs/signoff_7.rst`` and
-the recorded figures are in ``runs/signoff.csv``. The own checks of W10
-(K13) and the release run W11 from this commit are recorded in the commits
-after it. No item is open in the sign-off's pending list.
+Hold at FF keeps more than 1.0's margin (+3.9 ps in W9), and setup at SS
+less (+5.5 ps in W9): the routed repair's own extraction read the worst
+reference builder path at +4.5 ps, under its 5 ps margin, after the hold
+buffers and the new routes, and the sign-off read it at +3.0 ps. No further
+round of repair was run. The sign-off's clock figures are 305.7 ps of
+latency and 46.5 ps of skew at SS, with 21.9 ps of port skew; the IR drop is
+1.52 % on VDD and 1.38 % on VSS at 112.9 mW. The record is
+``runs/signoff_7.rst`` and the recorded figures are in ``runs/signoff.csv``.
+Every own check of the same run passed (K14): clock insertion 334.2 ps from
+the pin at SS with 54.2 ps of skew, the Liberty models within 0.81 ps of the
+extracted timing, the stack's link at +77.7 ps of setup at SS and +145.4 ps
+of hold at FF from the models (+78.2 and +145.4 ps flat), and the column of
+four routed with every pin reached. No item is open in the sign-off's pending list.
+
+W10, the whole sign-off of the layout before (L11c), also gave SIGNOFF PASS
+(+8.4 ps of setup at SS), but its stack check failed at -24.7 ps on the
+south link (K13), and W11, the release run of L11c, was stopped.
 
 Open items
 ----------
@@ -132,15 +148,18 @@ Open items
   a 10 % derate at every corner, their power is the specification's figure,
   and the GDS holds only their outline and pins. Every figure that rests on
   them is an estimate, as the integration notes list.
-* The margins are small: +8.4 ps of setup at SS and +4.6 ps of hold at FF,
-  which the flow's repair keeps with 20 ps of setup and 40 ps of hold margin
-  at the ports and 5 ps of setup elsewhere, at a cost of 7,582 hold buffers
-  in the routed repair and 15,102 in the layout (13,322 in 1.0).
+* The release run of 1.1 from a clean clone of the release commit, with
+  ``--release``, has not been run.
+* The margins are small: +3.0 ps of setup at SS, below 1.0's +5.5 ps, and
+  +4.6 ps of hold at FF, which the flow's repair keeps with 20 ps of setup and
+  40 ps of hold margin at the ports, 180 ps more of setup at the south link
+  outputs and 5 ps of setup elsewhere, at a cost of 7,554 hold buffers in the
+  routed repair and 15,074 in the layout (13,322 in 1.0).
 * Global routing of L11 ended with three gcell edges one track into the
   layers' reserve, which detailed routing then routed without a violation.
   The stage's limit of five was raised from two after 1.0's layout, and its
   reason was written again before L11 was built.
-* Three mutants of the sign-off's draw survive in W10, within its bars (29
+* Three mutants of the sign-off's draw survive in W12, within its bars (29
   of 30 caught, and 18 of 20 in control logic): one that no input can reach
   in the record walk, one that can at most repeat a neighbor read, and one
   that moves the end of a CTU after a root skip by up to four cycles

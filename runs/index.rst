@@ -131,8 +131,18 @@ Q1     ``482068b``, views of L10   column check,      n/a         n/a       n/a 
                                    FAIL
 L11    ``1a68d74``, trials L11a    final              +6.8        0         >= 0    3 edges   0           134,207 /
        to L11c                                                                                            29,988 um2
-W10    ``1a68d74``, layout of L11  whole sign-off,    +8.4        0         +4.6    3 edges   0           134,200
-                                   SIGNOFF PASS
+W10    ``1a68d74``, layout of      whole sign-off,    +8.4        0         +4.6    3 edges   0           134,200
+       L11c                        SIGNOFF PASS
+K13    ``1a68d74``, layout of      own checks, stack  n/a         n/a       n/a     n/a       n/a         134,200
+       L11c                        FAIL
+W11    ``b309fc0``, layout of      release run,       n/a         n/a       n/a     3 edges   n/a         134,200
+       L11c                        stopped
+L11d   ``1fea413``, L11c repaired  final              +4.5        0         >= 0    3 edges   0           134,207
+       again
+W12    ``1fea413``, layout of      whole sign-off,    +3.0        0         +4.6    3 edges   0           134,200
+       L11d                        SIGNOFF PASS
+K14    ``1fea413``, layout of      own checks         n/a         n/a       n/a     n/a       n/a         134,200
+       L11d
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -195,8 +205,12 @@ Records:
   checks K12, and M1 and M2, the sign-off's ``drc`` on two further draws of
   windows.
 * ``signoff_7.rst``: release 1.1, with Q1, the column check failing on the
-  views of 1.0, L11 and its trials on the new outline, and W10, the whole sign-off of L11
-  (SIGNOFF PASS), with its output in ``signoff_w10.txt``.
+  views of 1.0, L11 and its trials on the new outline, W10, the whole sign-off of L11c
+  (SIGNOFF PASS), with its output in ``signoff_w10.txt``, K13, its own checks
+  with the stack check's failure, W11, the release run of L11c stopped for
+  that failure, L11d, which mends it, and W12, the whole sign-off of L11d
+  (SIGNOFF PASS), with its output in ``signoff_w12.txt``, and K14, its own
+  checks.
 * ``signoff_5.rst``: L9 and its trials, the setup margin at the ports in
   the routed repair, W7, the whole sign-off of L9 with its three failures,
   L10 with their fixes and the channel bands (trials L10a and L10b), and

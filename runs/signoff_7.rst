@@ -225,3 +225,71 @@ The ready path, which runs north, read +124.7 ps of setup at SS, and the
 column of four again routed every pin with no violation. W10's sign-off
 verdict belongs to L11c; the release is built on L11d, whose whole sign-off
 is W12.
+
+W11, a release run stopped
+--------------------------
+
+W11 was the release run of L11c: a clean clone of the release candidate
+``b309fc0`` with an empty build folder, in which the flow had been built at
+commit ``1a68d74`` (whose flow inputs are the same) while W10's sign-off was
+ending. It rebuilt the final DEF ``af1dae1d3bea73c5`` and the views with
+the committed bytes, and its sign-off was stopped after six minutes, once
+K13 had shown the stack failure on the same layout. It gave no verdict.
+
+Whole sign-off W12 on layout L11d
+---------------------------------
+
+W12 is ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` in a clean
+clone of commit ``1fea413`` beside the repository, with a copy of L11d's
+flow build without its views, as in W10. The sign-off took 1 hour 50
+minutes at ``-j 8``, alone on the machine, with a peak of 37.4 GB in use::
+
+    SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
+    levels, faults, record
+
+The check lines, their notes and the figures are in ``runs/signoff_w12.txt``,
+and the recorded figures in ``runs/signoff.csv``, which now hold L11d's.
+
+=====  ================  ================  ================
+mode   SS setup, hold    TT setup, hold    FF setup, hold
+=====  ================  ================  ================
+func   +3.0, +29.9       +117.6, +17.9     +174.7, +4.6
+shift  +4,577.2, +29.9   +4,649.1, +17.9   +4,680.0, +4.6
+=====  ================  ================  ================
+
+Every other figure lies within 0.1 % of W10's (cell area 27,881 um2, utilization 65.5 %, wire length 1.45 m with 1,775,949 vias,
+power 112.9 mW, IR drop 1.52 % and 1.38 %, clock latency 305.7 ps and skew
+46.5 ps at SS, port skew 21.9 ps, DRC with no judged marker and 84,848
+stock markers), and the mutant check again proved mutant 99 equivalent
+(29 of 30, 18 of 20; survivors 9, 102 and 106). The worst setup at SS,
++3.0 ps from ``u_ref.u_window.line[160]`` to
+``u_ref.g_window[2].dc_halves[10]``, is under 1.0's +5.5 ps. The routed
+repair's own extraction had read the same path at +4.5 ps, under its 5 ps
+margin, after its hold buffers and the new routes, and no further round of
+repair was run. Hold at FF, +4.6 ps, is above 1.0's +3.9 ps. The six
+constraint files of L11d's views again equal the sign-off's, by the same
+comparison as in W10.
+
+The own checks of the same ``make signoff`` (K14) all passed, and it ended
+with exit 0:
+
+==================================  ======================================  ======
+check                               figure                                  result
+==================================  ======================================  ======
+no unknown control output           0 of 18,000 samples                     pass
+turnaround                          5 cycles                                pass
+scan shift, final netlist           8 of 8 chains                           pass
+utilization                         65.5 %                                  pass
+SLVT share                          3.1 % (limit 25 %)                      pass
+clock from the pin at SS            334.2 ps (limit 350), skew 54.2 ps      pass
+Liberty models against extracted    0.81 ps at most (limit 10 ps)           pass
+stack, column of four               every pin reached, 0 violations,        pass
+                                    198 link pairs met
+stack, link at SS and FF            setup +77.7 ps at SS, hold +145.4 ps    pass
+                                    at FF from the models (+78.2, +145.4
+                                    flat)
+==================================  ======================================  ======
+
+The release run, ``make signoff SIGNOFF_RECORD=--release`` from a clean
+clone of the release commit with an empty build folder, was not run: it
+would have taken about two hours beyond the session's time.
