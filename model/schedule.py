@@ -253,10 +253,12 @@ ARM_READERS = ((1, 3), (2, 12), (3, 48))
 
 
 def regions_released(started, skipped=()):
-    """Node 3 of depth 1, node 12 of depth 2 and node 48 of depth 3 have each started or been pruned.
+    """Each last reader has started, or every node of its depth up to it has started or been pruned.
 
     `started` holds the PB indices of each depth released so far."""
-    return all(node in started[depth] or pruned(skipped, depth, node) for depth, node in ARM_READERS)
+    return all(node in started[depth]
+               or all(k in started[depth] or pruned(skipped, depth, k) for k in range(node + 1))
+               for depth, node in ARM_READERS)
 
 
 # Neighbor line of one PB in the reference builder

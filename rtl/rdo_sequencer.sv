@@ -491,10 +491,15 @@ module rdo_sequencer
 
   // The next CTU's first 448 merge words overwrite u_recon0 and the top-left
   // quarter of every other depth. Arm its stream early once depth 0 has sent its
-  // last final pass and its last word is written, and once node 3 of depth 1, node
-  // 12 of depth 2 and node 48 of depth 3, the last readers of those quarters, have
-  // started or been pruned. The stream then holds at word 448 until the line reads
-  // are done.
+  // last final pass and its last word is written, and once every reader of those
+  // quarters has started or been pruned. At depths 1 to 3 that holds once node 3,
+  // 12 or 48 has started, or once the depth's scan has passed that node with none
+  // up to it still gathered. A pruned node 48 alone says nothing of the nodes ahead
+  // of it. The stream then holds at word 448 until the line reads are done.
+  function automatic logic [5:0] last_reader(input logic [1:0] depth);
+    return (depth == 2'd1) ? 6'd3 : ((depth == 2'd2) ? 6'd12 : 6'd48);
+  endfunction
+
   logic       root_written;
   logic [2:0] readers_started;
   logic [2:0] readers_pruned;
@@ -509,16 +514,20 @@ module rdo_sequencer
         root_written <= 1'b1;
       end
       for (int d = 1; d < 4; d++) begin
-        if (pick_valid && pick_depth == 2'(d) && view_switch[d]
-            && gather_pb[d] == ((d == 1) ? 6'd3 : ((d == 2) ? 6'd12 : 6'd48))) begin
+        if (pick_valid && pick_depth == 2'(d) && view_switch[d] && gather_pb[d] == last_reader(2'(d))) begin
+          readers_started[d-1] <= 1'b1;
+        end
+
+        // scan past the last reader with nothing up to it waiting
+        if (scan_index[d] > {1'b0, last_reader(2'(d))}
+            && !(gather_valid[d] && gather_pb[d] <= last_reader(2'(d)))) begin
           readers_started[d-1] <= 1'b1;
         end
       end
     end
   end
 
-  assign readers_pruned = {skipped_root | skipped_depth1[3] | skipped_depth2[12], skipped_root | skipped_depth1[3],
-                           skipped_root};
+  assign readers_pruned = {3{skipped_root}};
   assign root_sent = scan_end[0] & ~gather_valid[0] & (state[0] == PB_EMPTY);
   assign arm_early = ~ctu_start & ~successor_armed & (parked_count == 11'd1024) & root_sent & root_written
                      & ((readers_started | readers_pruned) == 3'b111);

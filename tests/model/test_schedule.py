@@ -222,7 +222,7 @@ def test_stall_row_reached_without_skip():
     assert len(set(figures.values())) > 1
 
 
-def test_pruned_nodes_count_as_started():
+def test_pruned_last_readers_wait_for_their_depth():
     # the model runs no early skip, so the arm's rule for pruned nodes is tested on its own
     none = {1: set(), 2: set(), 3: set()}
     all_started = {1: set(range(4)), 2: set(range(16)), 3: set(range(64))}
@@ -233,4 +233,7 @@ def test_pruned_nodes_count_as_started():
     assert schedule.regions_released(before_quadrant_3, {(1, 3)})
     assert not schedule.regions_released(before_quadrant_3, {(1, 2)})
     assert not schedule.regions_released(before_quadrant_3, {(2, 12)})
-    assert schedule.regions_released({1: {3}, 2: {12}, 3: set()}, {(2, 12)})
+    assert not schedule.regions_released({1: {3}, 2: {12}, 3: set()}, {(2, 12)})
+    assert schedule.regions_released({1: {3}, 2: {12}, 3: set(range(48))}, {(2, 12)})
+    assert not schedule.regions_released({1: set(range(4)), 2: set(range(12)), 3: set(range(40))}, {(1, 3)})
+    assert schedule.regions_released({1: set(range(4)), 2: set(range(12)), 3: set(range(48))}, {(1, 3)})
