@@ -29,6 +29,7 @@ module apb_bridge (
   // Synchronize resets into both domains
   logic apb_reset_pclk_n;
   logic core_reset_pclk_n;
+  logic core_reset_level_n;
   logic apb_reset_clk_n;
 
   reset_sync u_apb_reset_pclk (
@@ -37,10 +38,11 @@ module apb_bridge (
     .rst_n_sync (apb_reset_pclk_n)
   );
 
-  reset_sync u_core_reset_pclk (
-    .clk        (pclk),
-    .arst_n     (rst_n),
-    .rst_n_sync (core_reset_pclk_n)
+  reset_level_sync u_core_reset_pclk (
+    .clk         (pclk),
+    .arst_n      (rst_n),
+    .rst_n_sync  (core_reset_pclk_n),
+    .rst_n_level (core_reset_level_n)
   );
 
   reset_sync u_apb_reset_clk (
@@ -49,15 +51,21 @@ module apb_bridge (
     .rst_n_sync (apb_reset_clk_n)
   );
 
+  // The answer and handshake registers take the core reset from its level copy, so
+  // that at each edge they all act on one value of it. A launch also waits while
+  // the reset is asserted and not yet copied, so that no access starts on a core
+  // side that has already been reset.
   logic apb_reset;
   logic core_reset_seen;
+  logic core_reset_level;
   logic clear_pclk;
   logic clear_clk;
 
-  assign apb_reset       = ~apb_reset_pclk_n;
-  assign core_reset_seen = ~core_reset_pclk_n;
-  assign clear_pclk      = apb_reset | core_reset_seen;
-  assign clear_clk       = ~rst_core_n | ~apb_reset_clk_n;
+  assign apb_reset        = ~apb_reset_pclk_n;
+  assign core_reset_seen  = ~core_reset_pclk_n;
+  assign core_reset_level = ~core_reset_level_n;
+  assign clear_pclk       = apb_reset | core_reset_level;
+  assign clear_clk        = ~rst_core_n | ~apb_reset_clk_n;
 
   // APB side
   logic        request_toggle;
@@ -91,7 +99,7 @@ module apb_bridge (
 
   assign launch   = apb_psel & ~pready_q & ~busy & ~core_reset_seen & (acknowledge_sync == acknowledge_seen);
   assign answered = busy & (acknowledge_sync != acknowledge_seen);
-  assign refused  = apb_psel & ~pready_q & core_reset_seen;
+  assign refused  = apb_psel & ~pready_q & core_reset_level;
 
   always_ff @(posedge pclk) begin
     if (clear_pclk) begin
