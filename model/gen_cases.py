@@ -139,6 +139,7 @@ class Case:
         self.ctus = []
         self.lines = {}
         self.loop_lines = False
+        self.skipped_nodes = None
 
 
 def workload_case():
@@ -563,6 +564,70 @@ def alternating_case():
     return case
 
 
+def prune48_case():
+    config = model.Config(pic_width=6, pic_height=1, num_modes=8, rates=[0] * 8,
+                          merge_rate=0, split_rate=0, skip_scale=4096,
+                          lambdas=[1024] * 52, early_skip=True, strong_smoothing=True)
+    case = Case("prune48", config)
+    case.skipped_nodes = {(1, 3)}
+    rng = Random(12)
+
+    # Give node 3 of depth 1 the exact merge, so that it is skipped and depth-3 nodes 48 to 63
+    # are pruned, and every other node a merge of unrelated noise, which no depth can skip
+    for column in range(6):
+        original = rng.integers(0, 256, (64, 64))
+        merges = {}
+        for depth, index in model.PREORDER:
+            size = model.node_size(depth)
+            x0, y0 = model.node_origin(depth, index)
+            if (depth, index) == (1, 3):
+                prediction = original[y0:y0 + size, x0:x0 + size].copy()
+            else:
+                prediction = rng.integers(0, 256, (size, size))
+            merges[(depth, index)] = (rng.integers(0, 8), prediction)
+        case.ctus.append(model.CtuInput(column, 0, 20, original, merges))
+    return case
+
+
+def edge_config(pic_width, pic_height, last_width, last_height):
+    return model.Config(pic_width=pic_width, pic_height=pic_height, last_width=last_width,
+                        last_height=last_height, num_modes=8, rates=[8 + 4 * entry for entry in range(8)],
+                        merge_rate=40, split_rate=20, skip_scale=0,
+                        lambdas=[256 + 64 * qp for qp in range(52)], early_skip=False, strong_smoothing=True)
+
+
+def noise_ctu(column, row, rng):
+    original = rng.integers(0, 256, (64, 64))
+    merges = exact_merges(original, rng, lambda depth, index: depth == 3)
+    return model.CtuInput(column, row, 20, original, merges)
+
+
+def edge_right_case():
+    config = edge_config(3, 2, 3, 7)
+    case = Case("edge_right", config)
+    case.loop_lines = True
+    rng = Random(13)
+
+    # Run row 0 to its right-edge CTU, 32 samples wide, and go on into row 1
+    for column in range(3):
+        case.ctus.append(noise_ctu(column, 0, rng))
+    case.ctus.append(noise_ctu(0, 1, rng))
+    return case
+
+
+def edge_bottom_case():
+    config = edge_config(6, 2, 7, 3)
+    case = Case("edge_bottom", config)
+    rng = Random(14)
+
+    # Code the bottom row, 32 lines high, under lines of noise
+    for column in range(6):
+        case.lines[(0, column)] = rng.integers(0, 256, 64)
+    for column in range(6):
+        case.ctus.append(noise_ctu(column, 1, rng))
+    return case
+
+
 CASES = {
     "workload": workload_case,
     "skip": skip_case,
@@ -573,6 +638,9 @@ CASES = {
     "smoothing": smoothing_case,
     "sustained": sustained_case,
     "alternating": alternating_case,
+    "prune48": prune48_case,
+    "edge_right": edge_right_case,
+    "edge_bottom": edge_bottom_case,
 }
 
 
@@ -606,6 +674,11 @@ def run_case(case):
             outputs["merge"] += [(merge_index << 128) | word for word in model.node_words(prediction)]
 
         result = engine.run_ctu(ctu)
+        if case.skipped_nodes is not None:
+            skipped = {key for key, node in result.nodes.items() if node.skipped}
+            if skipped != case.skipped_nodes:
+                raise ValueError(f"{case.name}: CTU ({ctu.ctu_x},{ctu.ctu_y}) skips {sorted(skipped)}, "
+                                 f"expected {sorted(case.skipped_nodes)}")
         for depth in range(4):
             outputs[f"pred{depth}"] += result.pred_words[depth]
         outputs["decision"] += result.records

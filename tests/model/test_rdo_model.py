@@ -703,6 +703,38 @@ def test_bright_case_top_row_tail():
         assert result.nodes[(1, 0)].merge_won and not result.nodes[(1, 1)].merge_won
 
 
+def test_prune48_skips_node_3_of_depth_1_in_every_ctu():
+    case = gen_cases.prune48_case()
+    writes = dict(model.writes_for(case.config))
+    assert writes[model.REG_PIC_SIZE] == 0x0001_0006 and writes[model.REG_CTRL] == 0x7
+    assert writes[model.REG_SKIP_SCALE] == 4096 and writes[model.REG_MERGE_RATE] == 0
+    assert all(writes[model.REG_LAMBDA0 + 4 * qp] == 1024 for qp in range(52))
+    assert all(writes[model.REG_MODE0 + 4 * entry] == mode for entry, mode in enumerate(model.RESET_MODES))
+
+    engine = model.Engine(case.config)
+    for ctu in case.ctus:
+        result = engine.run_ctu(ctu)
+        skipped = [key for key, node in result.nodes.items() if node.skipped]
+        print(f"CTU ({ctu.ctu_x},{ctu.ctu_y}): skipped {skipped}")
+        assert ctu.ctu_y == 0 and ctu.qp == 20
+        assert skipped == [(1, 3)]
+        assert not any(result.nodes[(3, index)].searched for index in range(48, 64))
+        assert all(result.nodes[(3, index)].searched for index in range(48))
+
+
+@pytest.mark.parametrize("name,pic_size,pic_last", [("edge_right", 0x0002_0003, 0x0007_0003),
+                                                    ("edge_bottom", 0x0002_0006, 0x0003_0007)])
+def test_edge_cases_keep_the_workload_conditions(name, pic_size, pic_last):
+    case = gen_cases.CASES[name]()
+    writes = dict(model.writes_for(case.config))
+    assert writes[model.REG_PIC_SIZE] == pic_size and writes[model.REG_PIC_LAST] == pic_last
+    assert writes[model.REG_CTRL] == 0x5 and writes[model.REG_NUM_MODES] == 8
+    assert writes[model.REG_MERGE_RATE] == 40 and writes[model.REG_SPLIT_RATE] == 20
+    assert all(writes[model.REG_MODE0 + 4 * k] >> 16 == 8 + 4 * k for k in range(8))
+    assert all(writes[model.REG_LAMBDA0 + 4 * qp] == 256 + 64 * qp for qp in range(52))
+    assert len(case.ctus) >= 4 and all(ctu.qp == 20 for ctu in case.ctus)
+
+
 # Committed cases
 
 def test_cases_are_current(tmp_path):
