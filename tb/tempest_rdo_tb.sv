@@ -158,10 +158,16 @@ module tempest_rdo_tb;
   string test_name;
   string case_name;
   string case_dir;
+  string case_list;
+  string case_names [$];
+  int case_latencies [$];
+  int case_number = 0;
+  int unsigned case_start_cycle = 0;
   int unsigned seed;
   real clk_period;
   int unsigned cycle_limit;
   int partner_latency;
+  int run_latency;
   int late_block;
   int south_hold;
 
@@ -253,6 +259,12 @@ module tempest_rdo_tb;
   int pred_taken = 0;
   int words_moved = 0;
   bit outputs_complete = 0;
+
+  // Figures over the cases of a workload run
+  realtime first_orig_time = 0.0;
+  realtime last_record_time = 0.0;
+  int figure_cycles = -1;
+  bit figure_printed = 0;
 
   // Register model
   logic [31:0] shadow [0:1023];
@@ -538,6 +550,8 @@ module tempest_rdo_tb;
   task automatic drive_orig();
     logic [21:0] sideband;
     if (orig_moves) begin
+      if (orig_index == 0)
+        first_orig_time = $realtime - clk_period / 2.0;
       orig_index++;
       orig_shown = 0;
       last_activity = cycle;
@@ -767,6 +781,7 @@ module tempest_rdo_tb;
         skips_seen++;
       if (decision_data[44]) begin
         ctu_done_cycle[ctus_done] = cycle;
+        last_record_time = $realtime + clk_period / 2.0;
         note($sformatf("CTU %0d (%0d,%0d) decided, records to %0d, cycle %0d",
                        ctus_done, decision_data[52:45], decision_data[60:53], decision_index, cycle));
         ctus_done++;
@@ -891,7 +906,7 @@ module tempest_rdo_tb;
                      pred_index[0], pred_count[0], pred_index[1], pred_count[1], pred_index[2], pred_count[2],
                      pred_index[3], pred_count[3], decision_index, decision_count, above_out_index, above_out_count,
                      ring_tail - ring_head, handshake_text()));
-    if (cycle > cycle_limit)
+    if (cycle - case_start_cycle > cycle_limit)
       fail($sformatf("run limit of %0d cycles reached", cycle_limit));
   endtask
 
@@ -1625,7 +1640,7 @@ module tempest_rdo_tb;
     above_late_max = late;
   endtask
 
-  task automatic finish_run();
+  task automatic finish_case();
     int interval;
     int longest;
 
@@ -1645,23 +1660,99 @@ module tempest_rdo_tb;
       fail($sformatf("%0d records with skip set, info.hex expects %0d", skips_seen, skip_count));
     check_status(1'b1);
     check_register(REG_ID);
+    note($sformatf("case %s: %0d CTUs, %0d records, %0d prediction words, %0d cycles", case_name, ctus_done,
+                   decision_index, pred_taken, cycle - case_start_cycle));
+    if (test_name != "workload")
+      return;
 
     // Longest interval between the last records of consecutive CTUs, from the third CTU on
-    if (test_name == "workload") begin
-      if (ctu_count < 3)
-        fail("the workload needs at least three CTUs for ctu_cycles");
-      longest = 0;
-      for (int ctu = 2; ctu < ctu_count; ctu++) begin
-        interval = int'(ctu_done_cycle[ctu] - ctu_done_cycle[ctu - 1]);
-        note($sformatf("CTU %0d took %0d cycles", ctu, interval));
-        if (interval > longest)
-          longest = interval;
-      end
-      $display("FIGURE ctu_cycles %0d", longest);
+    if (ctu_count < 3)
+      fail("the workload needs at least three CTUs for ctu_cycles");
+    longest = 0;
+    for (int ctu = 2; ctu < ctu_count; ctu++) begin
+      interval = int'(ctu_done_cycle[ctu] - ctu_done_cycle[ctu - 1]);
+      note($sformatf("CTU %0d took %0d cycles", ctu, interval));
+      if (interval > longest)
+        longest = interval;
     end
-    note($sformatf("%0d CTUs, %0d records, %0d prediction words, %0d cycles", ctus_done, decision_index, pred_taken, cycle));
-    $display("BENCH PASS");
-    $finish;
+    if (case_latencies[case_number] > 0) begin
+      $display("CASE %s ctu_cycles %0d at partner latency %0d, not in the figure", case_name, longest, partner_latency);
+    end else begin
+      $display("CASE %s ctu_cycles %0d", case_name, longest);
+      if (longest > figure_cycles)
+        figure_cycles = longest;
+    end
+
+    // Bound the power window by the first case
+    if (case_number == 0) begin
+      $display("FIGURE power_from_ns %0d", int'($floor(first_orig_time)));
+      $display("FIGURE power_to_ns %0d", int'($ceil(last_record_time)));
+    end
+
+    // Give the figure once no later case runs at the run's latency, so that a
+    // failing case further on still leaves it in the log
+    foreach (case_latencies[later])
+      if (later > case_number && case_latencies[later] == 0)
+        return;
+    if (figure_cycles >= 0 && !figure_printed) begin
+      $display("FIGURE ctu_cycles %0d", figure_cycles);
+      figure_printed = 1;
+    end
+  endtask
+
+  // Split the case list into names and their own partner latencies (name@N)
+  task automatic parse_cases();
+    string entry;
+    int start;
+    int at;
+    start = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i < case_list.len() && case_list[i] != ",")
+        continue;
+      entry = case_list.substr(start, i - 1);
+      start = i + 1;
+      at = -1;
+      for (int k = 0; k < entry.len(); k++)
+        if (entry[k] == "@")
+          at = k;
+      if (at == 0 || entry.len() == 0)
+        fail($sformatf("case list '%s' has an empty name", case_list));
+      if (at < 0) begin
+        case_names.push_back(entry);
+        case_latencies.push_back(0);
+      end else begin
+        case_names.push_back(entry.substr(0, at - 1));
+        case_latencies.push_back(entry.substr(at + 1, entry.len() - 1).atoi());
+        if (case_latencies[$] < 1)
+          fail($sformatf("case %s: partner latency '%s' must be a number of 1 or more", case_names[$],
+                         entry.substr(at + 1, entry.len() - 1)));
+      end
+    end
+    if (case_names.size() > 1 && test_name != "workload")
+      fail($sformatf("test %s takes one case, +case=%s names %0d", test_name, case_list, case_names.size()));
+  endtask
+
+  task automatic select_case(input int number);
+    case_number = number;
+    case_name = case_names[number];
+    partner_latency = case_latencies[number] > 0 ? case_latencies[number] : run_latency;
+    case_start_cycle = cycle;
+    load_case();
+    cycle_limit = 50000 + 30000 * ctu_count;
+    if (case_names.size() > 1)
+      note($sformatf("case %0d of %0d: %s, partner latency %0d cycles", number + 1, case_names.size(), case_name,
+                     partner_latency));
+  endtask
+
+  // Hold the core in reset while the next case is loaded, then write its configuration
+  task automatic start_next_case(input int number);
+    repeat (16) @(posedge clk);
+    wait_between_edges();
+    assert_core_reset();
+    note("core reset before the next case");
+    select_case(number);
+    repeat (64) @(posedge clk);
+    release_core_reset();
   endtask
 
   initial begin
@@ -1686,14 +1777,14 @@ module tempest_rdo_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "normal";
-    if (!$value$plusargs("case=%s", case_name))
-      case_name = "workload";
+    if (!$value$plusargs("case=%s", case_list))
+      case_list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
-    if (!$value$plusargs("partner_latency=%d", partner_latency))
-      partner_latency = PARTNER_LATENCY;
-    if (partner_latency < 1)
-      fail($sformatf("partner latency %0d: the partner can start a return no earlier than the cycle after the PB's last word", partner_latency));
+    if (!$value$plusargs("partner_latency=%d", run_latency))
+      run_latency = PARTNER_LATENCY;
+    if (run_latency < 1)
+      fail($sformatf("partner latency %0d: the partner can start a return no earlier than the cycle after the PB's last word", run_latency));
     if (!$value$plusargs("late_block=%d", late_block))
       late_block = 0;
     if (late_block < 0)
@@ -1721,25 +1812,31 @@ module tempest_rdo_tb;
       "normal", "apb", "rst_core", "rst_apb", "rst_short": set_stalls(32, 1'b0, 256);
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    note($sformatf("test %s, case %s, seed %0d, clk period %0.5f ns, partner latency %0d cycles", test_name, case_name, seed,
-                   clk_period, partner_latency));
+    note($sformatf("test %s, case %s, seed %0d, clk period %0.5f ns, partner latency %0d cycles", test_name, case_list, seed,
+                   clk_period, run_latency));
     if (late_block > 0 || south_hold > 0 || added_stall[MERGE] > 0 || added_stall[RECON] > 0 || added_stall[PRED] > 0
         || added_stall[DECISION] > 0)
       note($sformatf("block 3 latency %0d, south hold %0d, added stalls merge %0d recon %0d pred %0d decision %0d in 256",
                      late_block, south_hold, added_stall[MERGE], added_stall[RECON], added_stall[PRED], added_stall[DECISION]));
     shadow_reset();
-    load_case();
-    cycle_limit = 50000 + 30000 * ctu_count;
+    parse_cases();
+    select_case(0);
 
     apply_initial_resets();
     check_register(REG_ID);
-    case (test_name)
-      "apb": run_register_checks();
-      "rst_core": run_core_reset();
-      "rst_apb": run_apb_reset();
-      "rst_short": run_short_resets();
-      default: run_plain();
-    endcase
-    finish_run();
+    foreach (case_names[number]) begin
+      if (number > 0)
+        start_next_case(number);
+      case (test_name)
+        "apb": run_register_checks();
+        "rst_core": run_core_reset();
+        "rst_apb": run_apb_reset();
+        "rst_short": run_short_resets();
+        default: run_plain();
+      endcase
+      finish_case();
+    end
+    $display("BENCH PASS");
+    $finish;
   end
 endmodule
