@@ -66,7 +66,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload",
+      "+test=workload +case=workload,edge_right,edge_bottom,prune48@100",
       "+test=stall +case=workload +seed=1",
       "+test=stall +case=edges +seed=2",
       "+test=stall +case=skip +seed=3",
