@@ -69,9 +69,9 @@ reason = "request and acknowledge toggles of the APB handshake, each through a t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.rst_n_sync", "u_core_reset.stage1", "u_core_reset.rst_n_sync"]
+to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.rst_n_sync", "u_apb.u_core_reset_pclk.rst_n_level", "u_core_reset.stage1", "u_core_reset.rst_n_sync"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released by a two-stage synchronizer in clk and in pclk"
+reason = "core reset, asserted asynchronously and released by a two-stage synchronizer in clk and in pclk; in pclk a level copy is registered from the first stage and changes only at pclk edges"
 
 [[crossing]]
 scheme = "reset"
@@ -93,6 +93,9 @@ reason = "the answer is held in clk from the acknowledge toggle's flip until the
 # Supply bumps: each rail's M9 straps, every 50 um along y, the rails 25 um apart in x.
 # A bump pad covers 16 um of its strap, so it feeds five points along it.
 [power]
+# activity of the sustained workload alone, the first case of the workload run
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
 sources.VDD = [
   ["M9", 39.66, 17.0], ["M9", 39.66, 21.0], ["M9", 39.66, 25.0], ["M9", 39.66, 29.0], ["M9", 39.66, 33.0],
   ["M9", 39.66, 67.0], ["M9", 39.66, 71.0], ["M9", 39.66, 75.0], ["M9", 39.66, 79.0], ["M9", 39.66, 83.0],
