@@ -217,8 +217,7 @@ An access gets ``apb_pslverr`` and changes nothing when it:
 * writes ``ID`` or ``STATUS``;
 * writes a ``MODE`` field (bits 5:0) outside 0 to 10 and 26 to 34, or a
   ``NUM_MODES`` field (bits 3:0) outside 1 to 8;
-* arrives while the core reset is asserted or not yet released in the
-  ``pclk`` domain.
+* arrives while the core reset is seen in the ``pclk`` domain (see Resets).
 
 Read data is 0 with ``apb_pslverr``. ``apb_prdata`` and ``apb_pslverr`` change
 only at the ``pclk`` edge that raises ``apb_pready``, or at a ``pclk`` edge while
@@ -250,8 +249,15 @@ clock after the pin rises.
   left column and above lines are cleared, and every stream starts again at
   the start of a CTU row after the release, with the above lines of that row
   sent again: the senders and the partner must be reset with the core. The
-  configuration must be written again before ``CTRL.ENABLE`` is set. While the core reset is seen in the
-  ``pclk`` domain, every APB access completes at once with ``apb_pslverr``.
+  configuration must be written again before ``CTRL.ENABLE`` is set.
+* The ``pclk`` domain sees the core reset from the first rising ``pclk`` edge
+  after ``rst_n`` falls (the second, when the fall comes just before the
+  first) until the second rising edge after it rises, so a pulse shorter than
+  a ``pclk`` period, or one while ``pclk`` is stopped, is seen for one cycle.
+  While it is seen, every APB access completes at once with ``apb_pslverr``.
+  An access that is already waiting when it becomes seen completes the same
+  way at the next edge, one wait state later. This is the case of the first
+  access after such a short pulse.
 * ``presetn`` alone clears the APB bridge and leaves the core running with its
   configuration.
 * While ``rst_n`` is low, every ``*_ready`` and ``*_valid`` output of the streams
