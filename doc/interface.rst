@@ -288,9 +288,10 @@ line read against a merge stream write     the line read wins; the merge word wa
                                            line reads never pause once started, and
                                            areas of depth 0 come from the line buffer
 next CTU's merge words against the         words 0 to 447 are parked only after depth 0's
-previous CTU's reads                       last reconstruction is written and the last
-                                           readers of their regions have started; the
-                                           rest wait for the line reads
+previous CTU's reads                       last reconstruction is written and every node
+                                           of depths 1 to 3 that reads a neighbor in their
+                                           regions has started or been pruned; the rest
+                                           wait for the line reads
 lane read against a neighbor read of an    the neighbor read wins; the lanes take a block
 original memory                            of another depth or wait a cycle
 decision records against node writes of    records of a CTU are all sent before the next

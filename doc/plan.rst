@@ -239,9 +239,13 @@ otherwise. Because W and H are multiples of 8, only nodes of depths 0 to 2
 can cross. Every node is searched, reconstructed and sent east as in a whole
 CTU, on the samples that the west stream carries beyond the edge, and the
 neighbor rules apply to every PB, whatever its class. With early skip off, the
-passes, the streams and the cycle count therefore do not depend on the edge.
-With it on, a crossing or outside node is never skipped, so its subtree is
-searched where a whole CTU might prune it. The decision changes as follows:
+passes and the streams therefore do not depend on the edge. The cycle count
+does, because a PB beyond the edge has no available neighbors and does not
+wait for its predecessors. The depth-3 chain of an edge CTU is short, the lanes
+set its time, and depth 0 takes its candidate blocks ahead of depths 1 and 2
+(see Sequencing). With early skip on, a crossing or outside node is never
+skipped, so its subtree is searched where a whole CTU might prune it. The
+decision changes as follows:
 
 * an outside node is a leaf with ``J_final = 0``, is never skipped and gets no
   record;
@@ -329,14 +333,17 @@ The worst order of records is a CTU of 85 records after one of 1. The decision
 port sends one record a cycle (see Sequencing), so that order adds 84 cycles
 to the period. The RTL of run W5 sends one every 3 cycles, and there the
 workload's 57 records after 1 add 168. The figure that counts against the
-target is the worst order's, taken on the ``workload`` case and on the
+target is the worst interval of the testbench's workload run. It runs the
+``workload`` case, a row of whole CTUs, then ``edge_right``, which crosses a
+row end after a right-edge CTU 32 samples wide, and ``edge_bottom``, a bottom
+row 32 lines high. The worst order of records is taken by hand on the
 ``alternating`` case, whose CTUs alternate between 85 records and 1.
 
 The cycle-level model of the sequencer (``model/schedule.py``) follows the
 RTL cycle by cycle: the pick, the reference builder's walk over neighbor
 units, the memory ports with merge parking, the east port and the partner,
 the cost unit's latencies and the CTU's end with its line reads and records.
-On both no-skip cases with eight modes it gives the figure of the
+It models whole CTUs only. On both no-skip cases with eight modes it gives the figure of the
 testbench's workload run of the RTL to the cycle, and every interval between
 last records within 10 cycles. The RTL columns below are that run with the
 sequencer traced (``make bench-trace``), which prints the 4,425 cycles of run
@@ -479,6 +486,16 @@ first, then the final pass of depth 3, then depth-3 candidate blocks, then the
 final passes of depths 2 and 1 in their windows, then the candidate blocks of
 depths 2, 1 and 0, in that order.
 
+In a CTU on the picture's right or bottom edge, depth 0's candidate blocks go
+ahead of those of depths 2 and 1. The lanes rather than the depth-3 chain set
+the time of such a CTU, and depth 0 picked last would send its last final pass
+just before the CTU ends. The next CTU's merge stream, which waits for depth
+0's last reconstruction (see Memory ports), would then start only at the end,
+and the next CTU would take 4,713 cycles between last records in the
+testbench's ``edge_right`` case (run T1). With depth 0 first it takes 4,036
+there and in ``edge_bottom`` (run T2), and at most 4,064 over last widths and
+heights of 8 to 56 samples and a corner CTU (run T3).
+
 The cost unit decides each depth-3 leaf as it comes, because every node of
 depths 0 to 2 keeps its own children's sum. A late leaf of depth 1 or 2
 therefore holds no decision of the depths below it, and the cost unit's queue
@@ -584,8 +601,8 @@ following hold:
 
 * depth 0 has sent its last final pass, and the last word of transform block
   3 has come back and been written;
-* node 3 of depth 1, node 12 of depth 2 and node 48 of depth 3 have each
-  started or been pruned;
+* at depths 1 to 3, node 3, 12 or 48 has started, or the depth's scan has
+  passed it and no PB up to it waits to start;
 * the CTU's own 1,024 merge words are parked.
 
 The stream then runs up to word 448 and is held there until the CTU's line
@@ -595,9 +612,10 @@ line samples are kept in the line buffer. Words 256 to 447 fill the regions
 of node 0 of depth 1, nodes 0 to 3 of depth 2 and nodes 0 to 15 of depth 3,
 the top-left quarter of each depth. The last PB of each depth that reads a
 neighbor there is the node named above, whose above-left sample is the
-quarter's bottom-right one, and a PB reads its neighbors before it starts. A
-pruned node reads nothing, which is why it counts as started, and no line
-read falls in the quarter. The merge indexes that these words bring replace
+quarter's bottom-right one, and a PB reads its neighbors before it starts. An
+early skip can prune that node, and the nodes ahead of it in the depth can
+then still wait, so the scan's position stands for it. No line read falls in
+the quarter. The merge indexes that these words bring replace
 those of the same nodes, which issue no more blocks in the CTU.
 
 The line buffer holds depth 0's right column and bottom row, 128 samples
