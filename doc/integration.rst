@@ -248,10 +248,11 @@ skew). The sign-off's ``clocks`` figures, 305.7 ps of
 latency and 46.5 ps of skew at SS in W12, read lower, because they take the
 mean of the early and late arrival on the sign-off's own extraction.
 
-After a core reset, restart the instance at the start of a CTU row, send the
-above lines of that row again, write the configuration, and set
-``CTRL.ENABLE``. The partner and the stream senders must be reset with the
-core. An APB reset alone leaves the core running with its configuration.
+A core reset of any instance needs the whole column restarted with it, from
+the start of the picture: every instance, the line store, the partners, the
+stream senders and the receivers of the records. Then write the configuration
+of every instance and set ``CTRL.ENABLE``. An APB reset alone leaves the core
+running with its configuration.
 
 In scan shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]``.

@@ -138,7 +138,8 @@ Decision records
 Each CTU's decided tree is sent in pre-order, one 64-bit record a node that the
 decided tree visits, after the CTU's decision. A node that lies wholly outside
 the picture gets no record, so a CTU on the picture's right or bottom edge
-sends fewer. Records of one CTU precede any of the next.
+sends fewer. Records of one CTU precede any of the next. While
+``decision_ready`` is high, a CTU's records leave one a cycle, with no gap.
 
 ===========  ===============  ==============================================
 bits         field            meaning
@@ -189,7 +190,7 @@ offset    register          type  reset        fields
 0x000     ``ID``            RO    0x5244_4F01  identification
 0x004     ``CTRL``          RW    0x0000_0004  0 ``ENABLE``, 1 ``EARLY_SKIP``,
                                                2 ``STRONG_SMOOTHING``
-0x008     ``STATUS``        RO    0            0 ``BUSY`` (a CTU is in search),
+0x008     ``STATUS``        RO    0            0 ``BUSY`` (a CTU is in progress),
                                                31:16 ``CTU_COUNT`` (CTUs decided
                                                since reset, wrapping)
 0x00C     ``PIC_SIZE``      RW    0x0001_0001  7:0 ``PIC_WIDTH`` and 23:16
@@ -210,6 +211,14 @@ offset    register          type  reset        fields
 ========  ================  ====  ===========  ==========================================
 
 ``MODE0`` to ``MODE7`` reset to modes 0, 1, 26, 10, 2, 34, 6 and 30 with rate 0.
+
+``STATUS.BUSY`` is 1 from a CTU's start until the CTU ends, once every PB sent
+east has come back, the CTU is decided, its line has been read out and its own
+1,024 merge words are in. Its records can still be leaving then.
+
+Change ``PIC_WIDTH`` only between pictures, while the engine is idle or after
+the previous picture's last CTU has started, because every row takes exactly
+``PIC_WIDTH`` lines.
 
 An access gets ``apb_pslverr`` and changes nothing when it:
 
@@ -232,10 +241,17 @@ Configuration and the engine
 
 The engine copies what it uses (``CTRL``, ``PIC_SIZE``, ``PIC_LAST``, the shortlist, the rates,
 ``SKIP_SCALE`` and the lambda of the CTU's QP) when a CTU's search starts. A
-write during a search therefore takes effect at the next CTU, and two writes to
-one register take effect in the order of the APB. ``CTRL.ENABLE`` at 0 lets the
-current CTU finish and starts no other. The west stream still loads the free
-half of the original memory.
+CTU's search starts once ``CTRL.ENABLE`` is 1, the CTU before it has ended and
+sent its last record, its 256 original words are in and, in rows after the
+first, its above lines x and x + 1 are held (line x alone in the last column).
+A write completed before then applies to that CTU, and a write still in flight
+then may or may not. A write during a search therefore takes effect at the
+next CTU, and two writes to one register take effect in the order of the APB.
+
+``CTRL.ENABLE`` at 0 lets the current CTU finish and starts no other. The
+original stream still fills every free half of the original memory (both
+halves after a reset, two CTUs), and the merge stream takes the 1,024 words of
+the next CTU to be searched.
 
 Resets
 ------
@@ -248,8 +264,11 @@ clock after the pin rises.
   and leaves the APB side running. A CTU in progress is dropped, the held
   left column and above lines are cleared, and every stream starts again at
   the start of a CTU row after the release, with the above lines of that row
-  sent again: the senders and the partner must be reset with the core. The
-  configuration must be written again before ``CTRL.ENABLE`` is set.
+  sent again, so the senders and the partner must be reset with the core. In
+  a column, a core reset of any instance needs the whole column
+  restarted with it from the start of the picture: every instance, the line
+  store, the partners and the receivers of the records. The configuration
+  must be written again before ``CTRL.ENABLE`` is set.
 * The ``pclk`` domain sees the core reset from the first rising ``pclk`` edge
   after ``rst_n`` falls (the second, when the fall comes just before the
   first) until the second rising edge after it rises, so a pulse shorter than
@@ -259,10 +278,13 @@ clock after the pin rises.
   way at the next edge, one wait state later. This is the case of the first
   access after such a short pulse.
 * ``presetn`` alone clears the APB bridge and leaves the core running with its
-  configuration.
-* While ``rst_n`` is low, every ``*_ready`` and ``*_valid`` output of the streams
-  is low, even with the clock stopped, so that no word moves at the edge where
-  the reset asserts nor while it is held. The first word can move at the first
+  configuration. An access may start at the first ``pclk`` edge after
+  ``presetn`` rises. ``apb_pready`` stays low until the APB reset is released
+  in the ``pclk`` domain, and the access then completes normally.
+* Once ``rst_n`` falls, every ``*_ready`` and ``*_valid`` output of the streams
+  goes low, even with the clock stopped. A word can still move at the first
+  rising ``clk`` edge after ``rst_n`` falls, and none moves from the second
+  edge on while the reset is held. The first word can move at the first
   rising edge after the release completes.
 * An APB access in flight when either reset asserts may or may not take
   effect. No access is replayed or invented by a reset of either side.

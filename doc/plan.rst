@@ -553,8 +553,11 @@ and where a block checks that its merge word is parked.
 The decision port sends one record a cycle. The record walk follows the
 decided depth of each 8x8 area rather than the split bit of the record just
 read, and it finds each node one ahead, so that the node memory's address
-comes from a register and the memory is read every cycle. The walk holds in a
-cycle in which a node write takes the port. Two records can be in flight when
+comes from a register and the memory is read every cycle. The walk would hold
+in a cycle in which a node write takes the port, but no node write meets it.
+The cost unit decides nothing while the walk runs, the root's write comes in
+the cycle before the walk's first read, and the next CTU's search starts only
+after the last record has left. Two records can be in flight when
 ``decision_ready`` falls, so a two-entry buffer stands ahead of the decision
 output register and ``decision_ready`` only enables registers. An assertion
 checks that each record's split bit matches the walk's choice from the decided
