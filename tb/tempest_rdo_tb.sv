@@ -1365,13 +1365,15 @@ module tempest_rdo_tb;
     if (stop)
       repeat (PCLK_STOP_CYCLES) @(posedge clk);
 
-    // Expect the first access to be refused while the pclk side still sees the reset
+    // Expect the first access refused one wait state late
+    // Its setup phase meets the edge at which the pclk side starts to see the
+    // pulse, so it is already waiting then and ends at the third edge.
     apb_access(1'b1, REG_MERGE_RATE, 32'h0000_00C3, 4'b1111, read_data, error, 0, stop);
-    if (error !== 1'b1 || read_data !== 32'h0 || access_waits != 0)
-      fail($sformatf("write in the first pclk cycle after the core reset: pslverr %b data %h after %0d wait states, expected pslverr with 0 at once",
-                     error, read_data, access_waits));
-    note($sformatf("first access after the release refused at once, at rising pclk edge %0d after it",
-                   access_edge - release_edge));
+    if (error !== 1'b1 || read_data !== 32'h0 || access_waits != 1 || access_edge - release_edge != 3)
+      fail($sformatf("write in the first pclk cycle after the core reset: pslverr %b data %h after %0d wait states at rising pclk edge %0d after the release, expected pslverr with 0 after 1 wait state at edge 3",
+                     error, read_data, access_waits, access_edge - release_edge));
+    note($sformatf("first access after the release refused after %0d wait state, at rising pclk edge %0d after it",
+                   access_waits, access_edge - release_edge));
     access_mark = access_count;
 
     // Expect the next access to complete, and the configuration at reset
