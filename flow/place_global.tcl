@@ -25,11 +25,14 @@ foreach pair $memory_pairs {
 }
 
 # Place once, then stitch the chains by location
-global_placement -density $place_density -pad_left 1 -pad_right 1
+# Placement is routability driven, because trial L12a left M2 over capacity along one tap column at x 125 um,
+# 20 to 36 um north of the memory row, where the reference builder's window multiplexers (AO32, OA222, AO221)
+# stood at 59 % of the area, and global routing ended with 6 edges there.
+global_placement -density $place_density -pad_left 1 -pad_right 1 -routability_driven
 stitch_scan_chains $dir/scan_chains.txt
 
 # Place again with the chains and the lockup latch in
-global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -incremental
+global_placement -density $place_density -pad_left 1 -pad_right 1 -timing_driven -routability_driven -incremental
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} {
     odb::dbBlockage_destroy $blockage
