@@ -492,9 +492,9 @@ the time of such a CTU, and depth 0 picked last would send its last final pass
 just before the CTU ends. The next CTU's merge stream, which waits for depth
 0's last reconstruction (see Memory ports), would then start only at the end,
 and the next CTU would take 4,713 cycles between last records in the
-testbench's ``edge_right`` case (run T1). With depth 0 first it takes 4,036
-there and in ``edge_bottom`` (run T2), and at most 4,064 over last widths and
-heights of 8 to 56 samples and a corner CTU (run T3).
+testbench's ``edge_right`` case (run Y3). With depth 0 first it takes 4,036
+there and in ``edge_bottom`` (run Y4), and at most 4,064 over last widths and
+heights of 8 to 56 samples and a corner CTU (run Y5).
 
 The cost unit decides each depth-3 leaf as it comes, because every node of
 depths 0 to 2 keeps its own children's sum. A late leaf of depth 1 or 2

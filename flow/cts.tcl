@@ -178,8 +178,10 @@ if {[llength $cells] % 2} {
 }
 
 # Route the spine wide
+# The net from the clk pin to the spine's root buffer keeps the default rule. It is 2.6 um long, and the abstract
+# holds the metal within 1 um of the die edge to the minimum width, which a wide wire there breaks wherever the
+# router tapers less of it (64 nm in trial L12b).
 create_ndr -name spine_wide -width $spine_wire_widths -spacing $spine_wire_spacings
-assign_ndr -ndr spine_wide -net clk
 foreach inst $trunk {
   assign_ndr -ndr spine_wide -net [[output_of $inst] getName]
 }

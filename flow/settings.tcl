@@ -83,8 +83,8 @@ set west_layers {M4}
 set east_layers {M4 M6}
 set link_layers {M5 M7}
 # The stacked column leaves no channel between instances, so the corner group stands on the west edge.
-# It alternates M6 and M4 with clk first on M6, the spine's own layer, so that the wide root net leaves
-# the pin without a via stack and same-layer neighbours stand two pin pitches apart.
+# It alternates M6 and M4 with clk first on M6, the spine's own layer, so that the root net leaves the pin
+# without a via stack and same-layer neighbours stand two pin pitches apart.
 set corner_layers {M6 M4}
 set pin_spacing 0.192
 set corner_pins_start 4.0
