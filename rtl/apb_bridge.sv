@@ -38,10 +38,15 @@ module apb_bridge (
     .rst_n_sync (apb_reset_pclk_n)
   );
 
-  reset_level_sync u_core_reset_pclk (
+  reset_sync u_core_reset_pclk (
+    .clk        (pclk),
+    .arst_n     (rst_n),
+    .rst_n_sync (core_reset_pclk_n)
+  );
+
+  reset_level_sync u_core_level_pclk (
     .clk         (pclk),
     .arst_n      (rst_n),
-    .rst_n_sync  (core_reset_pclk_n),
     .rst_n_level (core_reset_level_n)
   );
 

@@ -69,9 +69,9 @@ reason = "request and acknowledge toggles of the APB handshake, each through a t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.rst_n_sync", "u_core_reset.stage1", "u_core_reset.rst_n_sync"]
+to = ["u_apb.u_core_reset_pclk.stage1", "u_apb.u_core_reset_pclk.rst_n_sync", "u_apb.u_core_level_pclk.stage1", "u_core_reset.stage1", "u_core_reset.rst_n_sync"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released by a two-stage synchronizer in clk and in pclk; the level copy in pclk is registered from that synchronizer's first stage"
+reason = "core reset, asserted asynchronously and released by a two-stage synchronizer in clk and in pclk; a second pclk synchronizer gives the APB side a copy whose second stage has no asynchronous clear"
 
 [[crossing]]
 scheme = "reset"
