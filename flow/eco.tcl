@@ -36,10 +36,11 @@ without_scan_case {
   read_corner_parasitics $spef
   repair_design
 }
-# Keep 5 ps of setup at every other endpoint through the setup and hold repairs
+# Keep 10 ps of setup at every other endpoint through the setup and hold repairs
 # With none, the hold repair put four buffers on a reference builder path whose setup it took to 0 ps on estimated
-# wires, and sign-off read that path at -1.1 ps at SS once routed (trial L11b).
-set eco_setup_margin 5.0
+# wires, and sign-off read that path at -1.1 ps at SS once routed (trial L11b). With 5 ps, the setup repair of trial
+# L12d ended a reference builder path at +4.2 ps on its wires, and the hold buffers and new routes took it to -1.3 ps.
+set eco_setup_margin 10.0
 
 # Keep the south link outputs far inside their budgets
 # The stack check read the south link at -24.7 ps at SS (run K13). The upper instance's above_out_valid met its own

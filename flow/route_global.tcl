@@ -24,7 +24,7 @@ report_corners $dir route_global_first
 
 # Repair setup and hold on the global routes, and route the changes
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_global_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -132,6 +132,9 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DHL* *_ASAP7_75t_
 set place_density 0.62
 set place_max_fanout 24
 set setup_margin 0.0
+# The repair on global routes keeps 10 ps, because in trial L12d the reference builder's worst path left it 8 ps
+# short and the routed repair, which only sizes cells, ended it at -1.2 ps behind 59 ps of clock skew
+set route_global_setup_margin 10.0
 set place_max_utilization 0.70
 
 # Scan
