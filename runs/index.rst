@@ -143,6 +143,27 @@ W12    ``1fea413``, layout of      whole sign-off,    +3.0        0         +4.6
        L11d                        SIGNOFF PASS
 K14    ``1fea413``, layout of      own checks         n/a         n/a       n/a     n/a       n/a         134,200
        L11d
+Y3     ``a09a5b1`` with the new    testbench runs,    n/a         n/a       n/a     n/a       n/a         n/a
+       cases                       FAIL
+Y4     ``5a044b9``                 testbench runs     n/a         n/a       n/a     n/a       n/a         n/a
+Y5     ``5a044b9``, cases made     testbench runs     n/a         n/a       n/a     n/a       n/a         n/a
+       for the run
+L12a   ``5a044b9``                 global route,      n/a         n/a       n/a     6 edges   n/a         n/a
+                                   stopped
+L12b   ``8ab32be``                 views, stopped     n/a         n/a       n/a     5 edges   0           n/a
+L12c   ``58f9ce8``                 final              +6.3        0         >= 0    4 edges   0           n/a
+W13    ``b091f68``, layout of      whole sign-off,    n/a         n/a       n/a     4 edges   n/a         134,792
+       L12c                        stopped
+L12d   ``cafdbf3`` RTL, margins    final              -1.2        -8.2      >= 0    5 edges   0           134,799
+       of 1.1
+L12e   as L12d, routed repair      final              -1.2        -8.2      >= 0    5 edges   0           134,799
+       at 10 ps
+L12    ``cafdbf3``                 final              +13.6       0         >= 0    4 edges   0           134,799 /
+                                                                                                          30,039 um2
+W14    ``cafdbf3``, layout of      whole sign-off,    +9.0        0         +4.5    4 edges   0           134,792
+       L12                         SIGNOFF PASS
+K15    ``cafdbf3``, layout of      own checks         n/a         n/a       n/a     n/a       n/a         134,792
+       L12
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -204,6 +225,11 @@ Records:
 * ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), its own
   checks K12, and M1 and M2, the sign-off's ``drc`` on two further draws of
   windows.
+* ``release_1_2.rst``: release 1.2, with Y3, the new testbench cases
+  failing on the RTL of 1.1, Y4 and Y5, the mended RTL, the layout trials
+  L12a to L12e and L12, W13, the whole sign-off stopped on its crossing
+  check, W14, the whole sign-off of L12 (SIGNOFF PASS), with its output in
+  ``signoff_w14.txt``, and K15, its own checks.
 * ``signoff_7.rst``: release 1.1, with Q1, the column check failing on the
   views of 1.0, L11 and its trials on the new outline, W10, the whole sign-off of L11c
   (SIGNOFF PASS), with its output in ``signoff_w10.txt``, K13, its own checks
@@ -228,5 +254,5 @@ Records:
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
 
-``layout.png`` is the routed layout of L10, drawn by ``make
+``layout.png`` is the routed layout of L12, drawn by ``make
 picture_final`` and reduced by ``make runs/layout.png``.
