@@ -3,9 +3,9 @@ Integration notes
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
 times in a column of the SoC, one instance per wavefront CTU row. The die is
-295.056 x 198.144 um. The figures on this page come from layout L11d and its
-hand-off views as built and checked in W12, the whole sign-off of release 1.1
-(run record *Release 1.1: the outline on the track grid*), unless another run
+295.056 x 198.144 um. The figures on this page come from layout L12 and its
+hand-off views as built and checked in W14, the whole sign-off of release 1.2
+(run record *Release 1.2: three defects of 1.1 mended*), unless another run
 is named.
 
 Views
@@ -18,7 +18,7 @@ the top of the repository, where they are committed, and says which of them
 changed. The sign-off's ``rebuilt`` check holds the committed copies to the
 ones just built. Each committed file names its generator and the layout that
 it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
-(``def-sha256:46390ca46b1ef83a`` for L11d). Two builds of the same layout give
+(``def-sha256:a8bd7b31d4d3854e`` for L12). Two builds of the same layout give
 the same bytes in every view.
 
 =================  ================================  ==============================================
@@ -48,11 +48,11 @@ constraints        ``tempest_rdo_func_ss.sdc`` to    each mode's constraints rea
 The kit has one set of extraction rules, so one SPEF serves SS, TT and FF.
 The constraints are in ps and fF. The sign-off picks each port budget's
 reference register afresh on its own extraction, which can be a neighbor of
-the one in these files. In W12 every other line and value of the six files
-equals the constraints that the sign-off timed, once the units (ns in the
-sign-off's files) and the order of lines are set aside, as a comparison by a
-script that is not kept found (run record *Release 1.1: the outline on the
-track grid*).
+the one in these files. In W12, on layout L11d, every other line and value
+of the six files equalled the constraints that the sign-off timed, once the
+units (ns in the sign-off's files) and the order of lines are set aside, as
+a comparison by a script that is not kept found (run record *Release 1.1:
+the outline on the track grid*). That comparison was not repeated on L12.
 
 Each model holds, for every timed port, setup and hold (setup alone for the
 two resets, whose hold is a false path), clock-to-output, and the input
@@ -61,8 +61,9 @@ the clock tree paths instead, ``scan_en`` is held at 0 in functional mode,
 and 12 APB inputs are never read (``apb_paddr[1:0]``, ``apb_pprot``,
 ``apb_penable`` and ``apb_pwdata[31:26]``). All 460 outputs have
 clock-to-output arcs. ``make liberty`` times every port from each model and
-from the extracted netlist, and in W12 (own checks K14) the two agreed
-within 0.81 ps (setup of ``pred_ready`` at SS), against a limit of 10 ps.
+from the extracted netlist, and in W14 (own checks K15) the two agreed
+within 5.57 ps (setup of ``pred_ready`` at FF, where the model asks 5.57 ps
+less than the netlist), against a limit of 10 ps.
 
 Abstract
 ~~~~~~~~
@@ -172,21 +173,21 @@ of both 10 um and 0.192 um (for example 360 um) keeps both grids.
 The link is registered on both sides and budgeted at 330 ps each way outside
 the macro, counted from the mean clock arrival at the port registers. The
 stack check times two instances whose ``clk`` pins are driven from one ideal
-pin, from the models and flat from both netlists. In W12 (own checks K14)
+pin, from the models and flat from both netlists. In W14 (own checks K15)
 the worst paths of each direction read:
 
 =================================================  =====  ========  =========  =========
 path                                               runs   check     models     flat
 =================================================  =====  ========  =========  =========
-``above_in_ready`` to ``above_out_ready``          north  SS setup  +124.7 ps  +125.1 ps
-``above_out_valid`` to ``above_in_valid``          south  SS setup  +77.7 ps   +78.2 ps
-``above_out_data[5]`` to ``above_in_data[5]``      south  FF hold   +145.4 ps  +145.4 ps
-``above_in_ready`` to ``above_out_ready``          north  FF hold   +155.5 ps  +155.6 ps
+``above_in_ready`` to ``above_out_ready``          north  SS setup  +162.7 ps  +163.2 ps
+``above_out_valid`` to ``above_in_valid``          south  SS setup  +103.7 ps  +104.2 ps
+``above_out_data[25]`` to ``above_in_data[25]``    south  FF hold   +145.2 ps  +145.2 ps
+``above_in_ready`` to ``above_out_ready``          north  FF hold   +156.6 ps  +156.7 ps
 =================================================  =====  ========  =========  =========
 
 Ready runs north and data south, so these slacks bound the skew between the
 ``clk`` pins of two adjacent instances: the lower instance's clock may arrive
-at most 124.7 ps after and 77.7 ps before the upper one's (at SS, from the
+at most 162.7 ps after and 103.7 ps before the upper one's (at SS, from the
 models; the hold slacks at FF bound it less). The ready handshake runs
 through both instances, so its two ports, ``above_in_ready`` and
 ``above_out_ready``, keep 100 ps more than the other link ports outside the
@@ -230,9 +231,9 @@ port registers, from which every port budget counts:
 corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
         shortest to longest     port registers                           port registers
 ======  ======================  ================  =====================  =================
-SS      234.5 to 313.6 ps       269.4 ps          47.9 to 52.4 ps        50.3 ps
-TT      189.3 to 253.2 ps       217.6 ps          35.6 to 39.0 ps        37.4 ps
-FF      166.1 to 222.9 ps       191.5 ps          28.7 to 31.4 ps        30.1 ps
+SS      236.4 to 311.2 ps       270.8 ps          48.5 to 52.6 ps        50.7 ps
+TT      189.2 to 250.5 ps       218.7 ps          36.2 to 39.1 ps        37.7 ps
+FF      164.8 to 220.9 ps       192.5 ps          29.2 to 31.4 ps        30.3 ps
 ======  ======================  ================  =====================  =================
 
 Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
@@ -240,12 +241,12 @@ latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
 along the models' tables as the transition at the pin grows. These figures
-come from the views of layout L11d, which W12 rebuilt from commit
-``1fea413`` with the same bytes as the committed ones. The flow reads
-334.1 ps from the pin to the latest sink at SS on L11d, and 54.3 ps of skew,
+come from the views of layout L12, which W14 rebuilt from commit
+``cafdbf3`` with the same bytes as the committed ones. The clock check reads
+331.8 ps from the pin to the latest sink at SS on L12, and 46.7 ps of skew,
 against the specification's limit of 350 ps (specification, Insertion and
-skew). The sign-off's ``clocks`` figures, 305.7 ps of
-latency and 46.5 ps of skew at SS in W12, read lower, because they take the
+skew). The sign-off's ``clocks`` figures, 304.1 ps of
+latency and 44.8 ps of skew at SS in W14, read lower, because they take the
 mean of the early and late arrival on the sign-off's own extraction.
 
 A core reset of any instance needs the whole column restarted with it, from
@@ -279,8 +280,8 @@ plus multiples of 10 um. M8 carries straps of the same width and pitch across
 the core, and the macro routes no signal above M7. Connect the straps to the
 chip's bumps or to the top-level mesh from above.
 
-The macro's static IR drop, 1.52 % on VDD (10.6 mV) and 1.38 % on VSS at TT
-on the workload's 112.9 mW (run W12, layout L11d), assumes that each rail is fed at bump
+The macro's static IR drop, 1.56 % on VDD (10.9 mV) and 1.55 % on VSS at TT
+on the workload's 113.1 mW (run W14, layout L12), assumes that each rail is fed at bump
 sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
 x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
 50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
@@ -298,9 +299,10 @@ the entropy coder. Their formats and orders are in the interface document. The
 partner must return each PB's reconstruction in the order the PBs were sent,
 and should start it 16 cycles after the PB's last prediction word. With that
 partner a CTU of the present RTL takes 3,928 cycles on the workload, 3,955 on
-the second no-skip case and 3,999 where CTUs of 85 and 1 records alternate,
-against the specification's 4,096. The hand-off views in ``views/`` come from
-layout L11d of this RTL (see the README for which commit each figure comes
+the second no-skip case, 3,999 where CTUs of 85 and 1 records alternate, and
+4,036 after a CTU on the picture's right or bottom edge (4,064 at worst over
+the edge widths that run Y5 tried), against the specification's 4,096. The
+hand-off views in ``views/`` come from layout L12 of this RTL (see the README for which commit each figure comes
 from).
 
 That figure, and every cycle figure of the specification, holds only while
@@ -356,7 +358,7 @@ figures are therefore estimates as far as the memories go:
   above all, and the internal slack behind the models' minimum period;
 * the clock insertion to the memory clock pins and the skew over them, whose
   load comes from the typical view;
-* the power of 112.9 mW at TT on the workload (W12), of which 33.8 mW is the
+* the power of 113.1 mW at TT on the workload (W14), of which 33.8 mW is the
   memories': 21.0 mW from their typical Liberty views, about 3.0 mW an
   instance, and 12.8 mW that the specification adds for them (2.0 mW for
   each 256x128 and 0.8 mW for the 128x64); and the IR drop, which feeds the

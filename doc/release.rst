@@ -1,67 +1,67 @@
-Tempest-RDO 1.1 release note
+Tempest-RDO 1.2 release note
 ============================
 
-Tempest-RDO 1.1 is the hard macro ``tempest_rdo``, the coding-tree
+Tempest-RDO 1.2 is the hard macro ``tempest_rdo``, the coding-tree
 rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
-1.0625 GHz. The version is given in ``VERSION``. The release is layout L11d,
-the RTL of 1.0 routed on a die of 295.056 x 198.144 um (final DEF sha256
-``46390ca46b1ef83a``), whose views were committed in ``1fea413``. Its
-whole sign-off W12 passed with ``--record``. The release run, ``make
-signoff`` with ``--release`` from a clean clone of the release commit, has
-not been run yet, so 1.1 has not passed the release bars. Later commits
-add records and change no design, constraint, flow or view file.
+1.0625 GHz. The version is given in ``VERSION``. It mends three defects of
+the RTL of 1.1 on the outline of 1.1, and is layout L12 (final DEF sha256
+``a8bd7b31d4d3854e``), whose views were committed in ``cafdbf3``. Its whole
+sign-off W14 gave SIGNOFF PASS with ``--record``. The release run, ``make signoff`` with
+``--release`` from a clean clone of the release commit, has not been run, so
+1.2 has not passed the release bars.
 
-What changed from 1.0
+What changed from 1.1
 ---------------------
 
-Release 1.0 could not be abutted in the column as the requirements ask. Its
-die was 198.180 um tall, which is not a multiple of 0.192 um, the common
-pitch of the M4 to M7 tracks on which every west and east pin stands. Abutted
-at the die height, the three upper instances of a column had their side
-pins 8 to 44 nm off the chip's tracks, and OpenROAD's router found no access
-point for them. The way round it in 1.0's integration notes, a pitch of
-198.336 um with a 0.156 um gap, is not abutment.
+=====================================  ==============================  ==============================
+item                                   1.1                             1.2
+=====================================  ==============================  ==============================
+next CTU's merge words 0 to 447 after  parked once node 48 (or 12) is  parked once each depth's scan
+an early skip of depth-1 node 3        pruned, over neighbors that     has passed its quarter's last
+                                       depth-3 nodes still read        reader with no PB up to it
+                                                                       waiting
+CTU after a right or bottom edge CTU   up to 4,713 cycles              4,036 cycles (4,064 at worst,
+                                                                       run Y5)
+APB answer at a core reset             refusal taken from the          refusal and handshake clears
+                                       asynchronous reset              taken from a copy that changes
+                                       synchronizer output             only at pclk edges
+first access after a short core reset  refused at once                 refused after one wait state
+pulse
+layout                                 L11d                            L12
+final DEF sha256                       ``46390ca46b1ef83a``            ``a8bd7b31d4d3854e``
+=====================================  ==============================  ==============================
 
-=====================================  ==========================  ==========================
-item                                   1.0                         1.1
-=====================================  ==========================  ==========================
-die                                    295.056 x 198.180 um        295.056 x 198.144 um
-die area                               58,474.2 um2                58,463.6 um2
-north margin                           2.160 um                    2.124 um
-column pitch                           198.336 um, with a gap      198.144 um, abutted
-column check, routed column of four    none                        passes (K14); fails on
-                                                                   1.0's views (Q1)
-layout                                 L10                         L11d
-final DEF sha256                       ``1083282f6278d58d``        ``46390ca46b1ef83a``
-=====================================  ==========================  ==========================
+The three defects, their causes and the runs that show them are in the run
+record *Release 1.2: three defects of 1.1 mended*:
 
-The core of 290.736 x 193.860 um, its 718 rows, the memories' places and
-the RTL are those of 1.0. The specification's RTL freeze section records
-the amended outline. Every west and east pin group keeps its place, except
-that the groups that spread to the north end (``orig_*``, ``recon_*``,
-``pred_*``) moved up to 48 nm south with the shorter edge; the pin table
-gives every offset.
+* With early skip on, a skip of depth-1 node 3 pruned node 48, which the
+  sequencer counted as started, so the next CTU's merge words could
+  overwrite neighbors of depth-3 nodes that had not started. With a partner
+  that returns a PB 30 or more cycles after its last word, wrong predictions,
+  residuals and decisions left the macro. The testbench's ``prune48`` case
+  fails on 1.1 and passes on 1.2.
+* A CTU on the picture's right or bottom edge ended with depth 0, so the
+  next CTU's merge stream started late and that CTU took up to 4,713 cycles
+  with early skip off, against the requirement of 4,096. Depth 0's
+  candidate blocks now go first in edge CTUs. The cycle figure of the
+  testbench now includes the ``edge_right`` and ``edge_bottom`` cases.
+* The APB bridge could complete a waiting read with OKAY and the previous
+  read's data when ``rst_n`` fell near a ``pclk`` edge. No simulation can
+  show this, and the run record shows the changed structure. The interface
+  now states when the ``pclk`` domain sees the core reset.
 
-The layout was rebuilt from synthesis with 1.0's flow and three changes, each
-with a report behind it (run record *Release 1.1: the outline on the track
-grid*):
+The interface document and the integration notes also state eight rules
+that 1.1 left open: a core reset of any instance restarts the whole column,
+the edge at which the streams stop, when a CTU's search starts, what
+``STATUS.BUSY`` covers, an access right after the APB reset, the record
+rate, when ``PIC_WIDTH`` may change, and the streams while ``CTRL.ENABLE``
+is 0.
 
-* Global routing routes every net again after its repair, because the
-  incremental route after the repair left 9 gcell edges over capacity where
-  the first route had converged to 2.
-* The repair on routed wires keeps 5 ps of setup at internal endpoints
-  through its hold repair, because its hold buffers had taken one reference
-  builder path to -1.1 ps at SS in the sign-off's timing.
-* The same repair keeps the south link outputs 180 ps inside their budgets,
-  because the stack check read the south link's valid at -24.7 ps at SS on
-  the layout before (L11c), while each port met its own budget.
-
-The stack check now routes a column of four abstracts, abutted at the die
-height with its origin on the chip's 0.192 um grid, with OpenROAD's router,
-and fails on a pin without access point, a routing violation or a link pair
-that does not meet. On the views of 1.0 it fails with 2,625 pins without
-access. The floorplan check holds the die height to a multiple of the side
-pins' track pitch, and fails on 1.0's layout.
+The layout was rebuilt from synthesis with three changes of the flow, each
+after a trial that showed its cause (run record *Release 1.2*): placement is
+routability driven, the net from the ``clk`` pin to the spine's root buffer
+keeps the default rule, and the repairs on global routes and on routed
+wires keep 10 ps of setup.
 
 Delivered
 ---------
@@ -85,9 +85,10 @@ documents          the specification, the interface            yes
                    document, the integration notes
 =================  ==========================================  =========
 
-The built views lie in ``build/flow/views/`` after the build below. The
-integration notes say how each view is made, how the column is placed, and
-what the memories' abstract and typical-only views leave out.
+The pins, their places and the outline are those of 1.1. The built views lie
+in ``build/flow/views/`` after the build below. The integration notes say
+how each view is made, how the column is placed, and what the memories'
+abstract and typical-only views leave out.
 
 Building
 --------
@@ -102,16 +103,16 @@ From a clean clone, with the tools that the tool notes list::
 After it, ``git status`` shows whether any committed view changed. The
 layout repeats exactly only at the flow's fixed thread count of 8.
 
-Release 1.0 stays buildable from its release commit, ``20e14ba``. Check it
-out in a clone of its own, with an empty build folder, and run the same
-three commands; its views are those committed there, from layout L10.
+Releases 1.0 and 1.1 stay buildable from their commits, ``20e14ba`` and
+``a09a5b1``. Check one out in a clone of its own, with an empty build
+folder, and run the same three commands.
 
 Sign-off
 --------
 
-W12, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8`` from a clean
-clone of commit ``1fea413`` with the flow build of L11d copied in (the views
-rebuilt, the committed ones equal), gave::
+W14, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 THREADS=8`` at
+commit ``cafdbf3`` with the flow build of L12 in place (the views rebuilt,
+the committed ones equal), gave::
 
     SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
     levels, faults, record
@@ -119,61 +120,61 @@ rebuilt, the committed ones equal), gave::
 =====  ================  ================  ================
 mode   SS setup, hold    TT setup, hold    FF setup, hold
 =====  ================  ================  ================
-func   +3.0, +29.9       +117.6, +17.9     +174.7, +4.6
-shift  +4,577.2, +29.9   +4,649.1, +17.9   +4,680.0, +4.6
+func   +9.0, +31.2       +131.1, +18.8     +183.4, +4.5
+shift  +4,577.0, +31.2   +4,648.4, +18.8   +4,679.6, +4.5
 =====  ================  ================  ================
 
-Hold at FF keeps more than 1.0's margin (+3.9 ps in W9), and setup at SS
-less (+5.5 ps in W9): the routed repair's own extraction read the worst
-reference builder path at +4.5 ps, under its 5 ps margin, after the hold
-buffers and the new routes, and the sign-off read it at +3.0 ps. No further
-round of repair was run. The sign-off's clock figures are 305.7 ps of
-latency and 46.5 ps of skew at SS, with 21.9 ps of port skew; the IR drop is
-1.52 % on VDD and 1.38 % on VSS at 112.9 mW. The record is
-``runs/signoff_7.rst`` and the recorded figures are in ``runs/signoff.csv``.
-Every own check of the same run passed (K14): clock insertion 334.2 ps from
-the pin at SS with 54.2 ps of skew, the Liberty models within 0.81 ps of the
-extracted timing, the stack's link at +77.7 ps of setup at SS and +145.4 ps
-of hold at FF from the models (+78.2 and +145.4 ps flat), and the column of
-four routed with every pin reached. No item is open in the sign-off's pending list.
-
-W10, the whole sign-off of the layout before (L11c), also gave SIGNOFF PASS
-(+8.4 ps of setup at SS), but its stack check failed at -24.7 ps on the
-south link (K13), and W11, the release run of L11c, was stopped.
+The testbench's cycle figure is 4,036 cycles, now taken over the CTUs after
+edge CTUs too. The sign-off's clock figures are 304.1 ps of latency and
+44.8 ps of skew at SS, with 20.9 ps of port skew; the IR drop is 1.56 % on
+VDD and 1.55 % on VSS at 113.1 mW. The record is ``runs/release_1_2.rst``
+and the recorded figures are in ``runs/signoff.csv``. Every own check of
+the same run passed (K15): clock insertion 331.8 ps from the pin at SS with
+46.7 ps of skew, the Liberty models within 5.57 ps of the extracted timing,
+the stack's link at +103.7 ps of setup at SS and +145.2 ps of hold at FF
+from the models (+104.2 and +145.2 ps flat), and the column of four routed
+with every pin reached. No item is open in the sign-off's pending list.
 
 Open items
 ----------
 
+* The release run of 1.2 from a clean clone of the release commit, with
+  ``--release``, has not been run.
 * The memories are the kit's stand-ins. Their timing is a typical view with
   a 10 % derate at every corner, their power is the specification's figure,
   and the GDS holds only their outline and pins. Every figure that rests on
   them is an estimate, as the integration notes list.
-* The release run of 1.1 from a clean clone of the release commit, with
-  ``--release``, has not been run.
-* The margins are small: +3.0 ps of setup at SS, below 1.0's +5.5 ps, and
-  +4.6 ps of hold at FF, which the flow's repair keeps with 20 ps of setup and
-  40 ps of hold margin at the ports, 180 ps more of setup at the south link
-  outputs and 5 ps of setup elsewhere, at a cost of 7,554 hold buffers in the
-  routed repair and 15,074 in the layout (13,322 in 1.0).
-* Global routing of L11 ended with three gcell edges one track into the
-  layers' reserve, which detailed routing then routed without a violation.
-  The stage's limit of five was raised from two after 1.0's layout, and its
-  reason was written again before L11 was built.
-* Three mutants of the sign-off's draw survive in W12, within its bars (29
-  of 30 caught, and 18 of 20 in control logic): one that no input can reach
-  in the record walk, one that can at most repeat a neighbor read, and one
-  that moves the end of a CTU after a root skip by up to four cycles
+* The hold margin at FF is small, +4.5 ps, which the flow's repair keeps with
+  40 ps of hold margin at the ports and 12 ps elsewhere.
+* The CTU after an edge CTU meets 4,096 cycles by 32 to 60 cycles (4,064 at
+  worst after a right-edge CTU 8 samples wide, run Y5). The cycle model
+  covers whole CTUs only.
+* No simulation can show the torn APB answer that 1.2 mends. The level copy
+  of the core reset samples an asynchronous edge in one register, whose
+  output the APB side reads a ``pclk`` period later.
+* Global routing of L12 ends with four gcell edges one track into the
+  layers' reserve, within the stage's limit of five, which detailed routing
+  routed without a violation.
+* Three mutants of the sign-off's draw survive in W14, as in W12, within its
+  bars (29 of 30 caught, and 18 of 20 in control logic)
   (``tb/README.rst``, Surviving mutants).
 * The sign-off's DRC runs the kit's deck on 120 of the die's 600 windows and
-  does not judge markers in rules that stock blocks break too. On L11 only
+  does not judge markers in rules that stock blocks break too. On L12 only
   the default draw ran; the memories are empty boxes there.
 * The column check routes abstracts on the kit's tracks counted from the
   chip's origin; it neither times the column nor joins its supplies. The
   die's width, 295.056 um, is not a multiple of 0.192 um, which only matters
   for the pitch of columns placed side by side (integration notes, The
   column).
-* The cycle model is 20 to 43 cycles optimistic, so the cycle goal counts on
-  the testbench's figure (3,928 cycles a CTU on the workload) only.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``a09a5b1`` (layout L11d), the RTL of 1.0 on a die of
+295.056 x 198.144 um whose height is a multiple of the side pins' track
+pitch, so that four instances abut in the column. Its whole sign-off W12
+gave SIGNOFF PASS with 29 checks passed, +3.0 ps of setup at SS and +4.6 ps
+of hold at FF. Its release run was not made.
 
 Release 1.0
 -----------
