@@ -6,9 +6,11 @@ rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
 1.0625 GHz. The version is given in ``VERSION``. It mends three defects of
 the RTL of 1.1 on the outline of 1.1, and is layout L12 (final DEF sha256
 ``a8bd7b31d4d3854e``), whose views were committed in ``cafdbf3``. Its whole
-sign-off W14 gave SIGNOFF PASS with ``--record``. The release run, ``make signoff`` with
-``--release`` from a clean clone of the release commit, has not been run, so
-1.2 has not passed the release bars.
+sign-off W14 gave SIGNOFF PASS with ``--record``, and the release run W15,
+``make signoff`` with ``--release`` from a clean clone of the release commit
+``c768b6f`` with an empty build folder, rebuilt the same final DEF and gave
+SIGNOFF PASS with 30 checks passed. Later commits add records and change no
+design, constraint, flow or view file.
 
 What changed from 1.1
 ---------------------
@@ -138,8 +140,6 @@ with every pin reached. No item is open in the sign-off's pending list.
 Open items
 ----------
 
-* The release run of 1.2 from a clean clone of the release commit, with
-  ``--release``, has not been run.
 * The memories are the kit's stand-ins. Their timing is a typical view with
   a 10 % derate at every corner, their power is the specification's figure,
   and the GDS holds only their outline and pins. Every figure that rests on

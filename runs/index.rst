@@ -164,6 +164,9 @@ W14    ``cafdbf3``, layout of      whole sign-off,    +9.0        0         +4.5
        L12                         SIGNOFF PASS
 K15    ``cafdbf3``, layout of      own checks         n/a         n/a       n/a     n/a       n/a         134,792
        L12
+W15    ``c768b6f``, clean clone    release run,       +9.0        0         +4.5    4 edges   0           134,792
+                                   SIGNOFF PASS
+K16    ``c768b6f``, clean clone    own checks         n/a         n/a       n/a     n/a       n/a         134,792
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -229,7 +232,8 @@ Records:
   failing on the RTL of 1.1, Y4 and Y5, the mended RTL, the layout trials
   L12a to L12e and L12, W13, the whole sign-off stopped on its crossing
   check, W14, the whole sign-off of L12 (SIGNOFF PASS), with its output in
-  ``signoff_w14.txt``, and K15, its own checks.
+  ``signoff_w14.txt``, K15, its own checks, and W15, the release run of 1.2
+  (SIGNOFF PASS), with its output in ``signoff_w15.txt``, and K16.
 * ``signoff_7.rst``: release 1.1, with Q1, the column check failing on the
   views of 1.0, L11 and its trials on the new outline, W10, the whole sign-off of L11c
   (SIGNOFF PASS), with its output in ``signoff_w10.txt``, K13, its own checks

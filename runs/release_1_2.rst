@@ -256,6 +256,20 @@ FF from the models (+104.2 and +145.2 ps flat), and the column of four
 routed with every pin reached. The Liberty models agree with the extracted
 timing within 5.57 ps, against 0.81 ps in K14 and the check's 10 ps.
 
-Not run: the release run of 1.2 (``--release`` from a clean clone of the
-release commit), CI on a clean clone after these commits, and the
-sign-off's ``drc`` on draws of windows other than the default.
+W15: the release run of 1.2
+---------------------------
+
+W15 is ``make signoff SIGNOFF_RECORD=--release SIGNOFF_JOBS=8 THREADS=8``
+from a clean clone of the release commit ``c768b6f``, with an empty build
+folder and an empty HOME. It rebuilt L12 from synthesis with the same final
+DEF (``a8bd7b31d4d3854e``), so the committed views were rebuilt alike, and
+took 1 hour 17 minutes in all. Its output is in ``signoff_w15.txt``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tempest_rdo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure met W14's within the record check's 2 %, and its own checks
+(K16) gave the same lines as K15.
+
+Not run: CI on a clean clone after these commits, and the sign-off's
+``drc`` on draws of windows other than the default.
