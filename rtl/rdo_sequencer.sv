@@ -877,14 +877,10 @@ module rdo_sequencer
   assign small_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
   assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd1) | (depth3_idle >= 6'd48) | depth3_over);
 
-  // In a CTU on the right or bottom edge, depth 0's candidate blocks go ahead of
-  // those of depths 1 and 2. There the PBs beyond the edge do not wait for their
-  // neighbors, the lanes rather than the depth-3 chain set the time, and depth 0
-  // would otherwise finish last and hold the next CTU's merge stream to the end.
-  logic edge_ctu;
-
-  assign edge_ctu = (ctu_width != 3'd7) | (ctu_height != 3'd7);
-
+  // Depth 0's candidate blocks go ahead of those of depths 2 and 1. Its four final
+  // passes then run during the search, each behind the previous one's return, and
+  // never form a tail after the decision that would also hold back the early arm
+  // of the next CTU's merge stream.
   always_comb begin
     pick_valid = 1'b0;
     pick_depth = 2'd0;
@@ -929,13 +925,10 @@ module rdo_sequencer
       pick_final_start = 1'b1;
     end else if (|can_candidate[2:0]) begin
       pick_valid = 1'b1;
-      for (int d = 0; d < 3; d++) begin
-        if (can_candidate[d]) begin
-          pick_depth = 2'(d);
-        end
-      end
-      if (can_candidate[0] && edge_ctu) begin
+      if (can_candidate[0]) begin
         pick_depth = 2'd0;
+      end else begin
+        pick_depth = can_candidate[2] ? 2'd2 : 2'd1;
       end
     end
   end
