@@ -57,6 +57,7 @@ class Policy:
     root_arm_written: bool = False
     hold_at: int = 448
     lines_over_parking: bool = True
+    root_candidates_first: bool = False
 
 
 POLICIES = {
@@ -68,6 +69,8 @@ POLICIES = {
                          record_cycles=1, arm="root"),
     "combined": Policy(urgent_merge=True, wide_window=1, record_cycles=1, arm="root",
                        arm_at_first_read=True, root_arm_written=True),
+    "root_first": Policy(urgent_merge=True, wide_window=1, record_cycles=1, arm="root",
+                         arm_at_first_read=True, root_arm_written=True, root_candidates_first=True),
 }
 
 POLICY_HELP = {
@@ -77,6 +80,7 @@ POLICY_HELP = {
     "attempt2+3": "attempt 3 on top of attempt 2, both as first written",
     "combined": "attempts 2 and 3 as one change: transform blocks keep their first-block priority, the early arm "
                 "waits for depth 0's last reconstruction, else the stream is armed at the first line read",
+    "root_first": "the combined change with depth 0's candidate blocks ahead of those of depths 2 and 1, as in the RTL",
 }
 
 
@@ -654,6 +658,8 @@ class Engine:
             pick = (2, True, True)
         elif pol.wide_window and wide_ok and any(can_final_start[:2]):
             pick = (max(i for i in range(2) if can_final_start[i]), True, True)
+        elif pol.root_candidates_first and can_candidate[0]:
+            pick = (0, False, False)
         elif any(can_candidate[:3]):
             pick = (max(i for i in range(3) if can_candidate[i]), False, False)
 

@@ -28,6 +28,16 @@ BENCH_INTERVALS_COMBINED = {
 # The model places the combined change's 64-word returns differently from the RTL, by up to this much
 COMBINED_TOLERANCE = 64
 
+# Intervals that the testbench's workload runs printed for the RTL with depth 0's candidate blocks first
+BENCH_INTERVALS_ROOT_FIRST = {
+    "workload": [3726, 3690, 3790],
+    "sustained": [3774, 3681, 3762, 3762],
+    "alternating": [3818, 3683, 3818, 3681],
+}
+
+# There the model's 64-word final passes cost the chain more than in the traced run, so it lies above it
+ROOT_FIRST_ABOVE = (64, 96)
+
 # ctu_cycles of the model, for the table in the specification's Cycle budget
 MODEL_FIGURES = {
     ("workload", "rtl"): 4425,
@@ -52,6 +62,11 @@ MODEL_FIGURES = {
     ("alternating_85", "attempt2+3"): 3869,
     ("alternating_1", "combined"): 3956,
     ("alternating_85", "combined"): 3956,
+    ("workload", "root_first"): 3871,
+    ("sustained", "root_first"): 3855,
+    ("alternating", "root_first"): 3899,
+    ("alternating_1", "root_first"): 3899,
+    ("alternating_85", "root_first"): 3899,
 }
 
 # policies whose transform blocks take the window of depth 1 and lose their first-block priority
@@ -96,6 +111,17 @@ def test_combined_model_near_bench(case):
     assert max(bench) <= 4096 and result["ctu_cycles"] <= 4096
 
 
+@pytest.mark.parametrize("case", sorted(BENCH_INTERVALS_ROOT_FIRST))
+def test_root_first_model_above_bench(case):
+    engine, result = run(case, "root_first")
+    bench = BENCH_INTERVALS_ROOT_FIRST[case]
+    print(f"{case}: model {result['intervals']}, bench {bench}")
+    assert len(result["intervals"]) == len(bench)
+    for model, measured in zip(result["intervals"], bench):
+        assert ROOT_FIRST_ABOVE[0] <= model - measured <= ROOT_FIRST_ABOVE[1]
+    assert max(bench) <= 4096 and result["ctu_cycles"] <= 4096
+
+
 @pytest.mark.parametrize("case,policy", sorted(MODEL_FIGURES))
 def test_policy_figures(case, policy):
     engine, result = run(case, policy)
@@ -104,7 +130,7 @@ def test_policy_figures(case, policy):
     assert schedule.hazards(engine) == []
 
 
-@pytest.mark.parametrize("policy", ["rtl", "attempt2", "combined"])
+@pytest.mark.parametrize("policy", ["rtl", "attempt2", "combined", "root_first"])
 def test_tables_add_up(policy):
     engine, result = run("workload", policy)
     chain = schedule.engine_summary(engine, result)
@@ -172,10 +198,11 @@ def test_south_wait(hold):
     assert found and all(kind == "line read" and depth == 0 for ctu, depth, address, cycle, kind, parked in found)
 
     # armed at the first line read, or early with depth 0's lines kept, nothing is overwritten
-    engine, result = run("workload", "combined", latency)
-    print(f"combined, south held {hold} cycles: ctu_cycles {result['ctu_cycles']}")
-    assert schedule.hazards(engine) == []
-    assert line_reads_paused(engine) == []
+    for policy in ("combined", "root_first"):
+        engine, result = run("workload", policy, latency)
+        print(f"{policy}, south held {hold} cycles: ctu_cycles {result['ctu_cycles']}")
+        assert schedule.hazards(engine) == []
+        assert line_reads_paused(engine) == []
 
 
 @pytest.mark.parametrize("policy", sorted(schedule.POLICIES))
@@ -195,22 +222,24 @@ def test_slow_partner(delay):
     assert found and all(kind == "write" and depth == 0 for ctu, depth, address, cycle, kind, parked in found)
 
     # the arm waits for that return to be written
-    engine, result = run("workload", "combined", latency)
-    print(f"combined, block 3 returned {delay} cycles late: ctu_cycles {result['ctu_cycles']}")
-    assert schedule.hazards(engine) == []
+    for policy in ("combined", "root_first"):
+        engine, result = run("workload", policy, latency)
+        print(f"{policy}, block 3 returned {delay} cycles late: ctu_cycles {result['ctu_cycles']}")
+        assert schedule.hazards(engine) == []
 
 
-def test_alternating_worst_order():
+@pytest.mark.parametrize("policy,figure", [("combined", 3956), ("root_first", 3899)])
+def test_alternating_worst_order(policy, figure):
     # the model's own cases of both orders; the testbench case is the one from 85 records
     assert schedule.get_case("alternating").records == schedule.get_case("alternating_85").records
-    figures = {order: run(f"alternating_{order}", "combined")[1] for order in (1, 85)}
+    figures = {order: run(f"alternating_{order}", policy)[1] for order in (1, 85)}
     for order, result in figures.items():
-        print(f"records from {order}: intervals {result['intervals']}")
+        print(f"{policy}, records from {order}: intervals {result['intervals']}")
         # every interval that sets the figure has an 85-record CTU after a 1-record one
         records = schedule.get_case(f"alternating_{order}").records
         assert records[result["figure_ctu"]] == 85 and records[result["figure_ctu"] - 1] == 1
     worst = max(result["ctu_cycles"] for result in figures.values())
-    assert worst == figures[85]["ctu_cycles"] == 3956
+    assert worst == figures[85]["ctu_cycles"] == figure
     assert worst <= 4096
 
 
