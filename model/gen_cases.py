@@ -628,6 +628,41 @@ def edge_bottom_case():
     return case
 
 
+def mirror_ctu(column, row, rng):
+    original = rng.integers(0, 256, (64, 64))
+    merges = {}
+
+    # give depth 3 the exact merge and depths 0 to 2 the complement
+    for depth, index in model.PREORDER:
+        size = model.node_size(depth)
+        x0, y0 = model.node_origin(depth, index)
+        block = original[y0:y0 + size, x0:x0 + size]
+        prediction = block.copy() if depth == 3 else 255 - block
+        merges[(depth, index)] = (rng.integers(0, 8), prediction)
+    return model.CtuInput(column, row, 20, original, merges)
+
+
+def edge_picture_case(name, last_width, last_height, seed):
+    config = edge_config(4, 3, last_width, last_height)
+    case = Case(name, config)
+    case.loop_lines = True
+    rng = Random(seed)
+
+    # Code every CTU of the picture, so that whole CTUs follow each edge CTU
+    for row in range(3):
+        for column in range(4):
+            case.ctus.append(mirror_ctu(column, row, rng))
+    return case
+
+
+def edge_rows_case():
+    return edge_picture_case("edge_rows", 7, 3, 15)
+
+
+def edge_column_case():
+    return edge_picture_case("edge_column", 3, 7, 16)
+
+
 CASES = {
     "workload": workload_case,
     "skip": skip_case,
@@ -641,6 +676,8 @@ CASES = {
     "prune48": prune48_case,
     "edge_right": edge_right_case,
     "edge_bottom": edge_bottom_case,
+    "edge_rows": edge_rows_case,
+    "edge_column": edge_column_case,
 }
 
 
