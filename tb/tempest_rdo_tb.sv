@@ -28,6 +28,8 @@ module tempest_rdo_tb;
   // Bench timing
   localparam real PCLK_PERIOD = 5.0;
   localparam int PARTNER_LATENCY = 16;
+  localparam int CTU_CYCLE_LIMIT = 4096;
+  localparam int BOUND_LATENCY = 16;
   localparam int RING = 1024;
   localparam int IDLE_LIMIT = 20000;
   localparam int APB_WAIT_LIMIT = 64;
@@ -47,6 +49,7 @@ module tempest_rdo_tb;
   localparam logic [11:0] REG_PIC_LAST = 12'h040;
   localparam logic [11:0] REG_LAMBDA0 = 12'h100;
   localparam logic [31:0] ID_VALUE = 32'h5244_4F01;
+  localparam int CTRL_EARLY_SKIP = 1;
 
   // Stream numbers for stall levels
   localparam int ORIG = 0;
@@ -265,6 +268,7 @@ module tempest_rdo_tb;
   realtime last_record_time = 0.0;
   int figure_cycles = -1;
   bit figure_printed = 0;
+  string bound_misses = "";
 
   // Register model
   logic [31:0] shadow [0:1023];
@@ -1685,6 +1689,14 @@ module tempest_rdo_tb;
         figure_cycles = longest;
     end
 
+    // Hold no-skip cases at a partner latency of up to 16 to the cycle limit. The
+    // run fails after its last case, so that every case's line is in the log.
+    if (partner_latency <= BOUND_LATENCY && !configured[REG_CTRL[11:2]][CTRL_EARLY_SKIP] && longest > CTU_CYCLE_LIMIT) begin
+      note($sformatf("case %s: ctu_cycles %0d over the limit of %0d at partner latency %0d", case_name, longest,
+                     CTU_CYCLE_LIMIT, partner_latency));
+      bound_misses = $sformatf("%s %s@%0d:%0d", bound_misses, case_name, partner_latency, longest);
+    end
+
     // Bound the power window by the first case
     if (case_number == 0) begin
       $display("FIGURE power_from_ns %0d", int'($floor(first_orig_time)));
@@ -1837,6 +1849,11 @@ module tempest_rdo_tb;
         default: run_plain();
       endcase
       finish_case();
+    end
+    if (bound_misses != "") begin
+      case_name = case_list;
+      fail($sformatf("ctu_cycles over %0d with early skip off and a partner latency of %0d or less (case@latency:cycles):%s",
+                     CTU_CYCLE_LIMIT, BOUND_LATENCY, bound_misses));
     end
     $display("BENCH PASS");
     $finish;
