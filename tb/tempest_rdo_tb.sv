@@ -1646,6 +1646,13 @@ module tempest_rdo_tb;
     above_late_max = late;
   endtask
 
+  function automatic bit streams_keep_up();
+    foreach (added_stall[stream])
+      if (added_stall[stream] > 0)
+        return 0;
+    return late_block == 0 && south_hold == 0;
+  endfunction
+
   task automatic finish_case();
     int interval;
     int longest;
@@ -1689,9 +1696,11 @@ module tempest_rdo_tb;
         figure_cycles = longest;
     end
 
-    // Hold no-skip cases at a partner latency of up to 16 to the cycle limit. The
-    // run fails after its last case, so that every case's line is in the log.
-    if (partner_latency <= BOUND_LATENCY && !configured[REG_CTRL[11:2]][CTRL_EARLY_SKIP] && longest > CTU_CYCLE_LIMIT) begin
+    // Hold no-skip cases at a partner latency of up to 16 to the cycle limit, unless
+    // a plusarg slows a stream. The run fails after its last case, so that every
+    // case's line is in the log.
+    if (partner_latency <= BOUND_LATENCY && streams_keep_up() && !configured[REG_CTRL[11:2]][CTRL_EARLY_SKIP]
+        && longest > CTU_CYCLE_LIMIT) begin
       note($sformatf("case %s: ctu_cycles %0d over the limit of %0d at partner latency %0d", case_name, longest,
                      CTU_CYCLE_LIMIT, partner_latency));
       bound_misses = $sformatf("%s %s@%0d:%0d", bound_misses, case_name, partner_latency, longest);
