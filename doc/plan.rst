@@ -241,9 +241,9 @@ CTU, on the samples that the west stream carries beyond the edge, and the
 neighbor rules apply to every PB, whatever its class. With early skip off, the
 passes and the streams therefore do not depend on the edge. The cycle count
 does, because a PB beyond the edge has no available neighbors and does not
-wait for its predecessors. The depth-3 chain of an edge CTU is short, the lanes
-set its time, and depth 0 takes its candidate blocks ahead of depths 1 and 2
-(see Sequencing). With early skip on, a crossing or outside node is never
+wait for its predecessors. The depth-3 chain of an edge CTU is short, so the
+lanes rather than the chain set its time. With early skip on, a crossing or
+outside node is never
 skipped, so its subtree is searched where a whole CTU might prune it. The
 decision changes as follows:
 
@@ -336,8 +336,12 @@ workload's 57 records after 1 add 168. The figure that counts against the
 target is the worst interval of the testbench's workload run. It runs the
 ``workload`` case, a row of whole CTUs, then ``edge_right``, which crosses a
 row end after a right-edge CTU 32 samples wide, and ``edge_bottom``, a bottom
-row 32 lines high. The worst order of records is taken by hand on the
-``alternating`` case, whose CTUs alternate between 85 records and 1.
+row 32 lines high. The same run takes two 4 x 3 pictures, ``edge_rows`` with a
+bottom row 32 lines high and ``edge_column`` with a last column 32 samples
+wide, at partner latencies from 1 to 14 cycles, and fails if any of their
+intervals exceeds 4,096 cycles, because the partner may start a return at any
+time after a PB's last word. The worst order of records is taken by hand on
+the ``alternating`` case, whose CTUs alternate between 85 records and 1.
 
 The cycle-level model of the sequencer (``model/schedule.py``) follows the
 RTL cycle by cycle: the pick, the reference builder's walk over neighbor
@@ -398,6 +402,9 @@ attempts 2 and 3, transform blocks keeping  3,882     3,927      3,983
 their first-block priority
 combined change                             3,908     3,934      3,956
 combined change, RTL, testbench             3,928     3,955      3,999
+combined change, depth 0's candidates       3,871     3,855      3,899
+first, model
+the same, RTL, testbench                    3,790     3,774      3,818
 its first two RTL steps, testbench          4,302     4,254      4,386
 its first two RTL steps, model              4,356     4,308      4,440
 ==========================================  ========  =========  ===========
@@ -427,8 +434,14 @@ interval between last records lies within 63 cycles of the testbench's. The
 model's first two RTL steps (the merge reads and the depth-1 window) were
 instead 54 cycles over the testbench on every case, because the traced run
 places one 64-word return better than the model does. The model's bench test
-holds it to the new RTL's intervals within 64 cycles, and to the RTL of run W5
-within 10.
+holds it to the combined change's intervals within 64 cycles, and to the RTL
+of run W5 within 10.
+
+The RTL takes depth 0's candidate blocks ahead of those of depths 2 and 1 (see
+Sequencing), which gives 3,790, 3,774 and 3,818 cycles on the three cases.
+There the model lies 81 to 96 cycles above each interval of the testbench,
+because its 64-word final passes cost the depth-3 chain 715 cycles where the
+traced run of the RTL shows 587, and its bench test holds it to that offset.
 
 The figures assume a merge stream that offers a word in every cycle from the
 arm, a partner that starts each return 16 cycles after a PB's last word with
@@ -484,17 +497,20 @@ ahead into registers, so that no memory-port conflict delays that first
 block. After it, the usual order resumes: a final pass already running goes
 first, then the final pass of depth 3, then depth-3 candidate blocks, then the
 final passes of depths 2 and 1 in their windows, then the candidate blocks of
-depths 2, 1 and 0, in that order.
+depths 0, 2 and 1, in that order.
 
-In a CTU on the picture's right or bottom edge, depth 0's candidate blocks go
-ahead of those of depths 2 and 1. The lanes rather than the depth-3 chain set
-the time of such a CTU, and depth 0 picked last would send its last final pass
-just before the CTU ends. The next CTU's merge stream, which waits for depth
-0's last reconstruction (see Memory ports), would then start only at the end,
-and the next CTU would take 4,713 cycles between last records in the
-testbench's ``edge_right`` case (run Y3). With depth 0 first it takes 4,036
-there and in ``edge_bottom`` (run Y4), and at most 4,064 over last widths and
-heights of 8 to 56 samples and a corner CTU (run Y5).
+Depth 0 takes its candidate blocks first because its four final passes form a
+chain of their own, each transform block behind the previous one's return,
+about 500 cycles with little lane work. Picked early, depth 0 runs that chain
+during the search. Picked last, it would run it after the decision whenever
+the lanes finish before the depth-3 chain, which happens in edge CTUs and with
+a partner that returns sooner than 16 cycles. The CTU would then end about 500
+cycles after its decision, and the next CTU's merge stream, which waits for
+depth 0's last reconstruction (see Memory ports), would be armed only at the
+end. With depth 0 first, the workload run's edge cases give at most 4,058
+cycles between last records at partner latencies of 1 to 16 cycles, and so
+does a sweep by hand over last widths and heights of 8 to 56 samples, corner
+CTUs and mixed contents and QPs (run Y6).
 
 The cost unit decides each depth-3 leaf as it comes, because every node of
 depths 0 to 2 keeps its own children's sum. A late leaf of depth 1 or 2
