@@ -86,6 +86,31 @@ set_clock_uncertainty -hold [expr {$eco_port_hold_margin + 8.0}] $memory_clocks
 shift_port_budgets $eco_port_setup_margin $eco_port_setup_margin
 shift_link_outputs [expr {$eco_port_setup_margin + $eco_link_output_margin}]
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+
+# Delay the port registers that the hold repair left short
+# The repair adds no buffer to an input net whose setup is spent on another load, as merge_valid ahead of the merge
+# port's counters, and sign-off's fast corner read merge_valid to the valid register 8.7 ps short (run W16). A
+# buffer before the register's own pin leaves the other loads' setup alone.
+set port_hold_buffer_cell BUFx2_ASAP7_75t_R
+set port_hold_setup_room 40.0
+set port_hold_rounds 6
+for {set round 1} {$round <= $port_hold_rounds} {incr round} {
+  set short {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -from $data_inputs -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    set pin [get_property $path_end endpoint]
+    if {[get_property $pin slack_max] >= $port_hold_setup_room} {
+      lappend short $pin
+    }
+  }
+  if {![llength $short]} {
+    break
+  }
+  foreach pin $short {
+    insert_buffer -buffer_cell $port_hold_buffer_cell -load_pins $pin -buffer_name port_hold -net_name port_hold
+  }
+  puts "eco: round $round of port hold buffers before [llength $short] registers, such as [get_full_name [lindex $short 0]]"
+}
 set_input_delay {*}$port_clock -min 0 $data_inputs
 set_output_delay {*}$port_clock -min 0 $data_outputs
 unset_clock_uncertainty -hold $memory_clocks
