@@ -167,6 +167,20 @@ K15    ``cafdbf3``, layout of      own checks         n/a         n/a       n/a 
 W15    ``c768b6f``, clean clone    release run,       +9.0        0         +4.5    4 edges   0           134,792
                                    SIGNOFF PASS
 K16    ``c768b6f``, clean clone    own checks         n/a         n/a       n/a     n/a       n/a         134,792
+Y6     ``5176b02``, ``c6aa5f0``,   testbench runs,    n/a         n/a       n/a     n/a       n/a         n/a
+       cases made for the run      latencies 1 to 16
+L13    ``c6aa5f0``                 final              +10.3       0         >= 0    1 edge    0           134,066 /
+                                                                                                          29,968 um2
+W16    ``e1390e3``, layout of      whole sign-off,    +20.4       0         -8.7    1 edge    0           134,059
+       L13                         FAIL
+L14a   ``e1390e3``, port hold      sign-off timing,   -2.3        -2.3      -10.5   1 edge    0           134,066
+       margin 60 ps                FAIL
+L14    ``a2789ee``                 final              +10.3       0         >= 0    1 edge    0           134,066 /
+                                                                                                          29,968 um2
+W17    ``8bd6c3f``, layout of      whole sign-off,    +19.7       0         +1.4    1 edge    0           134,059
+       L14                         SIGNOFF PASS
+K17    ``8bd6c3f``, layout of      own checks         n/a         n/a       n/a     n/a       n/a         134,059
+       L14
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -228,6 +242,13 @@ Records:
 * ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), its own
   checks K12, and M1 and M2, the sign-off's ``drc`` on two further draws of
   windows.
+* ``release_1_3.rst``: release 1.3, with the cause of CTUs over 4,096
+  cycles at partner latencies below 16, the bench's new edge pictures, Y6,
+  the sweep of partner latencies 1 to 16 on 1.2 and on the mended RTL, L13,
+  W16, its whole sign-off that failed on hold at FF behind ``merge_valid``,
+  with its output in ``signoff_w16.txt``, the trial L14a, L14 with the
+  port registers' own hold buffers, W17, its whole sign-off (SIGNOFF PASS),
+  with its output in ``signoff_w17.txt``, and K17, its own checks.
 * ``release_1_2.rst``: release 1.2, with Y3, the new testbench cases
   failing on the RTL of 1.1, Y4 and Y5, the mended RTL, the layout trials
   L12a to L12e and L12, W13, the whole sign-off stopped on its crossing
@@ -258,5 +279,5 @@ Records:
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
 
-``layout.png`` is the routed layout of L12, drawn by ``make
+``layout.png`` is the routed layout of L14, drawn by ``make
 picture_final`` and reduced by ``make runs/layout.png``.
