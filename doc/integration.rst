@@ -3,10 +3,10 @@ Integration notes
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
 times in a column of the SoC, one instance per wavefront CTU row. The die is
-295.056 x 198.144 um. The figures on this page come from layout L12 and its
-hand-off views as built and checked in W14, the whole sign-off of release 1.2
-(run record *Release 1.2: three defects of 1.1 mended*), unless another run
-is named.
+295.056 x 198.144 um. The figures on this page come from layout L14 and its
+hand-off views as built and checked in W17, the whole sign-off of release 1.3
+(run record *Release 1.3: CTUs within 4,096 cycles at every partner
+latency*), unless another run is named.
 
 Views
 -----
@@ -18,7 +18,7 @@ the top of the repository, where they are committed, and says which of them
 changed. The sign-off's ``rebuilt`` check holds the committed copies to the
 ones just built. Each committed file names its generator and the layout that
 it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
-(``def-sha256:a8bd7b31d4d3854e`` for L12). Two builds of the same layout give
+(``def-sha256:27efa16d9383108c`` for L14). Two builds of the same layout give
 the same bytes in every view.
 
 =================  ================================  ==============================================
@@ -52,7 +52,7 @@ the one in these files. In W12, on layout L11d, every other line and value
 of the six files equalled the constraints that the sign-off timed, once the
 units (ns in the sign-off's files) and the order of lines are set aside, as
 a comparison by a script that is not kept found (run record *Release 1.1:
-the outline on the track grid*). That comparison was not repeated on L12.
+the outline on the track grid*). That comparison was not repeated on L14.
 
 Each model holds, for every timed port, setup and hold (setup alone for the
 two resets, whose hold is a false path), clock-to-output, and the input
@@ -61,9 +61,9 @@ the clock tree paths instead, ``scan_en`` is held at 0 in functional mode,
 and 12 APB inputs are never read (``apb_paddr[1:0]``, ``apb_pprot``,
 ``apb_penable`` and ``apb_pwdata[31:26]``). All 460 outputs have
 clock-to-output arcs. ``make liberty`` times every port from each model and
-from the extracted netlist, and in W14 (own checks K15) the two agreed
-within 5.57 ps (setup of ``pred_ready`` at FF, where the model asks 5.57 ps
-less than the netlist), against a limit of 10 ps.
+from the extracted netlist, and in W17 (own checks K17) the two agreed
+within 0.73 ps (the latest clock-to-output of ``pred_valid`` at SS, where the
+model gives 0.73 ps more than the netlist), against a limit of 10 ps.
 
 Abstract
 ~~~~~~~~
@@ -173,16 +173,16 @@ of both 10 um and 0.192 um (for example 360 um) keeps both grids.
 The link is registered on both sides and budgeted at 330 ps each way outside
 the macro, counted from the mean clock arrival at the port registers. The
 stack check times two instances whose ``clk`` pins are driven from one ideal
-pin, from the models and flat from both netlists. In W14 (own checks K15)
+pin, from the models and flat from both netlists. In W17 (own checks K17)
 the worst paths of each direction read:
 
 =================================================  =====  ========  =========  =========
 path                                               runs   check     models     flat
 =================================================  =====  ========  =========  =========
-``above_in_ready`` to ``above_out_ready``          north  SS setup  +162.7 ps  +163.2 ps
-``above_out_valid`` to ``above_in_valid``          south  SS setup  +103.7 ps  +104.2 ps
-``above_out_data[25]`` to ``above_in_data[25]``    south  FF hold   +145.2 ps  +145.2 ps
-``above_in_ready`` to ``above_out_ready``          north  FF hold   +156.6 ps  +156.7 ps
+``above_in_ready`` to ``above_out_ready``          north  SS setup  +169.2 ps  +169.7 ps
+``above_out_valid`` to ``above_in_valid``          south  SS setup  +62.2 ps   +62.7 ps
+``above_out_data[36]`` to ``above_in_data[36]``    south  FF hold   +135.9 ps  +135.9 ps
+``above_in_ready`` to ``above_out_ready``          north  FF hold   +183.8 ps  +184.0 ps
 =================================================  =====  ========  =========  =========
 
 Ready runs north and data south, so these slacks bound the skew between the
@@ -231,9 +231,9 @@ port registers, from which every port budget counts:
 corner  ``clk`` to registers,   ``clk`` mean at   ``pclk`` to registers  ``pclk`` mean at
         shortest to longest     port registers                           port registers
 ======  ======================  ================  =====================  =================
-SS      236.4 to 311.2 ps       270.8 ps          48.5 to 52.6 ps        50.7 ps
-TT      189.2 to 250.5 ps       218.7 ps          36.2 to 39.1 ps        37.7 ps
-FF      164.8 to 220.9 ps       192.5 ps          29.2 to 31.4 ps        30.3 ps
+SS      233.2 to 316.0 ps       269.5 ps          48.0 to 52.7 ps        50.4 ps
+TT      188.6 to 253.0 ps       217.3 ps          35.4 to 39.1 ps        37.4 ps
+FF      165.7 to 223.6 ps       191.0 ps          28.3 to 31.5 ps        30.1 ps
 ======  ======================  ================  =====================  =================
 
 Balance the chip's tree so that each instance's ``clk`` pin, plus the mean
@@ -241,12 +241,12 @@ latency of its corner, arrives with the chip's registers that exchange data
 with it. The stream budgets then hold as specified, and the skew between
 adjacent instances stays within the link's window above. The insertion rises
 along the models' tables as the transition at the pin grows. These figures
-come from the views of layout L12, which W14 rebuilt from commit
-``cafdbf3`` with the same bytes as the committed ones. The clock check reads
-331.8 ps from the pin to the latest sink at SS on L12, and 46.7 ps of skew,
+come from the views of layout L14, which W17 rebuilt from commit
+``8bd6c3f`` with the same bytes as the committed ones. The clock check reads
+336.8 ps from the pin to the latest sink at SS on L14, and 54.6 ps of skew,
 against the specification's limit of 350 ps (specification, Insertion and
 skew). The sign-off's ``clocks`` figures, 304.1 ps of
-latency and 44.8 ps of skew at SS in W14, read lower, because they take the
+latency and 53.9 ps of skew at SS in W17, read lower, because they take the
 mean of the early and late arrival on the sign-off's own extraction.
 
 A core reset of any instance needs the whole column restarted with it, from
@@ -280,8 +280,8 @@ plus multiples of 10 um. M8 carries straps of the same width and pitch across
 the core, and the macro routes no signal above M7. Connect the straps to the
 chip's bumps or to the top-level mesh from above.
 
-The macro's static IR drop, 1.56 % on VDD (10.9 mV) and 1.55 % on VSS at TT
-on the workload's 113.1 mW (run W14, layout L12), assumes that each rail is fed at bump
+The macro's static IR drop, 1.52 % on VDD (10.6 mV) and 1.54 % on VSS at TT
+on the workload's 114.9 mW (run W17, layout L14), assumes that each rail is fed at bump
 sites on a 50 um pitch, the rails offset by 25 um. VDD is fed on the strap at
 x = 39.66 um plus multiples of 50 um and VSS at x = 14.66 um plus multiples of
 50 um, each at y = 25, 75, 125 and 175 um, and each bump's 16 um pad feeds
@@ -297,13 +297,16 @@ compensation, the east edge exchanges prediction, residual and reconstruction
 with the transform-reconstruction partition and sends the decision records to
 the entropy coder. Their formats and orders are in the interface document. The
 partner must return each PB's reconstruction in the order the PBs were sent,
-and should start it 16 cycles after the PB's last prediction word. With that
-partner a CTU of the present RTL takes 3,928 cycles on the workload, 3,955 on
-the second no-skip case, 3,999 where CTUs of 85 and 1 records alternate, and
-4,036 after a CTU on the picture's right or bottom edge (4,064 at worst over
-the edge widths that run Y5 tried), against the specification's 4,096. The
-hand-off views in ``views/`` come from layout L12 of this RTL (see the README for which commit each figure comes
-from).
+and should start it no later than 16 cycles after the PB's last prediction
+word. With a partner at 16 cycles a CTU of the present RTL takes 3,790 cycles
+on the workload, 3,774 on the second no-skip case, 3,818 where CTUs of 85 and
+1 records alternate, and 4,054 at and after CTUs on the picture's right or
+bottom edge, against the specification's 4,096. With a partner that starts
+every return a fixed 1 to 16 cycles after a PB's last word, no case that the
+testbench or run Y6 tried took more than 4,058 cycles, edge CTUs, last widths
+and heights of 8 to 56 samples and corner CTUs included. The hand-off views
+in ``views/`` come from layout L13 of this RTL (see the README for which
+commit each figure comes from).
 
 That figure, and every cycle figure of the specification, holds only while
 the streams keep up with the macro. The merge stream must offer a word in
@@ -316,16 +319,17 @@ time, as the testbench's runs by hand show (``tb/README.rst``):
 ===========================================  =================================
 condition                                    cycles a CTU
 ===========================================  =================================
-none                                         3,928 workload, 3,999 alternating
-south link held 300 cycles at each CTU end   4,191 workload, 4,219 alternating
-block 3's return 300 cycles late             4,212 workload, 4,283 alternating
-partner starting 32 cycles after a PB        4,454 to 4,740 over the cases
-one return gap in eight                      up to 4,134 over seeds 1 to 4
+none                                         3,790 workload, 3,818 alternating
+south link held 300 cycles at each CTU end   4,082 workload, 4,110 alternating
+block 3's return 300 cycles late             4,092 workload, 4,120 alternating
+partner starting 32 cycles after a PB        4,599 to 4,702 over the cases
+one return gap in eight                      up to 3,985 over seeds 1 to 4
 ===========================================  =================================
 
-A partner that starts its returns sooner shortens a CTU. The interface allows
-a return to start in the cycle after the PB's last word, and with such a
-partner the workload run takes 3,885 cycles.
+A partner that starts its returns sooner than 16 cycles does not always
+shorten a CTU, but it keeps every CTU within 4,096 cycles, as above. The
+interface allows a return to start in the cycle after the PB's last word, and
+with such a partner the workload run takes 3,687 cycles.
 
 Pictures that are not a whole number of CTUs
 --------------------------------------------
@@ -358,7 +362,7 @@ figures are therefore estimates as far as the memories go:
   above all, and the internal slack behind the models' minimum period;
 * the clock insertion to the memory clock pins and the skew over them, whose
   load comes from the typical view;
-* the power of 113.1 mW at TT on the workload (W14), of which 33.8 mW is the
+* the power of 114.9 mW at TT on the workload (W17), of which 33.8 mW is the
   memories': 21.0 mW from their typical Liberty views, about 3.0 mW an
   instance, and 12.8 mW that the specification adds for them (2.0 mW for
   each 256x128 and 0.8 mW for the 128x64); and the IR drop, which feeds the
