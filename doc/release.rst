@@ -1,69 +1,50 @@
-Tempest-RDO 1.2 release note
+Tempest-RDO 1.3 release note
 ============================
 
-Tempest-RDO 1.2 is the hard macro ``tempest_rdo``, the coding-tree
+Tempest-RDO 1.3 is the hard macro ``tempest_rdo``, the coding-tree
 rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
-1.0625 GHz. The version is given in ``VERSION``. It mends three defects of
-the RTL of 1.1 on the outline of 1.1, and is layout L12 (final DEF sha256
-``a8bd7b31d4d3854e``), whose views were committed in ``cafdbf3``. Its whole
-sign-off W14 gave SIGNOFF PASS with ``--record``, and the release run W15,
-``make signoff`` with ``--release`` from a clean clone of the release commit
-``c768b6f`` with an empty build folder, rebuilt the same final DEF and gave
-SIGNOFF PASS with 30 checks passed. Later commits add records and change no
-design, constraint, flow or view file.
+1.0625 GHz. The version is given in ``VERSION``. It keeps every CTU within
+4,096 cycles at every partner latency that the interface allows up to 16
+cycles, on the outline and pins of 1.2, and is layout L14 (final DEF sha256
+``27efa16d9383108c``), whose views were committed in ``8bd6c3f``. Its whole
+sign-off W17 gave SIGNOFF PASS with ``--record``. The release run from a
+clean clone has not been made for 1.3.
 
-What changed from 1.1
+What changed from 1.2
 ---------------------
 
 =====================================  ==============================  ==============================
-item                                   1.1                             1.2
+item                                   1.2                             1.3
 =====================================  ==============================  ==============================
-next CTU's merge words 0 to 447 after  parked once node 48 (or 12) is  parked once each depth's scan
-an early skip of depth-1 node 3        pruned, over neighbors that     has passed its quarter's last
-                                       depth-3 nodes still read        reader with no PB up to it
-                                                                       waiting
-CTU after a right or bottom edge CTU   up to 4,713 cycles              4,036 cycles (4,064 at worst,
-                                                                       run Y5)
-APB answer at a core reset             refusal taken from the          refusal and handshake clears
-                                       asynchronous reset              taken from a copy that changes
-                                       synchronizer output             only at pclk edges
-first access after a short core reset  refused at once                 refused after one wait state
-pulse
-layout                                 L11d                            L12
-final DEF sha256                       ``46390ca46b1ef83a``            ``a8bd7b31d4d3854e``
+depth 0's candidate blocks             ahead of depths 2 and 1 in      ahead of depths 2 and 1 in
+                                       edge CTUs, last elsewhere       every CTU
+CTU cycles, partner at 16 cycles       4,036                           4,054
+CTU cycles, partner at 1 to 16         up to 4,530 (run Y6)            up to 4,058 (run Y6)
+cycles, with edge CTUs
+workload case, partner at 16 cycles    3,928                           3,790
+testbench run 1                        no bound below a latency of     fails above 4,096 cycles at
+                                       16                              any latency of 16 or less,
+                                                                       with ``edge_rows`` and
+                                                                       ``edge_column`` at 1 to 14
+layout                                 L12                             L14
+final DEF sha256                       ``a8bd7b31d4d3854e``            ``27efa16d9383108c``
 =====================================  ==============================  ==============================
 
-The three defects, their causes and the runs that show them are in the run
-record *Release 1.2: three defects of 1.1 mended*:
+The interface lets the transform-reconstruction partner start a PB's return
+at any time after it has taken the PB's last word. With a partner faster
+than 16 cycles, 1.2 took up to 4,530 cycles at and after CTUs on the
+picture's right or bottom edge, and at whole CTUs after them. Depth 0's four
+final passes, each behind the previous one's return, ran after the CTU's
+decision wherever depth 0 was picked last and the lanes finished before the
+depth-3 chain. Depth 0 now goes first in every CTU, so that chain runs
+during the search. The cause, the test and the runs are in the run record
+*Release 1.3: CTUs within 4,096 cycles at every partner latency*.
 
-* With early skip on, a skip of depth-1 node 3 pruned node 48, which the
-  sequencer counted as started, so the next CTU's merge words could
-  overwrite neighbors of depth-3 nodes that had not started. With a partner
-  that returns a PB 30 or more cycles after its last word, wrong predictions,
-  residuals and decisions left the macro. The testbench's ``prune48`` case
-  fails on 1.1 and passes on 1.2.
-* A CTU on the picture's right or bottom edge ended with depth 0, so the
-  next CTU's merge stream started late and that CTU took up to 4,713 cycles
-  with early skip off, against the requirement of 4,096. Depth 0's
-  candidate blocks now go first in edge CTUs. The cycle figure of the
-  testbench now includes the ``edge_right`` and ``edge_bottom`` cases.
-* The APB bridge could complete a waiting read with OKAY and the previous
-  read's data when ``rst_n`` fell near a ``pclk`` edge. No simulation can
-  show this, and the run record shows the changed structure. The interface
-  now states when the ``pclk`` domain sees the core reset.
-
-The interface document and the integration notes also state eight rules
-that 1.1 left open: a core reset of any instance restarts the whole column,
-the edge at which the streams stop, when a CTU's search starts, what
-``STATUS.BUSY`` covers, an access right after the APB reset, the record
-rate, when ``PIC_WIDTH`` may change, and the streams while ``CTRL.ENABLE``
-is 0.
-
-The layout was rebuilt from synthesis with three changes of the flow, each
-after a trial that showed its cause (run record *Release 1.2*): placement is
-routability driven, the net from the ``clk`` pin to the spine's root buffer
-keeps the default rule, and the repairs on global routes and on routed
-wires keep 10 ps of setup.
+The layout was rebuilt from synthesis with the flow of 1.2 and one change
+after its first sign-off (W16, layout L13), which failed on hold at FF at
+two registers behind ``merge_valid``: after its hold repair, the repair on
+routed wires gives every data-port register still short of its margin a
+buffer before its own D pin, while the register's setup keeps 40 ps.
 
 Delivered
 ---------
@@ -87,7 +68,7 @@ documents          the specification, the interface            yes
                    document, the integration notes
 =================  ==========================================  =========
 
-The pins, their places and the outline are those of 1.1. The built views lie
+The pins, their places and the outline are those of 1.1 and 1.2. The built views lie
 in ``build/flow/views/`` after the build below. The integration notes say
 how each view is made, how the column is placed, and what the memories'
 abstract and typical-only views leave out.
@@ -105,15 +86,15 @@ From a clean clone, with the tools that the tool notes list::
 After it, ``git status`` shows whether any committed view changed. The
 layout repeats exactly only at the flow's fixed thread count of 8.
 
-Releases 1.0 and 1.1 stay buildable from their commits, ``20e14ba`` and
-``a09a5b1``. Check one out in a clone of its own, with an empty build
+Releases 1.0, 1.1 and 1.2 stay buildable from their commits, ``20e14ba``,
+``a09a5b1`` and ``c768b6f``. Check one out in a clone of its own, with an empty build
 folder, and run the same three commands.
 
 Sign-off
 --------
 
-W14, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 THREADS=8`` at
-commit ``cafdbf3`` with the flow build of L12 in place (the views rebuilt,
+W17, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 THREADS=8`` at
+commit ``8bd6c3f`` with the flow build of L14 in place (the views rebuilt,
 the committed ones equal), gave::
 
     SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
@@ -122,20 +103,21 @@ the committed ones equal), gave::
 =====  ================  ================  ================
 mode   SS setup, hold    TT setup, hold    FF setup, hold
 =====  ================  ================  ================
-func   +9.0, +31.2       +131.1, +18.8     +183.4, +4.5
-shift  +4,577.0, +31.2   +4,648.4, +18.8   +4,679.6, +4.5
+func   +19.7, +28.6      +141.5, +12.2     +204.2, +1.4
+shift  +4,590.9, +28.6   +4,658.7, +12.2   +4,688.9, +1.4
 =====  ================  ================  ================
 
-The testbench's cycle figure is 4,036 cycles, now taken over the CTUs after
-edge CTUs too. The sign-off's clock figures are 304.1 ps of latency and
-44.8 ps of skew at SS, with 20.9 ps of port skew; the IR drop is 1.56 % on
-VDD and 1.55 % on VSS at 113.1 mW. The record is ``runs/release_1_2.rst``
-and the recorded figures are in ``runs/signoff.csv``. Every own check of
-the same run passed (K15): clock insertion 331.8 ps from the pin at SS with
-46.7 ps of skew, the Liberty models within 5.57 ps of the extracted timing,
-the stack's link at +103.7 ps of setup at SS and +145.2 ps of hold at FF
-from the models (+104.2 and +145.2 ps flat), and the column of four routed
-with every pin reached. No item is open in the sign-off's pending list.
+The testbench's cycle figure is 4,054 cycles, and run 1 of the bench now
+also holds the edge pictures at partner latencies 1 to 14 to 4,096 cycles.
+The sign-off's clock figures are 304.1 ps of latency and 53.9 ps of skew at
+SS, with 18.4 ps of port skew; the IR drop is 1.52 % on VDD and 1.54 % on
+VSS at 114.9 mW. The record is ``runs/release_1_3.rst`` and the recorded
+figures are in ``runs/signoff.csv``. Every own check of the same run passed
+(K17): clock insertion 336.8 ps from the pin at SS with 54.6 ps of skew,
+the Liberty models within 0.73 ps of the extracted timing, the stack's link
+at +62.2 ps of setup at SS and +135.9 ps of hold at FF from the models
+(+62.7 and +135.9 ps flat), and the column of four routed with every pin
+reached. No item is open in the sign-off's pending list.
 
 Open items
 ----------
@@ -144,28 +126,40 @@ Open items
   a 10 % derate at every corner, their power is the specification's figure,
   and the GDS holds only their outline and pins. Every figure that rests on
   them is an estimate, as the integration notes list.
-* The hold margin at FF is small, +4.5 ps, which the flow's repair keeps with
-  40 ps of hold margin at the ports and 12 ps elsewhere.
-* The CTU after an edge CTU meets 4,096 cycles by 32 to 60 cycles (4,064 at
-  worst after a right-edge CTU 8 samples wide, run Y5). The cycle model
-  covers whole CTUs only.
-* No simulation can show the torn APB answer that 1.2 mends. The level copy
-  of the core reset samples an asynchronous edge in one register, whose
-  output the APB side reads a ``pclk`` period later.
-* Global routing of L12 ends with four gcell edges one track into the
+* The hold margin at FF is small, +1.4 ps on an internal path of the
+  reference builder, which the flow's repair keeps with 12 ps of hold
+  margin, 40 ps at the ports.
+* The margin to 4,096 cycles is 38 cycles at worst, at and after edge CTUs
+  with a partner at 10 cycles. The bench takes the edge pictures at some
+  latencies only, and the cycle model covers whole CTUs only.
+* The release run of 1.3 from a clean clone and CI on a clean clone have not
+  been made.
+* Global routing of L14 ends with one gcell edge one track into the
   layers' reserve, within the stage's limit of five, which detailed routing
   routed without a violation.
-* Three mutants of the sign-off's draw survive in W14, as in W12, within its
+* Three mutants of the sign-off's draw survive in W17, as in W14, within its
   bars (29 of 30 caught, and 18 of 20 in control logic)
   (``tb/README.rst``, Surviving mutants).
 * The sign-off's DRC runs the kit's deck on 120 of the die's 600 windows and
-  does not judge markers in rules that stock blocks break too. On L12 only
+  does not judge markers in rules that stock blocks break too. On L14 only
   the default draw ran; the memories are empty boxes there.
 * The column check routes abstracts on the kit's tracks counted from the
   chip's origin; it neither times the column nor joins its supplies. The
   die's width, 295.056 um, is not a multiple of 0.192 um, which only matters
   for the pitch of columns placed side by side (integration notes, The
   column).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``c768b6f`` (layout L12). It mended three defects of
+1.1: merge words parked over live neighbors after an early skip pruned node
+48, the CTU after an edge CTU at a partner of 16 cycles, and a torn APB
+answer at a core reset (run record *Release 1.2: three defects of 1.1
+mended*). Its whole sign-off W14 gave SIGNOFF PASS with 29 checks passed,
++9.0 ps of setup at SS and +4.5 ps of hold at FF, and its release run W15
+from a clean clone rebuilt the same final DEF and gave SIGNOFF PASS with 30
+checks passed.
 
 Release 1.1
 -----------
