@@ -7,8 +7,11 @@ rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
 4,096 cycles at every partner latency that the interface allows up to 16
 cycles, on the outline and pins of 1.2, and is layout L14 (final DEF sha256
 ``27efa16d9383108c``), whose views were committed in ``8bd6c3f``. Its whole
-sign-off W17 gave SIGNOFF PASS with ``--record``. The release run from a
-clean clone has not been made for 1.3.
+sign-off W17 gave SIGNOFF PASS with ``--record``, and the release run W18,
+``make signoff`` with ``--release`` from a clean clone of the release commit
+``f97328c`` with an empty build folder, rebuilt the same final DEF and gave
+SIGNOFF PASS with 29 checks passed. Later commits add records and change no
+design, constraint, flow or view file.
 
 What changed from 1.2
 ---------------------
@@ -132,8 +135,7 @@ Open items
 * The margin to 4,096 cycles is 38 cycles at worst, at and after edge CTUs
   with a partner at 10 cycles. The bench takes the edge pictures at some
   latencies only, and the cycle model covers whole CTUs only.
-* The release run of 1.3 from a clean clone and CI on a clean clone have not
-  been made.
+* CI on a clean clone has not been run since these changes.
 * Global routing of L14 ends with one gcell edge one track into the
   layers' reserve, within the stage's limit of five, which detailed routing
   routed without a violation.

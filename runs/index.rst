@@ -181,6 +181,9 @@ W17    ``8bd6c3f``, layout of      whole sign-off,    +19.7       0         +1.4
        L14                         SIGNOFF PASS
 K17    ``8bd6c3f``, layout of      own checks         n/a         n/a       n/a     n/a       n/a         134,059
        L14
+W18    ``f97328c``, clean clone    release run,       +19.7       0         +1.4    1 edge    0           134,059
+                                   SIGNOFF PASS
+K18    ``f97328c``, clean clone    own checks         n/a         n/a       n/a     n/a       n/a         134,059
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -248,7 +251,9 @@ Records:
   W16, its whole sign-off that failed on hold at FF behind ``merge_valid``,
   with its output in ``signoff_w16.txt``, the trial L14a, L14 with the
   port registers' own hold buffers, W17, its whole sign-off (SIGNOFF PASS),
-  with its output in ``signoff_w17.txt``, and K17, its own checks.
+  with its output in ``signoff_w17.txt``, K17, its own checks, and W18, the
+  release run of 1.3 (SIGNOFF PASS), with its output in ``signoff_w18.txt``,
+  and K18, its own checks.
 * ``release_1_2.rst``: release 1.2, with Y3, the new testbench cases
   failing on the RTL of 1.1, Y4 and Y5, the mended RTL, the layout trials
   L12a to L12e and L12, W13, the whole sign-off stopped on its crossing

@@ -210,6 +210,21 @@ stand at the merge port on the west edge, so the change comes with the new
 placement, and the own checks of L13 were not run to show it there. The
 Liberty models agree with the extracted timing within 0.73 ps.
 
-Not run: the release run of 1.3 from a clean clone, CI on a clean clone
-after these commits, and the sign-off's ``drc`` on draws of windows other
-than the default.
+W18: the release run of 1.3
+---------------------------
+
+W18 is ``make signoff SIGNOFF_RECORD=--release SIGNOFF_JOBS=8 THREADS=8``
+from a clean clone of the release commit ``f97328c``, with an empty build
+folder and an empty HOME. It rebuilt L14 from synthesis with the same final
+DEF (``27efa16d9383108c``), so the committed views were rebuilt alike, and
+took 1 hour 25 minutes in all. Its output is in ``signoff_w18.txt``::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS tempest_rdo: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check had nothing to compare in that clone. Every figure met
+W17's within the record check's 2 %, and its own checks (K18) gave the same
+lines as K17.
+
+Not run: CI on a clean clone after these commits, and the sign-off's
+``drc`` on draws of windows other than the default.
