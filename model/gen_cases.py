@@ -140,6 +140,7 @@ class Case:
         self.lines = {}
         self.loop_lines = False
         self.skipped_nodes = None
+        self.split_ctus = None
 
 
 def workload_case():
@@ -655,12 +656,64 @@ def edge_picture_case(name, last_width, last_height, seed):
     return case
 
 
+def record_ctu(column, row, rng, whole):
+    original = rng.integers(0, 256, (64, 64))
+    merges = {}
+
+    # Give depth 3 alone the exact merge in a split CTU. A whole CTU has it at depths 0 to 2, so
+    # that an edge CTU, whose crossing nodes must split, still sends the fewest records it can.
+    exact_depths = (0, 1, 2) if whole else (3,)
+    for depth, index in model.PREORDER:
+        size = model.node_size(depth)
+        x0, y0 = model.node_origin(depth, index)
+        block = original[y0:y0 + size, x0:x0 + size]
+        prediction = block.copy() if depth in exact_depths else 255 - block
+        merges[(depth, index)] = (rng.integers(0, 8), prediction)
+    return model.CtuInput(column, row, 20, original, merges)
+
+
+def alternating_picture_case(name, last_width, last_height, whole_parity, seed):
+    config = edge_config(4, 3, last_width, last_height)
+    case = Case(name, config)
+    case.loop_lines = True
+    rng = Random(seed)
+
+    # Alternate in raster order between a whole CTU of 1 record and one split to every node
+    case.split_ctus = {}
+    for row in range(3):
+        for column in range(4):
+            whole = (4 * row + column) % 2 == whole_parity
+            case.split_ctus[(column, row)] = not whole
+            case.ctus.append(record_ctu(column, row, rng, whole))
+    return case
+
+
 def edge_rows_case():
     return edge_picture_case("edge_rows", 7, 3, 15)
 
 
 def edge_column_case():
     return edge_picture_case("edge_column", 3, 7, 16)
+
+
+def bottom_odd_case():
+    return alternating_picture_case("bottom_odd", 7, 3, 1, 17)
+
+
+def bottom_even_case():
+    return alternating_picture_case("bottom_even", 7, 3, 0, 18)
+
+
+def corner_even_case():
+    return alternating_picture_case("corner_even", 5, 3, 0, 19)
+
+
+def corner_odd_case():
+    return alternating_picture_case("corner_odd", 5, 3, 1, 20)
+
+
+def corner_short_case():
+    return alternating_picture_case("corner_short", 3, 2, 1, 21)
 
 
 CASES = {
@@ -678,6 +731,11 @@ CASES = {
     "edge_bottom": edge_bottom_case,
     "edge_rows": edge_rows_case,
     "edge_column": edge_column_case,
+    "bottom_odd": bottom_odd_case,
+    "bottom_even": bottom_even_case,
+    "corner_even": corner_even_case,
+    "corner_odd": corner_odd_case,
+    "corner_short": corner_short_case,
 }
 
 
@@ -716,6 +774,13 @@ def run_case(case):
             if skipped != case.skipped_nodes:
                 raise ValueError(f"{case.name}: CTU ({ctu.ctu_x},{ctu.ctu_y}) skips {sorted(skipped)}, "
                                  f"expected {sorted(case.skipped_nodes)}")
+        if case.split_ctus is not None:
+            split = case.split_ctus[(ctu.ctu_x, ctu.ctu_y)]
+            wrong = sorted(key for key, node in result.nodes.items()
+                           if node.region == model.INSIDE and node.depth < 3 and node.split != split)
+            if wrong:
+                raise ValueError(f"{case.name}: CTU ({ctu.ctu_x},{ctu.ctu_y}) should {'' if split else 'not '}split "
+                                 f"the inside nodes {wrong}")
         for depth in range(4):
             outputs[f"pred{depth}"] += result.pred_words[depth]
         outputs["decision"] += result.records
