@@ -67,7 +67,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload +case=workload,edge_right,edge_bottom,prune48@100,edge_rows@1,edge_rows@4,edge_rows@7,edge_rows@10,edge_rows@14,edge_column@2,edge_column@6,edge_column@9,edge_column@12,bottom_odd@9,bottom_odd@10,corner_short@11,corner_even@13,corner_even@14,corner_short@16",
+      "+test=workload +case=workload,edge_right,edge_bottom,prune48@100,edge_rows@1,edge_rows@4,edge_rows@7,edge_rows@10,edge_rows@14,edge_column@2,edge_column@6,edge_column@9,edge_column@12,bottom_odd@9,bottom_odd@10,corner_short@11,corner_even@13,corner_even@14,corner_short@16,bottom_even@8,corner_odd@13",
       "+test=stall +case=workload +seed=1",
       "+test=stall +case=edges +seed=2",
       "+test=stall +case=skip +seed=3",
