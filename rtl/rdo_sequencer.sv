@@ -857,11 +857,14 @@ module rdo_sequencer
   // 64-block pass within 1. The first is back before the next depth-3 PB, and the
   // second holds that PB back the least when it starts at once. After 48 cycles
   // without a depth-3 final pass, depth 3 is taken to wait on other depths and the
-  // windows no longer apply.
+  // windows no longer apply. Nor do they while depth 3 works on a PB beyond the
+  // picture edge, because such PBs follow each other without waiting and would
+  // keep the windows shut while the chain of depth 1 sets the CTU time.
   logic       small_final_ok;
   logic       big_final_ok;
   logic [5:0] depth3_idle;
   logic       depth3_over;
+  logic       depth3_beyond;
 
   always_ff @(posedge clk) begin
     if (rst || ctu_start) begin
@@ -874,13 +877,19 @@ module rdo_sequencer
   end
 
   assign depth3_over = scan_end[3] & ~gather_valid[3];
-  assign small_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over);
-  assign big_final_ok = (state[3] == PB_EMPTY) & ((depth3_idle <= 6'd1) | (depth3_idle >= 6'd48) | depth3_over);
+  assign depth3_beyond = (state[3] != PB_EMPTY)
+                         & (({current_pb[3][4], current_pb[3][2], current_pb[3][0]} > ctu_width)
+                            | ({current_pb[3][5], current_pb[3][3], current_pb[3][1]} > ctu_height));
+  assign small_final_ok = ((state[3] == PB_EMPTY) & ((depth3_idle <= 6'd14) | (depth3_idle >= 6'd48) | depth3_over))
+                          | depth3_beyond;
+  assign big_final_ok = ((state[3] == PB_EMPTY) & ((depth3_idle <= 6'd1) | (depth3_idle >= 6'd48) | depth3_over))
+                        | depth3_beyond;
 
   // Depth 0's candidate blocks go ahead of those of depths 2 and 1. Its four final
   // passes then run during the search, each behind the previous one's return, and
   // never form a tail after the decision that would also hold back the early arm
-  // of the next CTU's merge stream.
+  // of the next CTU's merge stream. While depth 3 works beyond the edge, depth 1
+  // goes ahead of depth 2, whose chain is then short as well.
   always_comb begin
     pick_valid = 1'b0;
     pick_depth = 2'd0;
@@ -928,7 +937,7 @@ module rdo_sequencer
       if (can_candidate[0]) begin
         pick_depth = 2'd0;
       end else begin
-        pick_depth = can_candidate[2] ? 2'd2 : 2'd1;
+        pick_depth = (can_candidate[2] && !(can_candidate[1] && depth3_beyond)) ? 2'd2 : 2'd1;
       end
     end
   end
