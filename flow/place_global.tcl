@@ -24,6 +24,15 @@ foreach pair $memory_pairs {
     -max_density $memory_channel_density
 }
 
+# Hold the density down north of the memory row between the original pair and the reconstruction pairs
+# The reference builder's copy and window registers fill that gap, whose tap columns cut M2. Global routing of
+# trial L15a left seven edges one track into the reserve on M2, M3 and M4 at the tap column x 85.5 um, 172 to
+# 188 um, where L12 had left four at 157 to 164 um, and trial L15b, placed at a density of 0.60, the same seven.
+set west_pair [[$block findInst [lindex $memory_pairs 0 1].u_mem] getBBox]
+set east_pair [[$block findInst [lindex $memory_pairs 1 0].u_mem] getBBox]
+create_blockage -region [list [micron [$west_pair xMax]] [micron [$west_pair yMax]] [micron [$east_pair xMin]] $core_top] \
+  -max_density $north_gap_density
+
 # Place once, then stitch the chains by location
 # Placement is routability driven, because trial L12a left M2 over capacity along one tap column at x 125 um,
 # 20 to 36 um north of the memory row, where the reference builder's window multiplexers (AO32, OA222, AO221)

@@ -60,6 +60,7 @@ set macro_back_blockage 6.0
 set memory_top_band 20.0
 set memory_top_density 45
 set memory_channel_density 40
+set north_gap_density 55
 set node_memory_gap 12.0
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
