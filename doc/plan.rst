@@ -242,7 +242,8 @@ neighbor rules apply to every PB, whatever its class. With early skip off, the
 passes and the streams therefore do not depend on the edge. The cycle count
 does, because a PB beyond the edge has no available neighbors and does not
 wait for its predecessors. The depth-3 chain of an edge CTU is short, so the
-lanes rather than the chain set its time. With early skip on, a crossing or
+lanes and the chain of depth 1 rather than depth 3 set its time (see
+Sequencing). With early skip on, a crossing or
 outside node is never
 skipped, so its subtree is searched where a whole CTU might prune it. The
 decision changes as follows:
@@ -336,12 +337,15 @@ workload's 57 records after 1 add 168. The figure that counts against the
 target is the worst interval of the testbench's workload run. It runs the
 ``workload`` case, a row of whole CTUs, then ``edge_right``, which crosses a
 row end after a right-edge CTU 32 samples wide, and ``edge_bottom``, a bottom
-row 32 lines high. The same run takes two 4 x 3 pictures, ``edge_rows`` with a
-bottom row 32 lines high and ``edge_column`` with a last column 32 samples
-wide, at partner latencies from 1 to 14 cycles, and fails if any of their
-intervals exceeds 4,096 cycles, because the partner may start a return at any
-time after a PB's last word. The worst order of records is taken by hand on
-the ``alternating`` case, whose CTUs alternate between 85 records and 1.
+row 32 lines high. The same run takes seven 4 x 3 pictures at partner
+latencies from 1 to 16 cycles, and fails if any of their intervals exceeds
+4,096 cycles, because the partner may start a return at any time after a PB's
+last word. In ``edge_rows`` (a bottom row 32 lines high) and ``edge_column`` (a
+last column 32 samples wide) every CTU splits to depth 3. In the other five
+the CTUs alternate between every node and the fewest records, so that CTUs of
+every node enter a bottom row 32 lines high and the corners of 48 x 32 and 32
+x 24 samples after CTUs of 1 or 3 records, in both phases. That is the worst
+order of records at the edges. Whole CTUs take it in the ``alternating`` case.
 
 The cycle-level model of the sequencer (``model/schedule.py``) follows the
 RTL cycle by cycle: the pick, the reference builder's walk over neighbor
@@ -497,7 +501,8 @@ ahead into registers, so that no memory-port conflict delays that first
 block. After it, the usual order resumes: a final pass already running goes
 first, then the final pass of depth 3, then depth-3 candidate blocks, then the
 final passes of depths 2 and 1 in their windows, then the candidate blocks of
-depths 0, 2 and 1, in that order.
+depths 0, 2 and 1, in that order. While depth 3 works on a PB beyond the
+picture edge, depth 1's candidate blocks go ahead of depth 2's.
 
 Depth 0 takes its candidate blocks first because its four final passes form a
 chain of their own, each transform block behind the previous one's return,
@@ -507,10 +512,29 @@ the lanes finish before the depth-3 chain, which happens in edge CTUs and with
 a partner that returns sooner than 16 cycles. The CTU would then end about 500
 cycles after its decision, and the next CTU's merge stream, which waits for
 depth 0's last reconstruction (see Memory ports), would be armed only at the
-end. With depth 0 first, the workload run's edge cases give at most 4,058
-cycles between last records at partner latencies of 1 to 16 cycles, and so
-does a sweep by hand over last widths and heights of 8 to 56 samples, corner
-CTUs and mixed contents and QPs (run Y6).
+end.
+
+In a CTU on the right or bottom edge, the PBs of depth 3 beyond the edge
+follow each other without waiting, so depth 3 keeps a PB in work almost to
+its end. The final passes of depths 1 and 2 then seldom find their windows
+open, and depth 1's candidate blocks come last. The chain of depth 1, four
+nodes each behind its predecessor's reconstruction, runs late with little
+else for the lanes, and sets the CTU's decision and, through its last
+return, the CTU's end.
+
+While the PB of depth 3 in work lies beyond the edge, with its column above
+``LAST_WIDTH`` or its row above ``LAST_HEIGHT`` in units of 8 samples, the
+final passes of depths 1 and 2 may therefore start at any time and depth 1's
+candidate blocks go ahead of depth 2's. Whole CTUs never meet that condition.
+Either rule alone leaves intervals above 4,096 cycles.
+
+With these rules, the workload run's cases and a sweep by hand give at most
+4,033 cycles between last records at partner latencies of 1 to 16 cycles (run
+Y7). The sweep covers 4 x 3 pictures with every last width and height of 8 to
+64 samples, whose CTUs alternate between every node and the fewest records in
+both phases, 2 x 3 and 1 x 4 pictures of the same kind, corner CTUs, and mixed
+contents and QPs. The highest figure comes at a last column 8 samples wide
+with a partner at 16 cycles.
 
 The cost unit decides each depth-3 leaf as it comes, because every node of
 depths 0 to 2 keeps its own children's sum. A late leaf of depth 1 or 2
@@ -531,6 +555,7 @@ depth 2 (16 words)               the count is at most 14
 depth 1 (64 words)               the count is at most 1
 either                           the count is at least 48
 either                           depth 3 has no PB left
+either                           depth 3's PB lies beyond the edge
 ===============================  ========================================
 
 A final pass of depths 1 to 3 must also leave the lanes free for the next
