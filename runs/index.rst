@@ -184,6 +184,19 @@ K17    ``8bd6c3f``, layout of      own checks         n/a         n/a       n/a 
 W18    ``f97328c``, clean clone    release run,       +19.7       0         +1.4    1 edge    0           134,059
                                    SIGNOFF PASS
 K18    ``f97328c``, clean clone    own checks         n/a         n/a       n/a     n/a       n/a         134,059
+Y7     ``878aa5f``, ``cfe65d5``,   testbench runs,    n/a         n/a       n/a     n/a       n/a         n/a
+       cases made for the run      latencies 1 to 16
+L15a   ``cfe65d5``                 global route       -6.3        n/a       n/a     7 edges   n/a         134,413
+L15b   ``cfe65d5``, density 0.60   global route       n/a         n/a       n/a     7 edges   n/a         134,413
+L15c   ``6e7cb4b``, six threads    global route       n/a         n/a       n/a     2 edges   n/a         134,413
+L15    ``6e7cb4b``                 final              +8.7        0         >= 0    2 edges   0           134,413 /
+                                                                                                          29,984 um2
+X9     ``6e7cb4b``, layout of L15  sign-off timing    +1.6        0         +0.7    n/a       n/a         134,413
+W19    ``801b892``, layout of      whole sign-off,    +1.6        0         +0.7    2 edges   0           134,406
+       L15                         FAIL
+K19    ``801b892``, layout of      own checks, stack  n/a         n/a       n/a     n/a       n/a         134,406
+       L15                         FAIL
+C11    ``d555d40``                 CI, placement      n/a         n/a       n/a     n/a       n/a         134,413
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -245,6 +258,14 @@ Records:
 * ``signoff_6.rst``: W9, the release run of 1.0 (SIGNOFF PASS), its own
   checks K12, and M1 and M2, the sign-off's ``drc`` on two further draws of
   windows.
+* ``release_1_4.rst``: release 1.4, with the cause of edge and corner CTUs
+  over 4,096 cycles with the worst order of records, the rules tried, the
+  bench's new pictures of alternating records, Y7, the sweep of partner
+  latencies 1 to 16 on 1.3 and on the mended RTL, the layout trials L15a to
+  L15c and L15, X9, its sign-off timing, electrical and crossing checks,
+  W19, the whole sign-off of L15 that failed on the gate-level and activity
+  runs of bench run 1, with its output in ``signoff_w19.txt``, K19, its
+  own checks with the stack check's failure, and C11, CI on a clean clone.
 * ``release_1_3.rst``: release 1.3, with the cause of CTUs over 4,096
   cycles at partner latencies below 16, the bench's new edge pictures, Y6,
   the sweep of partner latencies 1 to 16 on 1.2 and on the mended RTL, L13,
@@ -284,5 +305,5 @@ Records:
   verdict, the layouts F2 and F3 that followed it with their timing checks,
   the views V2, and the CI run C4. K3 is in the same record.
 
-``layout.png`` is the routed layout of L14, drawn by ``make
+``layout.png`` is the routed layout of L15, drawn by ``make
 picture_final`` and reduced by ``make runs/layout.png``.
