@@ -3,10 +3,15 @@ Integration notes
 
 Tempest-RDO is delivered as a hard macro, ``tempest_rdo``, that you place four
 times in a column of the SoC, one instance per wavefront CTU row. The die is
-295.056 x 198.144 um. The figures on this page come from layout L14 and its
-hand-off views as built and checked in W17, the whole sign-off of release 1.3
-(run record *Release 1.3: CTUs within 4,096 cycles at every partner
-latency*), unless another run is named.
+295.056 x 198.144 um. The hand-off views come from layout L15, release 1.4,
+whose whole sign-off W19 failed on the gate-level, power and IR drop checks
+(see the README). The figures on this page come from layout L14 and its
+views as built and checked in W17, the whole sign-off of release 1.3 (run
+record *Release 1.3: CTUs within 4,096 cycles at every partner latency*),
+unless another run is named. On L15, K19 gave 0.77 ps between the models
+and the extracted netlist, 338.9 ps of insertion with 58.3 ps of skew at
+SS, and a stack link of +82.3 ps of setup at SS and +147.4 ps of hold at
+FF from the models, which differ from flat timing by up to 13.0 ps.
 
 Views
 -----
@@ -18,7 +23,7 @@ the top of the repository, where they are committed, and says which of them
 changed. The sign-off's ``rebuilt`` check holds the committed copies to the
 ones just built. Each committed file names its generator and the layout that
 it comes from, by the first 16 hex digits of the SHA-256 of the final DEF
-(``def-sha256:27efa16d9383108c`` for L14). Two builds of the same layout give
+(``def-sha256:6dfbd1ba84d75f37`` for L15). Two builds of the same layout give
 the same bytes in every view.
 
 =================  ================================  ==============================================
@@ -300,13 +305,17 @@ partner must return each PB's reconstruction in the order the PBs were sent,
 and should start it no later than 16 cycles after the PB's last prediction
 word. With a partner at 16 cycles a CTU of the present RTL takes 3,790 cycles
 on the workload, 3,774 on the second no-skip case, 3,818 where CTUs of 85 and
-1 records alternate, and 4,054 at and after CTUs on the picture's right or
-bottom edge, against the specification's 4,096. With a partner that starts
-every return a fixed 1 to 16 cycles after a PB's last word, no case that the
-testbench or run Y6 tried took more than 4,058 cycles, edge CTUs, last widths
-and heights of 8 to 56 samples and corner CTUs included. The hand-off views
-in ``views/`` come from layout L13 of this RTL (see the README for which
-commit each figure comes from).
+1 records alternate, and 3,909 at and after CTUs on the picture's right or
+bottom edge in the testbench's figure, against the specification's 4,096
+with early skip off. With early skip off and a partner that starts every
+return a fixed 1 to 16 cycles after a PB's last word, no case that the
+testbench or run Y7 tried took more than 4,033 cycles. Those cases include
+edge and corner CTUs, every last width and height of 8 to 64 samples, and
+the worst order of records, a CTU of every node after one of the fewest.
+With early skip on, which the limit leaves free, the ``border`` case takes
+4,054 cycles with a partner at 16. The hand-off views in ``views/`` come
+from layout L15 of this RTL (see the README for which commit each figure
+comes from).
 
 That figure, and every cycle figure of the specification, holds only while
 the streams keep up with the macro. The merge stream must offer a word in

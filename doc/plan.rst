@@ -528,9 +528,9 @@ final passes of depths 1 and 2 may therefore start at any time and depth 1's
 candidate blocks go ahead of depth 2's. Whole CTUs never meet that condition.
 Either rule alone leaves intervals above 4,096 cycles.
 
-With these rules, the workload run's cases and a sweep by hand give at most
-4,033 cycles between last records at partner latencies of 1 to 16 cycles (run
-Y7). The sweep covers 4 x 3 pictures with every last width and height of 8 to
+With these rules and early skip off, the workload run's cases and a sweep by
+hand give at most 4,033 cycles between last records at partner latencies of
+1 to 16 cycles (run Y7). The sweep covers 4 x 3 pictures with every last width and height of 8 to
 64 samples, whose CTUs alternate between every node and the fewest records in
 both phases, 2 x 3 and 1 x 4 pictures of the same kind, corner CTUs, and mixed
 contents and QPs. The highest figure comes at a last column 8 samples wide

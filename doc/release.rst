@@ -1,53 +1,56 @@
-Tempest-RDO 1.3 release note
+Tempest-RDO 1.4 release note
 ============================
 
-Tempest-RDO 1.3 is the hard macro ``tempest_rdo``, the coding-tree
+Tempest-RDO 1.4 is the hard macro ``tempest_rdo``, the coding-tree
 rate-distortion search engine of the HEVC encoder SoC, on ASAP7 at
 1.0625 GHz. The version is given in ``VERSION``. It keeps every CTU within
-4,096 cycles at every partner latency that the interface allows up to 16
-cycles, on the outline and pins of 1.2, and is layout L14 (final DEF sha256
-``27efa16d9383108c``), whose views were committed in ``8bd6c3f``. Its whole
-sign-off W17 gave SIGNOFF PASS with ``--record``, and the release run W18,
-``make signoff`` with ``--release`` from a clean clone of the release commit
-``f97328c`` with an empty build folder, rebuilt the same final DEF and gave
-SIGNOFF PASS with 29 checks passed. Later commits add records and change no
-design, constraint, flow or view file.
+4,096 cycles at every partner latency up to 16 cycles with the worst order
+of records that the specification names, at edge and corner CTUs too, on
+the outline and pins of 1.1 to 1.3. It is layout L15 (final DEF sha256
+``6dfbd1ba84d75f37``), whose views were committed in ``801b892``, and its
+whole sign-off W19 gave SIGNOFF FAIL, so 1.4 is not signed off (Sign-off
+below). Its release run was not made.
 
-What changed from 1.2
+What changed from 1.3
 ---------------------
 
 =====================================  ==============================  ==============================
-item                                   1.2                             1.3
+item                                   1.3                             1.4
 =====================================  ==============================  ==============================
-depth 0's candidate blocks             ahead of depths 2 and 1 in      ahead of depths 2 and 1 in
-                                       edge CTUs, last elsewhere       every CTU
-CTU cycles, partner at 16 cycles       4,036                           4,054
-CTU cycles, partner at 1 to 16         up to 4,530 (run Y6)            up to 4,058 (run Y6)
-cycles, with edge CTUs
-workload case, partner at 16 cycles    3,928                           3,790
-testbench run 1                        no bound below a latency of     fails above 4,096 cycles at
-                                       16                              any latency of 16 or less,
-                                                                       with ``edge_rows`` and
-                                                                       ``edge_column`` at 1 to 14
-layout                                 L12                             L14
-final DEF sha256                       ``a8bd7b31d4d3854e``            ``27efa16d9383108c``
+pick while depth 3's PB in work lies   final passes of depths 1 and 2  final passes of depths 1 and 2
+beyond the picture edge                in their windows, candidate     at any time, candidate blocks
+                                       blocks of depth 2 ahead of 1    of depth 1 ahead of 2
+CTU cycles, partner at 16 cycles       4,054                           3,909
+CTU cycles, partner at 1 to 16         up to 4,131 (run Y7)            up to 4,033 (run Y7)
+cycles, worst order of records at
+edge and corner CTUs
+workload case, partner at 16 cycles    3,790                           3,790
+testbench run 1                        edge pictures at latencies 1    the same, and five pictures of
+                                       to 14                           alternating records at edge
+                                                                       and corner CTUs at latencies
+                                                                       8 to 16, which fail on 1.3
+placement north of the memory row      global density of the core      density held to 55 % between
+                                                                       ``u_orig1`` and ``u_recon0``
+layout                                 L14                             L15
+final DEF sha256                       ``27efa16d9383108c``            ``6dfbd1ba84d75f37``
 =====================================  ==============================  ==============================
 
-The interface lets the transform-reconstruction partner start a PB's return
-at any time after it has taken the PB's last word. With a partner faster
-than 16 cycles, 1.2 took up to 4,530 cycles at and after CTUs on the
-picture's right or bottom edge, and at whole CTUs after them. Depth 0's four
-final passes, each behind the previous one's return, ran after the CTU's
-decision wherever depth 0 was picked last and the lanes finished before the
-depth-3 chain. Depth 0 now goes first in every CTU, so that chain runs
-during the search. The cause, the test and the runs are in the run record
-*Release 1.3: CTUs within 4,096 cycles at every partner latency*.
+With the worst order of records, a CTU of every node after one of the
+fewest, 1.3 took up to 4,131 cycles between last records at CTUs on the
+bottom edge, in the corner and at the row start after a narrow last column.
+In such edge CTUs depth 3's PBs beyond the edge follow each other without
+waiting, so depth 3 kept a PB in work almost to the CTU's end. The final
+passes of depths 1 and 2 seldom found their windows open, and depth 1's
+chain of four nodes ran late and set the CTU's decision and end. While
+depth 3's PB in work lies beyond the edge, those windows now stay open and
+depth 1's candidate blocks go ahead of depth 2's. Whole CTUs never meet
+that condition, and their figures are unchanged. The cause, the test and
+the runs are in the run record *Release 1.4: edge and corner CTUs within
+4,096 cycles with the worst order of records*.
 
-The layout was rebuilt from synthesis with the flow of 1.2 and one change
-after its first sign-off (W16, layout L13), which failed on hold at FF at
-two registers behind ``merge_valid``: after its hold repair, the repair on
-routed wires gives every data-port register still short of its margin a
-buffer before its own D pin, while the register's setup keeps 40 ps.
+The layout was rebuilt from synthesis. Its first global route left seven
+gcell edges into the layers' reserve in the channel north of the memory
+row, so the placement now holds the density there to 55 %.
 
 Delivered
 ---------
@@ -71,7 +74,7 @@ documents          the specification, the interface            yes
                    document, the integration notes
 =================  ==========================================  =========
 
-The pins, their places and the outline are those of 1.1 and 1.2. The built views lie
+The pins, their places and the outline are those of 1.1 to 1.3. The built views lie
 in ``build/flow/views/`` after the build below. The integration notes say
 how each view is made, how the column is placed, and what the memories'
 abstract and typical-only views leave out.
@@ -89,67 +92,59 @@ From a clean clone, with the tools that the tool notes list::
 After it, ``git status`` shows whether any committed view changed. The
 layout repeats exactly only at the flow's fixed thread count of 8.
 
-Releases 1.0, 1.1 and 1.2 stay buildable from their commits, ``20e14ba``,
-``a09a5b1`` and ``c768b6f``. Check one out in a clone of its own, with an empty build
+Releases 1.0 to 1.3 stay buildable from their commits, ``20e14ba``,
+``a09a5b1``, ``c768b6f`` and ``f97328c``. Check one out in a clone of its own, with an empty build
 folder, and run the same three commands.
 
 Sign-off
 --------
 
-W17, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 THREADS=8`` at
-commit ``8bd6c3f`` with the flow build of L14 in place (the views rebuilt,
+W19, ``make signoff SIGNOFF_RECORD=--record SIGNOFF_JOBS=8 THREADS=8`` at
+commit ``801b892`` with the flow build of L15 in place (the views rebuilt,
 the committed ones equal), gave::
 
-    SIGNOFF PASS tempest_rdo: 29 passed; not applicable: frozen, antenna,
-    levels, faults, record
+    SIGNOFF FAIL tempest_rdo (not signed off): 26 passed; failed: gatesim,
+    power, ir; not applicable: frozen, antenna, levels, faults, record
 
-=====  ================  ================  ================
-mode   SS setup, hold    TT setup, hold    FF setup, hold
-=====  ================  ================  ================
-func   +19.7, +28.6      +141.5, +12.2     +204.2, +1.4
-shift  +4,590.9, +28.6   +4,658.7, +12.2   +4,688.9, +1.4
-=====  ================  ================  ================
-
-The testbench's cycle figure is 4,054 cycles, and run 1 of the bench now
-also holds the edge pictures at partner latencies 1 to 14 to 4,096 cycles.
-The sign-off's clock figures are 304.1 ps of latency and 53.9 ps of skew at
-SS, with 18.4 ps of port skew; the IR drop is 1.52 % on VDD and 1.54 % on
-VSS at 114.9 mW. The record is ``runs/release_1_3.rst`` and the recorded
-figures are in ``runs/signoff.csv``. Every own check of the same run passed
-(K17): clock insertion 336.8 ps from the pin at SS with 54.6 ps of skew,
-the Liberty models within 0.73 ps of the extracted timing, the stack's link
-at +62.2 ps of setup at SS and +135.9 ps of hold at FF from the models
-(+62.7 and +135.9 ps flat), and the column of four routed with every pin
-reached. No item is open in the sign-off's pending list.
+Bench run 1 now holds 21 cases, and on the final netlist neither the
+gate-level check nor the activity run for power and IR drop reached a
+verdict within its time-out. All twelve runs passed on the synthesized
+netlist and the final netlist was proved equivalent to the RTL. Setup is
++1.6 ps at SS and hold +0.7 ps at FF, the bench's cycle figure 3,909. Its
+own checks K19 passed but for the stack check, where flat timing of the
+south link reads up to 13.0 ps later than the models (limit 10 ps), with
+the link meeting by +82.3 ps of setup at SS. The figures are in
+``runs/signoff.csv`` and the run record *Release 1.4: edge and corner CTUs
+within 4,096 cycles with the worst order of records*. The four misses stand
+in ``signoff/pending``.
 
 Open items
 ----------
 
-* The memories are the kit's stand-ins. Their timing is a typical view with
-  a 10 % derate at every corner, their power is the specification's figure,
-  and the GDS holds only their outline and pins. Every figure that rests on
-  them is an estimate, as the integration notes list.
-* The hold margin at FF is small, +1.4 ps on an internal path of the
-  reference builder, which the flow's repair keeps with 12 ps of hold
-  margin, 40 ps at the ports.
-* The margin to 4,096 cycles is 38 cycles at worst, at and after edge CTUs
-  with a partner at 10 cycles. The bench takes the edge pictures at some
-  latencies only, and the cycle model covers whole CTUs only.
-* CI on a clean clone has not been run since these changes.
-* Global routing of L14 ends with one gcell edge one track into the
-  layers' reserve, within the stage's limit of five, which detailed routing
-  routed without a violation.
-* Three mutants of the sign-off's draw survive in W17, as in W14, within its
-  bars (29 of 30 caught, and 18 of 20 in control logic)
-  (``tb/README.rst``, Surviving mutants).
-* The sign-off's DRC runs the kit's deck on 120 of the die's 600 windows and
-  does not judge markers in rules that stock blocks break too. On L14 only
-  the default draw ran; the memories are empty boxes there.
-* The column check routes abstracts on the kit's tracks counted from the
-  chip's origin; it neither times the column nor joins its supplies. The
-  die's width, 295.056 um, is not a multiple of 0.192 um, which only matters
-  for the pitch of columns placed side by side (integration notes, The
-  column).
+* Bench run 1 must be made shorter, so that the sign-off's gate-level and
+  activity runs finish on the final netlist. Until then 1.4 has no
+  gate-level run of the final netlist, and no power or IR figure of its own
+  (1.3's were 114.9 mW and 1.54 %).
+* The stack check's models and flat timing differ by 13.0 ps on
+  ``above_out_data``. The cause was not diagnosed.
+* The margins are small: +1.6 ps of setup at SS and +0.7 ps of hold at FF.
+  The cycle margin is 63 cycles (4,033 in run Y7).
+* The memories are the kit's stand-ins, and every figure that rests on them
+  is an estimate, as the integration notes list.
+* The release run of 1.4 was not made.
+
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``f97328c`` (layout L14). It took depth 0's candidate
+blocks first in every CTU, so that CTUs at and after edge CTUs stayed within
+4,096 cycles with a partner faster than 16 cycles, where 1.2 took up to
+4,530 (run record *Release 1.3: CTUs within 4,096 cycles at every partner
+latency*). Its whole sign-off W17 gave SIGNOFF PASS with 29 checks passed,
++19.7 ps of setup at SS and +1.4 ps of hold at FF, and its release run W18
+from a clean clone rebuilt the same final DEF and gave SIGNOFF PASS with 29
+checks passed.
 
 Release 1.2
 -----------

@@ -197,6 +197,8 @@ W19    ``801b892``, layout of      whole sign-off,    +1.6        0         +0.7
 K19    ``801b892``, layout of      own checks, stack  n/a         n/a       n/a     n/a       n/a         134,406
        L15                         FAIL
 C11    ``d555d40``                 CI, placement      n/a         n/a       n/a     n/a       n/a         134,413
+Y8     ``cfe65d5``                 testbench runs     n/a         n/a       n/a     n/a       n/a         n/a
+                                   by hand
 =====  ==========================  =================  ==========  ========  ======  ========  ==========  =============
 
 ``*`` the synthesis estimate with ideal clocks, before any repair. In G1 the
@@ -266,6 +268,8 @@ Records:
   W19, the whole sign-off of L15 that failed on the gate-level and activity
   runs of bench run 1, with its output in ``signoff_w19.txt``, K19, its
   own checks with the stack check's failure, and C11, CI on a clean clone.
+  Y8, the testbench's runs by hand on the RTL of 1.4, is recorded in the
+  testbench notes (``tb/README.rst``, Runs by hand).
 * ``release_1_3.rst``: release 1.3, with the cause of CTUs over 4,096
   cycles at partner latencies below 16, the bench's new edge pictures, Y6,
   the sweep of partner latencies 1 to 16 on 1.2 and on the mended RTL, L13,
